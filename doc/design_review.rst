@@ -1,0 +1,155 @@
+===============================
+Qomolangma-DSYNC Design Review
+===============================
+
+The architecture plan was reviewed twice before design work by reviewers who
+had no part in it and who worked concrete cases through it. The first review
+gave findings R1 to R11 and the second review gave cases S1 to S4. Each row
+below gives the failing case, its severity, the fix now in the Qomolangma-DSYNC
+Specification or the reason for none, and the test or run that covers it.
+Runs are testbench runs chosen by ``+test=NAME`` or the project's own scripts.
+A covering item marked open does not exist yet, is listed as a known miss of
+the testbench, or needs a synthesis or layout run that has no run record yet.
+The finding stays open until it has landed and passes.
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - R1
+     - With whole-word writes a channel's leftover bytes wait in the packer for
+       its next beat. In a four-channel rotation a byte reaches its bank 11
+       cycles after the port, so the write latency depends on the mix.
+     - high
+     - The line buffer's write port is the packer's combining register, which
+       every beat enters 6 cycles after the port on every channel. Words reach
+       their bank at the end of cycle 7. Masked partial writes were rejected
+       because they keep two banks busy every cycle and starve the reads.
+     - Latency and frame byte count checked on every beat of every run,
+       workload
+   * - R2
+     - A 64-frame rate decision in a four-way mix takes 243,712 cycles, so no
+       channel sends inside the 50,000-cycle domain run, and the returning
+       channels lose their rate with sw_rst.
+     - high
+     - The rate detector moves to VDD beside the demapper, decides after 4
+       frames (1 to 64) and keeps averaging. A preset can force the code.
+     - rates, domain; four-state domain run (open, the script does not
+       exist)
+   * - R3
+     - Before a rate is found the buffer fills at 2.4 bytes a cycle and
+       overflows at cycle 3,394 on every normal start.
+     - medium
+     - A stopped channel discards bytes and holds its pointers. Writing starts
+       at a frame start once the rate is valid, and overflow and underflow are
+       armed only once reading starts.
+     - Live channels' flags checked clear in every run, workload, mix
+   * - R4
+     - The throughput figure counted delivered beats over all cycles and left
+       about 1,710 buffered beats uncounted, so a goal of 1.0 failed by
+       construction.
+     - high
+     - The figure is measured over a window after every channel has started,
+       and traffic continues until every byte offered in the window is out.
+     - workload
+   * - R5
+     - Power-up waited for the channel to start before clearing sw_iso, but
+       sw_iso also clamps the status that software polls, so it waited for
+       ever.
+     - medium
+     - sw_iso is cleared after sw_rst is released, with no wait on status. The
+       channel holds valid low until it starts.
+     - domain; four-state domain run (open, the script does not exist)
+   * - R6
+     - In shift, sw_rst held every PD_SW flop in reset and sw_iso clamped
+       their scan outputs, so a shifted pattern read back as zeros.
+     - high
+     - While test_mode is 1 the clamp enable is forced to 0 and every internal
+       reset follows its pin. Shift needs VDD_SW on.
+     - Scan shift simulation through every chain (open, needs the stitched
+       chains of a layout run)
+   * - R7
+     - Clearing chan_en only gated the clock, so ser_valid could stay high and
+       a re-enabled channel resumed from a stale residue and stale pointers.
+     - high
+     - chan_en drives a channel reset and clock gate in sequence, reset first
+       with the clock running, and on enable the gate opens before the reset
+       is released.
+     - chan_enable
+   * - R8
+     - A ring reset pushed default configuration into clk_core, clamping and
+       resetting live channels and moving gains and targets.
+     - medium
+     - Configuration lives in clk_core, and a ring reset clears only the node
+       and its handshakes.
+     - reset_ring
+   * - R9
+     - The size limit let 315,000 synthesized cells pass, three times the
+       estimate and twice what sign-off fits on the build machine.
+     - medium
+     - The limit allows at most 210,000 cells. 105,000 stays the planned size
+       and trial synthesis sets NUM_CHAN.
+     - Trial synthesis at NUM_CHAN = 4, 71,879 cells (Qomolangma-DSYNC
+       Specification, section 14); run record of the synthesis at
+       NUM_CHAN = 5 and sign-off size check (open)
+   * - R10
+     - Eight SRAMs in one quadrant keep out 1.09 of 1.27 mm2 with their
+       halos, leaving 110% utilization for the cells, and stacked macros face
+       each other's backs, which failed routing in this kit.
+     - high
+     - Channel tiles with two back-to-back pairs of SRAMs, both pin edges
+       facing logic, tiles along both arms and R_SW spanning two tiles.
+     - Floorplan targets check, placement and global route at full size
+       (open, no layout run recorded)
+   * - R11
+     - DIN hold at the SRAM is 0.93 to 1.06 ns at the slow corner, so a
+       register beside the macro misses hold by 0.36 to 0.55 ns on 1,152
+       pins.
+     - medium
+     - The SRAM clock arrives early and delay cells on data and address close
+       the rest, about 75 per bank. A_BM is tied high.
+     - Sign-off hold at slow and fast in every mode, run record of the delay
+       cells (open, no layout run recorded)
+   * - S1
+     - After an odd number of writes the ring's request toggle stands at 1. A
+       core reset alone clears the core's copy, and on release the core sees
+       a request and repeats the last write, which can be sw_iso = 0 undoing
+       the clamp.
+     - high
+     - Each half of every handshake is reset by its own reset and by the
+       other domain's reset synchronized in, and requests wait until both
+       halves are out of reset.
+     - reset_core, reset_ring with a write in flight
+   * - S2
+     - The phase detector sampled the fill at EAVs, which step through the OTN
+       frame by 0.603 of a frame per line. An arrival swing of 1,000 bytes
+       within a frame then shows in successive samples as displacements of 0,
+       794, 412, 382 and 824 bytes, which reach the frequency word.
+     - high
+     - The error uses the expected write count, interpolated from the frame
+       pulse, Cm and the time elapsed in the frame, in place of the bytes
+       actually written.
+     - mix with bursts that repeat with the frame
+   * - S3
+     - A read could be answered from a snapshot taken before a write that was
+       already marked done, and the first read after either reset from a
+       snapshot taken before it.
+     - medium
+     - After a write or either reset, reads are answered retry until a
+       snapshot captured after that event has arrived.
+     - ring_access, reset_core, reset_ring
+   * - S4
+     - Traffic inside a 2,048-byte arrival bound, such as a 570-beat burst of
+       one channel once a frame, swings the fill by 4,096 bytes and underflows
+       or overflows the buffer in every frame.
+     - high
+     - The bound is 1,792 bytes either side of the average rate, which keeps
+       the fill between about 512 and 7,680 bytes.
+     - overflow, mix at the bound

@@ -1,0 +1,768 @@
+==============================
+Qomolangma-DSYNC Specification
+==============================
+
+Qomolangma-DSYNC is the client side of the broadcast-over-OTN transport chip.
+It takes the payload of NUM_CHAN SDI clients from the ODU demultiplexer as one
+128-bit beat stream, keeps each client's data bytes by the GMP sigma-delta
+rule, holds them in a line buffer per channel and sends them to the
+serializers as valid-gated 40-bit pairs. A second-order loop per channel
+steers the serializer's fractional synthesizer through a 32-bit frequency
+word. Configuration and status are reached through a daisy-chained register
+ring on its own clock.
+
+The block is built in IHP SG13G2 as one flat level named ``dsync``, with
+clk_core at 155 MHz. NUM_CHAN is the sizing parameter, 2 to 5. The planned
+size is about 105,000 cells. The trial synthesis at NUM_CHAN = 4 gave 71,879
+cells, so NUM_CHAN is 5, the value that comes nearest the planned size: about
+83,000 to 84,000 cells and twenty 256x64 SRAMs (section 14). The upper half of
+the channels and their SRAMs are supplied from VDD_SW, which the board can
+remove. The ports, registers and all
+behaviour seen at them are specified in the Qomolangma-DSYNC Interface
+Specification. The limits stand in the block's sign-off limits file.
+
+Cell counts marked as trial figures come from the trial synthesis at
+NUM_CHAN = 4. Every figure for NUM_CHAN = 5 is an estimate until the synthesis
+at five channels has its run record. SRAM timing figures come from the kit's
+abstract and Liberty views and are estimates in the same way.
+
+
+1 Units and pipeline
+====================
+
+1.1 Units
+---------
+
+The units are listed in data-flow order in the following table. The cells
+of one copy are those of the trial synthesis at NUM_CHAN = 4, counted from the
+netlist by instance path with synthesis buffers and ties left out. The shared
+units came to 32,890 cells, against 38,000 planned.
+
+==============  =====  ==============================================================  ===============
+Module          Count  Function                                                        Cells, trial
+==============  =====  ==============================================================  ===============
+dsync_ingress   1      Port registers for the beat and its JC octets, drop check       174
+dsync_jc        1      CRC-8 and CRC-5 checks, II and DI decode, Cm of the next        1,501
+                       frame, lane table k x Cm mod P (k = 1 to 16) built
+                       sequentially
+dsync_sigma     1      Context per channel (phase, Cm, lane table), 16 lane flags,     11,298
+                       bypass for beats of one channel back to back
+dsync_compact   1      Moves a beat's data bytes to the top lanes (0 to 16 bytes)      1,377
+                       and drives the broadcast bus
+dsync_rate      N      Rate detector per channel on VDD                                426 each
+dsync (top)     1      S4 bus repeaters, one copy for the channels on VDD and one      803
+                       for the switched channels
+dsync_chan      N      One client, units in the next table                             9,706 to 9,813
+                                                                                       each
+dsync_clamp     2      Clamps on the outputs of each switched channel                  269 in all
+dsync_ring      1      Ring node, register bank, crossings to and from clk_core        15,678
+dsync_pwr       1      Channel clock gates and resets, clamp enable                    86
+==============  =====  ==============================================================  ===============
+
+Each dsync_chan holds the units in the following table, with the cells of one
+copy from the same run.
+
+==============  ============================================================================  ===============
+Unit            Function                                                                      Cells, trial
+==============  ============================================================================  ===============
+dsync_pack      Residue of up to 7 bytes, 0 to 2 aligned 64-bit words a cycle, frame count    1,464
+dsync_linebuf   Four banks, write and read pointers, read bank choice, fill, DOUT registers   1,622
+dsync_readout   Four-word prefetch, 64-to-40-bit gearbox, pacing accumulator, output regs     2,354
+dsync_trs       NRZI decode and descrambler over 40 bits, TRS search at every bit offset      1,096
+dsync_loop      Expected count, second-order loop with shift gains, lock detector             2,928
+dsync_status    Sticky flags and saturating counters                                          139
+dsync_chan      Channel's own glue                                                            146
+hold cells      Delay cells on SRAM data and address inputs, added by the flow                300, estimate
+==============  ============================================================================  ===============
+
+SRAMs, clock gates, synchronizers and clamps stand behind the wrappers
+dsync_sram (RM_IHPSG13_1P_256x64_c2_bm_bist, A_DLY tied to 1, A_BM tied high,
+BIST pins tied off), dsync_cgate (sg13g2_slgcp_1), dsync_sync (two
+flip-flops), dsync_rsync (reset synchronizer) and dsync_clamp (sg13g2_and2_1
+on VDD).
+
+1.2 Pipeline
+------------
+
+Every beat takes the same path, as the following table shows. Cycle 1 is the
+cycle in which the beat is on the pins, and each stage is a register loaded at
+the edge that ends its cycle.
+
+=====  =====  ==============================================================================
+Cycle  Stage  Work
+=====  =====  ==============================================================================
+1      S0     Port registers, with no logic ahead of them (the 2.6 ns input budget leaves
+              3.6 ns for the wire)
+2      S1     Context read by channel, JC CRC checks
+3      S2     Phase update r' = (r + 16 Cm) mod P with bypass for back-to-back beats of one
+              channel, lane flags (r + k Cm) mod P < Cm
+4      S3     Prefix count and compaction, broadcast bus register
+5      S4     Bus repeater register at the split toward the channel areas
+6      S5     Write port. The packer merges residue and new bytes, forms words, bank and row.
+              The combining register and the SRAM input registers load at the end of cycle 6.
+7      S6     SRAM write at the edge that ends cycle 7
+=====  =====  ==============================================================================
+
+The write port is the packer's word-combining register, which every beat's
+bytes enter exactly 6 cycles after the port on every channel. The limit from
+port to line-buffer write is 8 cycles, and a completed word is written at the
+end of cycle 7. Bytes that wait in the combining register for the channel's
+next beat count in the fill from cycle 6. Masked partial writes were rejected,
+because a burst of misaligned 16-byte beats keeps two banks busy in every
+cycle and starves the read side. The frame pulse travels with its beat.
+
+The phase update in S2 is the one place where a result must be ready for the
+next beat in the next cycle. It is a 14-bit add and compare against P with a
+bypass mux, within the 25 gate levels that fit 6.451 ns at the slow corner.
+The lane table holds k x Cm mod P for k = 1 to 16 per channel, so the 16 lane
+flags need one add and compare each.
+
+1.3 Throughput
+--------------
+
+The block takes one beat in every cycle in any channel mix, with no
+backpressure. Each channel sends at most one pair per cycle. 3G-SDI needs
+74.25 million pairs a second, 0.479 of a cycle at 155 MHz. The write side of a
+channel takes at most 16 bytes a cycle, so at most two words a cycle complete.
+
+
+2 GMP rules
+===========
+
+A frame carries P = 15,232 payload bytes (4 x 3,808) of a channel in 952
+beats. Position j (1 to 15,232) carries data when (j x Cm) mod P < Cm, which
+gives exactly Cm data bytes a frame. Cm is 14 bits with II and DI, protected by
+a CRC-8, and CnD is 10 bits with a CRC-5. The octet layout and the decode table
+are given in the Interface Specification, section 3.2.
+
+The Cm received in frame i governs frame i + 1. A frame whose CRC-8 fails
+keeps the previous Cm and is counted. A decoded Cm outside 0 to 15,232 is
+treated in the same way. With m = n = 8, CnD carries no extra timing here, so
+it is checked and reported only. A channel whose Cm is not known discards its
+frames, so the first frame after core reset is always discarded.
+
+The client bit stream is carried as it arrived, scrambled and NRZI-coded. The
+write path stays byte-aligned, because packing 20-bit words ahead of the
+buffer would need a 20-bit residue per channel and would leave the 64-bit
+SRAM words partly used. Sample pairs are formed at the gearbox on the read
+side.
+
+
+3 Line buffer and SRAMs
+=======================
+
+Each channel has four banks of RM_IHPSG13_1P_256x64_c2_bm_bist (784.48 um by
+118.78 um, 0.0932 mm2). Word address w (0 to 1,023) lies in bank w mod 4 at
+row w div 4, so a channel holds 8,192 bytes, 1.49 lines of 3G-SDI at 5,500
+bytes a line.
+
+The packer writes whole aligned words only, at most two a cycle, so any two
+consecutive cycles touch each bank at most once. The read side needs one word
+every 3.3 cycles at 3G-SDI and takes its bank in a cycle in which no write
+uses it, so it waits at most one cycle. The four-word prefetch covers that
+wait. Writes are never delayed, which keeps the payload latency fixed.
+
+The SRAM read path binds. DOUT is therefore captured by a register per bank at
+the macro's pins with no logic between, and the SRAM clock pins are taken off
+the tree one level early, 0.4 to 0.6 ns ahead of their registers at the slow
+corner. The write side pays for the early clock from its setup margin, since
+DIN setup is negative. Hold into the SRAM binds at both corners. The early
+clock helps it, and delay cells on the data and address inputs close the
+rest. The budgets are derived in section 13.
+
+The macro's data, mask and address pins lie along its bottom edge over its
+full width, with the control pins at 376 to 408 um.
+
+A channel that is stopped discards bytes and holds its pointers at 0. Once its
+rate code is valid and its Cm known it starts writing at the next frame start,
+and reading starts when the fill reaches TARGET (default 4,096). Overflow and
+underflow set a sticky flag, send valid low and restart the channel. A restart
+clears every unit of the channel in the same cycle. The fill, the channel
+states and the points at which overflow and underflow are armed are defined in
+the Interface Specification, section 4.3. The demultiplexer keeps each
+channel's arrival within 1,792 bytes either side of its average rate
+(Interface Specification, section 3.4), which keeps the fill between about 512
+and 7,680 bytes (section 13.5).
+
+
+4 Output, TRS detection and loop
+================================
+
+4.1 Output pacing
+-----------------
+
+Each channel paces its output with a 32-bit accumulator. It adds FW every
+cycle and every carry sends one pair, so the pair rate is FW x f_core / 2^32.
+The nominal words at 155 MHz are 0x7AA1DBAA (3G-SDI), 0x7A827EDE
+(3G-SDI / 1.001), 0x3D50EDD5 (HD-SDI) and 0x3D413F6F (HD-SDI / 1.001). The same
+FW drives ser_freq, so the synthesizer and the read rate stay tied. Channels 0
+and 1 may get one more register stage on the way to the south edge if the
+floorplan needs it. The extra stage changes no rate and no order.
+
+4.2 TRS detection
+-----------------
+
+dsync_trs watches the stream that is sent. It decodes NRZI and descrambles 40
+bits a cycle, finds the preamble 3FF 3FF 000 000 000 000 at any bit offset,
+and reads H from the XYZ word. A reference with H = 1 is an EAV. It also
+measures the line length in pairs.
+
+4.3 Loop
+--------
+
+At each EAV the loop compares the expected fill with TARGET. The expected fill
+uses the count of bytes that should have been written by then, interpolated
+from the last frame pulse, the frame's Cm and the time elapsed in the frame,
+in place of the bytes actually written. The equations are given in the
+Interface Specification, section 4.4.
+
+The expected count is needed because EAVs fall at a different point of the OTN
+frame on every line. A 3G-SDI line lasts 2,296.3 cycles, and at the nominal
+server rate a frame of one channel lasts 952 x NUM_CHAN cycles, 4,760 at five
+channels, so successive EAVs step by 0.482 of a frame.
+Any arrival pattern that repeats with the frame, such as a burst at the same
+place in each frame, is then sampled at a changing phase and appears in the
+frequency word as wander. With the expected count the sample sees only the
+average arrival, and the actual arrival pattern stays in the buffer, where
+the arrival bound keeps it.
+
+The gains are shifts. One unit of FW changes the bytes read in a 3G-SDI line
+by 2.673e-6, so the loop constants per line are as the following table shows.
+The damping stays above 1 in both gain sets, and at HD-SDI the line is twice as
+long and the loop is faster and more damped.
+
+===========  ==========  ==========  ===============  ===============  ========  =====================
+Gain set     kp          ki          Kp per line      Ki per line^2    Damping   Bandwidth at 3G-SDI
+===========  ==========  ==========  ===============  ===============  ========  =====================
+Acquire      14          15          0.0438           3.42e-4          1.18      about 200 Hz
+Track        10          7           0.00274          1.34e-6          1.18      about 12 Hz
+===========  ==========  ==========  ===============  ===============  ========  =====================
+
+The acquire gains hold until the error stays inside lock_win for 8 EAVs, then
+the track gains apply. A sample beyond unlock_win returns the loop to acquire.
+The loop arithmetic is pipelined over several cycles, including a serial
+divider for the interpolation, with no multicycle exception.
+
+
+5 Rate detection
+================
+
+dsync_rate sits on VDD beside the demapper and uses the Cm that dsync_jc
+accepts. It averages 2^L frames (L = 0 to 6, default 2), decides after the
+first 2^L frames and keeps deciding after every 2^L. At five channels the
+mean Cm of 3G-SDI and 3G-SDI / 1.001 differ by about 11 bytes at Cm = 11,401,
+and a received Cm lies within 1 byte of its mean, so four frames are enough.
+Four programmable windows have defaults for the nominal server rate, at which
+each channel has 1/NUM_CHAN of the beats. The register bank derives their
+reset values from NUM_CHAN, and a preset can force the rate code. Because the
+detector is always on and
+reset by core reset only, a switched channel that returns finds its rate at
+once. Until a rate is found the channel sends nothing. The rules are given in
+the Interface Specification, section 6.4.
+
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+The block has two clocks, which are asynchronous to each other, as the
+following table shows.
+
+=========  ==========================================  ==================================================
+Clock      Period                                      Logic
+=========  ==========================================  ==================================================
+clk_core   6.451 ns (155 MHz), 40 ns in shift          Payload, demapper, channels, registers, snapshot
+clk_ring   40 ns (25 MHz), 40 ns in shift              Ring node and the ring side of the crossings
+=========  ==========================================  ==================================================
+
+6.2 Crossings
+-------------
+
+A write crosses from clk_ring to clk_core as address and data held stable in
+clk_ring registers and qualified by a toggle handshake through dsync_sync, and
+is posted. The core applies it and toggles an acknowledgement back. A write
+that arrives while the previous one is in flight is answered retry. Register
+values and status cross the other way as a snapshot. The ring side requests
+one by a toggle, the core captures every readable register in one cycle into
+a held bank and acknowledges. When the acknowledgement arrives the ring side
+copies the held bank into a bank of its own, and it answers reads from that
+copy through its address mux, so a read samples only clk_ring flip-flops.
+Requests repeat back to back, about every 4 to 5 clk_ring cycles. Every
+crossing path has
+set_max_delay of at most 6.4 ns with the clock latency ignored, and a false
+path for hold.
+
+The halves of every handshake are reset together. Each half is reset by its
+own domain's reset and by the other domain's reset synchronized into its own
+clock, and the ring side sends no request until both halves are out of reset.
+Without this, a reset of one domain alone produces writes. After an odd number
+of writes the ring's request toggle stands at 1. A core reset alone returns
+the core's copy to 0 and, when it ends, the core sees a difference and applies
+the held address and data once more. If the last write was sw_iso = 0, the
+repeated write undoes the clamp that the reset had just set. A ring reset
+alone has the opposite effect on the ring's copy.
+
+A read is answered only from a fresh snapshot, and otherwise with retry. The
+snapshot stops being fresh when a write is posted and during either reset, and
+becomes fresh when a snapshot whose capture began after the last write had
+landed and after both resets had ended has arrived. Without this rule a read
+could return the value from before its own write after the write was marked
+done, and the first read after either reset could return a value held from
+before it.
+
+6.3 Resets
+----------
+
+rst_core_n and rst_ring_n are active low, asserted asynchronously and released
+through a dsync_rsync in their own domain. The configuration registers live in
+clk_core and the ring node only carries accesses to them.
+
+A core reset alone returns the datapath and the configuration to their
+defaults, drops payload beats and sends valid low until it ends. The ring keeps
+forwarding packets and answers accesses to the core with status 3 (not ready).
+A ring reset alone clears the node and both halves of its handshakes. Packets
+in the node are lost, and the channels keep running with the configuration
+they have. No port accepts a transfer while the logic behind it is in reset.
+Beats and ring beats in the first two cycles after a reset ends are ignored,
+because the release passes the two-stage synchronizer. The outcomes at the
+ports are given in the Interface Specification, sections 7 and 8.
+
+Each channel has a dsync_cgate on clk_core and a channel reset, both sequenced
+by dsync_pwr. The reset request of channel c is chan_en[c] at 0, or sw_rst at 1
+on a switched channel. On a request the channel reset is asserted with the
+clock running, so valid goes low, and the gate closes 4 cycles later. On a
+release the gate opens and the reset is released 4 cycles later, so the
+channel restarts from a clean state. The gates of the switched channels stand
+on the always-on side of the region boundary, so the domain's clock subtree
+starts at an always-on cell.
+
+6.4 Modes
+---------
+
+The three modes are listed in the following table. Every timing limit names
+its modes.
+
+=========  ==============================================  =========================
+Mode       Case analysis                                   Clocks
+=========  ==============================================  =========================
+func       test_mode 0, scan_en 0, clamp enable 0          functional
+func_off   test_mode 0, scan_en 0, clamp enable 1          functional
+shift      test_mode 1, scan_en 1                          both at 40 ns
+=========  ==============================================  =========================
+
+While test_mode is 1 the clamp enable is forced to 0 and every internal reset
+(synchronizer outputs, sw_rst, channel resets) follows its reset pin. Shift
+therefore holds them constant and the PD_SW chains shift through their clamps.
+Shift needs VDD_SW on.
+
+
+7 Power domains
+===============
+
+Supplies are VDD, VDD_SW and VSS. PD_AON holds everything but the switched
+channels, which form PD_SW with their SRAMs (Interface Specification,
+section 1). The UPF file states the domains, supplies, power states and the
+isolation strategy. It notes that isolation is
+done by the instantiated dsync_clamp cells because the library has no
+isolation cells.
+
+Every PD_SW output passes a dsync_clamp on VDD. The RTL has 124 clamps per
+switched channel: ser_valid, ser_data[39:0], ser_freq[31:0] and the bits of
+the status vector that the channel drives (status[63:32], [29:16] and [4:0]).
+The other bits of the status vector are tied to 0 on the always-on side. The
+scan outputs of the PD_SW chains get their clamps when the chains are
+stitched. The clamp enable is sw_iso (reset value 1)
+synchronized into clk_core and forced to 0 in test mode. A clamped output is 0,
+so valid is low. sw_rst (reset value 1) holds the switched channels in reset.
+The ring node, the register bank, the rate detectors and all domain control are
+on VDD, so the ring stays closed with the domain off. A status read of a
+clamped channel returns 0 in the channel's own fields and STATUS[16] says why.
+
+The power-down sequence is sw_iso = 1, chan_en = 0, sw_rst = 1, then VDD_SW
+is removed. The power-up sequence restores VDD_SW, sets chan_en, releases
+sw_rst and clears sw_iso. The channels hold valid low until they start, so no
+wait on status is needed. The steps through the ring are given in the
+Interface Specification, section 9.
+
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is an L of width W and height H whose north-east quarter (W/2 by
+H/2) is left to the demultiplexer's SRAM field. The notch holds no rows,
+cells, wires or grid. At NUM_CHAN = 5, with about 1.55 mm2 of synthesized
+cells and 1.86 mm2 of SRAM at 62% utilization, the L is about 5.5 mm2, so
+W = H is about 2.71 mm (section 13.1). These are estimates. The floorplan
+script sizes the outline from the synthesized netlist and sets the final
+figure.
+
+8.2 Channel tiles
+-----------------
+
+The L is laid out as channel tiles along its two arms, with the shared logic
+in the south-west corner and along the notch. A tile holds its channel's four
+SRAMs as two back-to-back pairs. The two macros of a pair abut on their
+pinless edges, so both long pin edges face logic. The pairs stand 150 um apart with logic between them. The
+halo is 40 um on the pin edges and 10 um at the ends. With its halos and the
+gap a tile's SRAM block measures 804.5 um by 705.1 um, and a tile is at least
+20 um larger on each side of the block for the DOUT registers and the
+channel's wiring. No macro faces the back of another, because stacked SRAMs
+with 40 um channels were found to fail global routing in this kit. DOUT
+registers sit just outside the halo in line with their pins.
+
+At five channels the three tiles on VDD are stacked down the west side of the
+L, each 0.745 mm tall with its macros lying (R0 and MX). The two tiles in
+R_SW stand side by side in the south arm, each 0.745 mm wide with its macros
+upright (R90 and R270), so that R_SW takes no more of the south arm than its
+two SRAM blocks need. The arms are 1.355 mm wide, which holds one SRAM block
+across but not two.
+
+The areas follow the data flow, as the following table shows for NUM_CHAN = 5
+and W = H = 2.71 mm. Coordinates are in mm from the south-west corner. The
+table is an estimate derived in section 13.1, and the floorplan script sets
+the final boxes.
+
+==========  ===============================================  ================================================  =====
+Area        Place                                            Contents                                          mm2
+==========  ===============================================  ================================================  =====
+Tile 0      x 0 to 1.09, y 1.965 to 2.71                     Channel 0                                         0.81
+Tile 1      x 0 to 1.09, y 1.22 to 1.965                     Channel 1                                         0.81
+Tile 2      x 0 to 1.09, y 0.475 to 1.22                     Channel 2                                         0.81
+Shared      x 0 to 1.17, y 0 to 0.475, and a column along    Ring node and register bank at the west edge,     0.99
+            the west edge of the notch, x 1.09 to 1.355,     domain control and the output registers of
+            y 0.475 to 2.71 (to x 1.17 only below y 1.355)   channels 0 to 2 at the south edge; demapper,
+                                                             rate detectors and bus repeaters at the notch's
+                                                             inner corner
+R_SW        x 1.21 to 2.70, y 0.04 to 1.31                   Tiles of channels 3 and 4 side by side, 0.745 mm  1.89
+                                                             wide each, on VDD_SW
+Strips      Along the south, west and north sides of R_SW    Clamp rows, switched channels' output pins below  0.18
+                                                             them, payload pin corridor
+==========  ===============================================  ================================================  =====
+
+At these sizes the logic stands at about 60% of the free area in the tiles on
+VDD, about 56% in the shared area and about 41% in R_SW, outside the SRAM
+keep-outs.
+
+The broadcast bus runs from the demapper west into tiles 2, 1 and 0 and east
+through the north strip into R_SW, past the clamp rows, to channels 3 and 4.
+Its S4 register has one copy for each side at the split. Payload pins lie
+within 300 um of the inner corner on both notch edges, and the payload wires
+reach the demapper through the corridor in the north strip of R_SW.
+
+8.3 Pins and layers
+-------------------
+
+At NUM_CHAN = 5 and NUM_SCAN = 32 the block has 652 signal pins: 365 on the
+south edge (5 x 73 for ser_valid, ser_data and ser_freq), 183 at the notch and
+104 on the west edge. The pin edges are given in the following table.
+
+======================================================  =============================================================
+Ports                                                   Edge
+======================================================  =============================================================
+pl_valid, pl_fp, pl_chan, pl_data, pl_jc                Both inner edges of the notch, within 300 um of the inner corner
+clk_core, rst_core_n                                    The notch's inner corner
+ser_valid, ser_data, ser_freq                           South, channel by channel from west (channel 0) to east
+ring_in_*, ring_out_*, clk_ring, rst_ring_n             West
+scan_en, test_mode, scan_in, scan_out                   West
+======================================================  =============================================================
+
+Routing uses Metal1 to Metal5 and TopMetal1. TopMetal2 belongs to the chip.
+The SRAMs block Metal1 to Metal4 over their area.
+
+
+9 Power grid and IR drop
+========================
+
+Metal1 rails follow the rows. Metal4 straps run vertically over the logic,
+Metal5 straps run horizontally over everything and cross the SRAMs' Metal4
+supply pins, and TopMetal1 straps run vertically. TopMetal2 is the chip's. At five channels it
+drops VDD at six taps and VDD_SW at four, with VSS beside each of the ten.
+The tap positions are given in the Qomolangma-DSYNC Integration Notes,
+section 2. R_SW has its own VDD_SW straps on every layer, VSS is one net
+joined in metal across the boundary, and no VDD strap passes through R_SW.
+The clamp rows in the strips take VDD from the Metal5 straps of the shared
+area.
+
+The limit is 2% per rail at 1.25 times the peak workload's power, so each
+rail is held to 1.6% at the workload's own power (section 13.4). The block is
+one flat level, so its whole limit applies from the TopMetal2 taps down to the
+cells. The drop in the chip's network above the taps is the chip's share and
+adds to it. The power comes from the workload run's activity on the routed
+netlist.
+
+
+10 Scan
+=======
+
+Mux-D scan uses sg13g2_sdfrbp. Chains never cross a clock or power domain.
+The groups are the clk_core logic in PD_AON, the clk_core logic in PD_SW (per
+switched channel) and the clk_ring logic. Flops are swapped after the
+floorplan and stitched by location after global placement. No chain holds
+more than 1,000 flops, which keeps NUM_SCAN at 32 (section 14). No
+chain ends on a synchronizer's first stage. Clock gates pass the clock while
+scan_en is 1. In the RTL scan_out is tied to 0, and the stitched chains drive
+it through a gate on test_mode, so the functional modes see a constant.
+
+
+11 Verification plan
+====================
+
+The specification and the reference model come before the RTL. The
+self-checking testbench is written from this specification and the Interface
+Specification by someone other than the RTL's author. It builds and runs in
+the simulator and in Verilator. Its runs are chosen by ``+test=NAME`` and are
+listed in the following table. Together they stay under 40 s.
+
+=============  =====================================================================================
+Run            Stimulus and checks
+=============  =====================================================================================
+workload       Every channel at 3G-SDI with maximum-toggle payload and one beat every cycle. Prints
+               FIGURE payload_words_per_cycle and FIGURE pair_rate_mps and gives the activity for
+               power. The first figure counts, over a window after every channel has started, the
+               beats offered whose bytes all came out of their serializer ports intact and in order,
+               divided by the window's cycles. Traffic continues until those bytes are out. The
+               second is the slowest channel's rate over the same window.
+mix            Channels at different rates and in an uneven interleave that keeps to the arrival
+               bound, with bursts that repeat with the frame. Checks data, lock and a steady FW.
+jc_errors      Corrupted CRC-8 and CRC-5, II and DI steps, out-of-range Cm. Checks Cm, counters and
+               flags against the model.
+rates          All four rate codes, the preset and a change of window. Checks rate code, FW_nom
+               and the time to the first decision.
+reset_core     Core reset alone in mid-traffic and during a write in flight. Checks outputs at 0,
+               no write repeated, a beat and a ring access in the first cycle after it ends.
+reset_ring     Ring reset alone in mid-traffic and during a write in flight. Checks that all
+               channels keep their output, the write is applied whole or not at all, and a ring
+               access in the first cycle after it ends.
+domain         Power-down and power-up of PD_SW through the ring while the channels on VDD carry video.
+overflow       Arrival outside the bound, driving overflow and underflow. Checks flags, restart
+               count and a clean restart.
+ring_access    Reads after writes, back-to-back writes, unknown addresses, read-only registers,
+               write-1-to-clear against a flag event, status of a clamped channel.
+chan_enable    A channel disabled and enabled mid-stream. Checks valid low within the limit, a clean
+               restart and the other channels undisturbed.
+=============  =====================================================================================
+
+Every run checks on every beat that its bytes reach the write port 6 cycles
+after the port, that each frame's byte count at the write port equals its Cm,
+that each channel's output stream equals its data bytes, and that the error
+flags of the live channels stay clear after a normal start.
+
+The project's own scripts cover the rest, as the following table shows. The
+last column says whether the script exists.
+
+==============================  ==================================================================  ==========
+Script                          Checks                                                              Exists
+==============================  ==================================================================  ==========
+Scan shift simulation           A pattern shifted through every chain, PD_SW chains included        yes
+Four-state reset check          No control output unknown after reset                               no
+Four-state domain run           PD_SW forced unknown while off, then restored, with the lower       no
+                                channels carrying video, under 50,000 cycles. Nothing unknown past
+                                a clamp, no errors on the live channels, the returning channels
+                                resume output.
+Clamp check                     Every PD_SW output passes a clamp on the always-on side, on the     yes
+                                final netlist
+Floorplan targets check         Utilization over the L and per area, keep-outs, halos, macro        yes
+                                orientation, pin sides, routing layers, chains
+Port timing check               Port-register skew and insertion delay                              no
+IR figures                      Static drop per rail at 1.25 times the workload's power             no
+==============================  ==================================================================  ==========
+
+What has been run is as follows. The RTL exists, and the testbench holds the
+ten runs of the first table. The trial synthesis at NUM_CHAN = 4 has been run,
+and its netlist was proven equivalent to the RTL (section 14). The reference
+model's self-test (``python3 model/dsync_model.py --selftest``) passes. No
+synthesis at NUM_CHAN = 5 and no layout run has a run record yet, so the scan
+shift simulation, the clamp check on the final netlist and the floorplan
+targets check have nothing to run on.
+
+
+12 Reference model
+==================
+
+The reference model is a Python 3 program using the standard library only.
+It takes NUM_CHAN as a parameter (``--num-chan``, default 5). It gives the
+data positions of the sigma-delta rule, JC encode and decode
+with both CRCs, compaction and packing into 64-bit words, an SDI-like stream
+generator (lines of 1,100 pairs with EAV and SAV, scrambled and NRZI-coded),
+TRS detection on the descrambled stream, the mean Cm at the nominal server
+rate and the window defaults for any NUM_CHAN, the rate decision, one loop
+sample and the nominal frequency words. Its self-test checks its own
+consistency and the window defaults at five channels.
+It can write the JC vectors and a short stream used by the testbench into
+tests/cases/.
+
+
+13 Main sizes and margins
+=========================
+
+13.1 Area
+---------
+
+The area is derived in the following table for NUM_CHAN = 5 from the trial
+synthesis at NUM_CHAN = 4. Every figure in it is an estimate.
+
+==========================================================  ================
+Item                                                        Value
+==========================================================  ================
+Cells at N = 5 (section 14)                                 83,000 to 84,000
+Area of one cell, 1.342 mm2 / 71,879 cells (trial)          18.7 um2
+Cell area as synthesized, 83,500 x 18.7 um2                 1.55 mm2
+SRAMs, 20 x 0.0932 mm2                                      1.86 mm2
+L at 62% utilization, (1.55 + 1.86) / 0.62                  5.5 mm2
+Side of the L, sqrt(5.5 / 0.75)                             2.71 mm
+Four macros with halos, 2 x (804.5 um x 317.6 um)           0.51 mm2
+Channel cells, 9,750 x 18.7 um2                             0.18 mm2
+Shared cells, 1.55 - 5 x 0.18                               0.65 mm2
+Logic density outside the keep-outs, 1.55 / (5.5 - 2.55)    53%
+Tile at that density, 0.51 + 0.18 / 0.53                    0.85 mm2
+R_SW with two upright tiles, 1.49 mm x 1.27 mm              1.89 mm2
+Tile on VDD after R_SW and the strips, 1.09 mm x 0.745 mm   0.81 mm2
+Cells after scan, tree and repair, 1.55 x 1.28 to 1.36      2.0 to 2.1 mm2
+Utilization over the L after scan, tree and repair          70 to 72%
+==========================================================  ================
+
+The L is sized on the synthesized cell area, as the floorplan script does.
+Scan flops (+11 to 13%), the clock tree and repair (+15 to 20%) then raise the
+utilization over the L to about 70%.
+
+13.2 SRAM read path
+-------------------
+
+The read path from the SRAM clock to the DOUT register is budgeted in the
+following table at the slow corner.
+
+==========================================================  ================
+Item                                                        ns
+==========================================================  ================
+Period                                                      6.451
+Setup uncertainty, 3%                                       -0.194
+Clock to DOUT, slowest of the kit's views                   -5.30
+OCV, 5% of clock to DOUT                                    -0.27
+Register setup and wire, estimate                           -0.25
+Margin with both clocks from the same tree level            0.44
+Early SRAM clock                                            +0.4 to +0.6
+Margin                                                      0.84 to 1.04
+==========================================================  ================
+
+At the fast corner clock to DOUT is 1.88 ns, so the read path has no setup
+concern there. Its hold is met by the SRAM's own clock to DOUT.
+
+13.3 Hold into the SRAM
+-----------------------
+
+Hold into the SRAM inputs is budgeted in the following table. DIN hold is
+0.93 to 1.06 ns at the slow corner and 0.41 ns at the fast one, and A_ADDR
+hold is 0.9 ns at the slow corner.
+
+==========================================================  ==============  ==============
+Item                                                        Slow, ns        Fast, ns
+==========================================================  ==============  ==============
+Hold required at the SRAM pin (DIN)                         1.06            0.41
+Early SRAM clock                                            -0.40           -0.20 (estimate)
+Hold uncertainty                                            +0.05           +0.05
+Required data delay after the launching edge                0.71            0.26
+Clock to Q of the input register and wire, estimate         0.55            0.25
+Short by, without delay cells                               0.16            0.01
+==========================================================  ==============  ==============
+
+One delay cell on each data and address input closes this at both corners,
+with margin at the fast one. That is about 75 cells per bank, 300 per channel
+and 1,500 in all at five channels, placed outside the halo. Without the early
+clock a register beside the macro would miss hold by 0.36 to 0.55 ns at the
+slow corner and by about 0.15 ns at the fast one, on 1,440 pins at five
+channels. The write side can afford the
+early clock, since its setup check keeps more than 4 ns of margin with a delay
+cell in the path.
+
+
+13.4 IR budget
+--------------
+
+The limit of 2% at 1.25 times the peak workload's power equals
+2% / 1.25 = 1.6% at the workload's own power, because static drop is
+proportional to current. At the nominal supply of 1.2 V this is 19.2 mV per
+rail, VDD, VDD_SW and VSS each. The limits file holds 1.6%.
+
+13.5 Fill and arrival
+---------------------
+
+The arrival bound and the fill range are derived as follows. Let d(t) be the
+deviation of a channel's arrival from its average rate, with
+``|d(t)| <= 1,792`` bytes. Reading starts at F = TARGET at a time t0. The
+loop holds the expected fill, which follows the average arrival, near TARGET,
+so afterwards F = TARGET + d(t) - d(t0) at worst. The swing is therefore up to
+2 x 1,792 = 3,584 bytes either way, and the margins are as the following table
+shows.
+
+==========================================================  ================
+Item                                                        Bytes
+==========================================================  ================
+Capacity, 1,024 words of 8 bytes                            8,192
+Overflow threshold                                          8,128
+TARGET, default                                             4,096
+Lowest fill, 4,096 - 3,584                                  512
+Highest fill, 4,096 + 3,584                                 7,680
+Margin to underflow (up to 7 bytes not yet readable)        505
+Margin to overflow                                          448
+==========================================================  ================
+
+The overflow threshold stands 64 bytes below the capacity to cover the two
+words a cycle written between the fill comparison and the write. With a bound
+of 2,048 bytes the swing would be 4,096 bytes either way and would reach both
+0 and 8,192. For example, a 3G-SDI channel that receives 570 of its beats back
+to back once a frame, and falls behind for the rest of the frame, swings from
+2,048 bytes behind its average to 2,048 ahead. Started at one extreme, its fill
+reaches 0 or 8,192 in every frame. The bound is therefore 1,792 bytes.
+
+
+14 Trial synthesis
+==================
+
+The trial synthesis ran on the RTL at NUM_CHAN = 4 and NUM_SCAN = 32 with the
+project's synthesis step (``make synth``) at the slow corner (1.08 V, 125 C).
+It gave 78,753 cells with synthesis buffers and ties and 17,456 registers, and
+met the 6.451 ns clock in its own layout estimate with 0.05 ns to spare. Its
+netlist was proven equivalent to the RTL with the SRAMs as black boxes. The
+counts below leave synthesis buffers and ties out and come from the netlist by
+instance path.
+
+The trial gave 71,879 cells, far under the planned 105,000. One more channel
+adds about 9,750 cells, a rate detector of about 430 and the register bank's
+share of a channel, so NUM_CHAN = 5 gives about 83,000 to 84,000 cells, the
+nearest to the planned size in the range 2 to 5. NUM_CHAN is therefore 5, with
+twenty SRAMs. The figures for five channels are
+estimates and stay so until the synthesis at NUM_CHAN = 5 has its run record,
+which fills the last column of the following table.
+
+==================================  ===============  ======================  ==========================
+Item                                Plan             Trial, NUM_CHAN = 4     Synthesis, NUM_CHAN = 5
+==================================  ===============  ======================  ==========================
+Shared units, cells                 38,000           32,890                  not yet recorded
+Per channel, cells                  17,300           9,706 to 9,813          not yet recorded
+Total, cells                        105,000          71,879                  not yet recorded (estimate
+                                                                             83,000 to 84,000)
+Flip-flops                                           17,450                  not yet recorded (estimate
+                                                                             about 20,000)
+Cell area without buffers           1.9 mm2          1.342 mm2               not yet recorded (estimate
+                                                                             1.55 mm2)
+SRAMs                               16               16                      20
+NUM_CHAN                            4                4                       5
+NUM_SCAN                            32               32                      32
+==================================  ===============  ======================  ==========================
+
+Of the trial's cell area, flip-flops take 0.856 mm2, other logic 0.486 mm2
+and synthesis buffers 0.062 mm2. The SRAMs add 1.491 mm2. With about 20,000
+flip-flops at five channels the chains hold about 630 each, so NUM_SCAN stays
+32.
+
+The trial found paths of 26 to 36 gate levels, beyond the 25 of section 1.2,
+in dsync_loop (error, frequency word sum, integral), in dsync_linebuf (fill
+from the bus Cm and the combining count), in dsync_rate (Cm sum) and in
+dsync_jc (lane table). Each needs a further pipeline stage. Static timing of
+the netlist without wires put the worst clk_core path on the SRAM read path,
+from DOUT to its capture register, at +0.65 ns (section 13.2).
