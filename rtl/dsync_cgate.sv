@@ -1,0 +1,18 @@
+// -----------------------------------------------------------------------------
+// dsync_cgate.sv  Clock gate with scan enable
+// -----------------------------------------------------------------------------
+module dsync_cgate (
+  input  logic clk,
+  input  logic en,
+  input  logic test_en,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .GCLK (gclk),
+    .GATE (en),
+    .CLK  (clk),
+    .SCE  (test_en)
+  );
+
+endmodule

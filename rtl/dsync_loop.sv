@@ -1,0 +1,330 @@
+// -----------------------------------------------------------------------------
+// dsync_loop.sv  Fill-driven second-order loop and frequency word
+// -----------------------------------------------------------------------------
+
+module dsync_loop (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    input  logic        writing,
+    input  logic        running,
+    input  logic        rate_valid,
+    input  logic [1:0]  rate_code,
+
+    input  logic        frame_pulse,
+    input  logic [13:0] frame_cm,
+    input  logic [15:0] frame_bytes,
+    input  logic [13:0] fill,
+    input  logic        eav,
+
+    input  logic [13:0] cfg_target,
+    input  logic [15:0] cfg_gain,
+    input  logic [31:0] cfg_lockwin,
+
+    output logic [31:0] frequency,
+    output logic        locked,
+    output logic        lock_lost
+);
+
+    typedef enum logic [3:0] {
+        IDLE,
+        MULTIPLY,
+        PREPARE,
+        DIVIDE,
+        QUOTIENT,
+        OFFSET,
+        ERROR,
+        SATURATE,
+        INTEGRAL,
+        ADD,
+        UPDATE
+    } step_t;
+
+    localparam logic [39:0] INTEGRAL_MAX = 40'h7F_FFFF_FFFF;
+    localparam logic [39:0] INTEGRAL_MIN = 40'h80_0000_0000;
+
+    step_t        step;
+    step_t        after;
+    logic [4:0]   count;
+
+    logic [15:0]  elapsed;
+    logic [15:0]  period;
+    logic [1:0]   pulses;
+    logic [13:0]  cm_current;
+    logic [15:0]  elapsed_now;
+    logic [15:0]  period_now;
+    logic [1:0]   pulses_now;
+    logic [13:0]  cm_now;
+
+    logic [31:0]  nominal;
+    logic         sample;
+    logic         sampled;
+    logic         divided;
+    logic [13:0]  sample_fill;
+    logic [15:0]  sample_bytes;
+    logic [14:0]  offset;
+    logic [3:0]   kp;
+    logic [3:0]   ki;
+    logic [15:0]  multiplicand;
+    logic [16:0]  product_sum;
+    logic [29:0]  work;
+    logic [15:0]  divisor;
+    logic [15:0]  remainder;
+    logic [16:0]  trial;
+    logic         trial_fits;
+    logic         saturated;
+    logic [15:0]  quotient;
+
+    logic [18:0]  error;
+    logic [18:0]  magnitude;
+    logic [41:0]  error_total;
+    logic [41:0]  error_wide;
+    logic [39:0]  integral;
+    logic [41:0]  total;
+    logic [41:0]  addend;
+    logic         carry;
+    logic [14:0]  digit_sum;
+    logic [2:0]   hits;
+
+    // Nominal frequency words
+    always_comb begin
+        case (rate_code)
+            2'd0:    nominal = 32'h7AA1_DBAA;
+            2'd1:    nominal = 32'h7A82_7EDE;
+            2'd2:    nominal = 32'h3D50_EDD5;
+            default: nominal = 32'h3D41_3F6F;
+        endcase
+    end
+
+    // Frame timing
+    assign elapsed_now = frame_pulse ? 16'd0 : elapsed;
+    assign period_now  = frame_pulse ? elapsed : period;
+    assign pulses_now  = (frame_pulse && pulses != 2'd2) ? pulses + 2'd1 : pulses;
+    assign cm_now      = frame_pulse ? frame_cm : cm_current;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            elapsed    <= 16'd0;
+            period     <= 16'd0;
+            pulses     <= 2'd0;
+            cm_current <= 14'd0;
+        end else if (!writing) begin
+            elapsed    <= 16'd0;
+            period     <= 16'd0;
+            pulses     <= 2'd0;
+            cm_current <= 14'd0;
+        end else begin
+            period     <= period_now;
+            pulses     <= pulses_now;
+            cm_current <= cm_now;
+            if (elapsed_now != 16'hFFFF) begin
+                elapsed <= elapsed_now + 16'd1;
+            end
+        end
+    end
+
+    // An EAV that arrives while the previous sample is still in work is skipped.
+    assign sample = eav & running & (step == IDLE);
+
+    // Multiplication step, product high half plus multiplicand
+    assign product_sum = {1'b0, work[29:14]} + (work[0] ? {1'b0, multiplicand} : 17'd0);
+
+    // Restoring division step
+    assign trial      = {remainder, work[29]};
+    assign trial_fits = trial >= {1'b0, divisor};
+
+    // Expected count saturates at 16 bits
+    assign quotient = saturated ? 16'hFFFF : work[15:0];
+
+    // Error terms
+    assign offset      = {1'b0, sample_fill} - {1'b0, cfg_target};
+    assign error_total = {{23{total[18]}}, total[18:0]};
+    assign error_wide  = {{23{error[18]}}, error};
+
+    // All wide sums run 14 bits a cycle, lowest digit first, through total.
+    assign digit_sum = {1'b0, total[13:0]} + {1'b0, addend[13:0]} + {14'd0, carry};
+
+    // Sample sequence
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            step         <= IDLE;
+            after        <= IDLE;
+            count        <= 5'd0;
+            sampled      <= 1'b0;
+            sample_fill  <= 14'd0;
+            sample_bytes <= 16'd0;
+            divided      <= 1'b0;
+            kp           <= 4'd0;
+            ki           <= 4'd0;
+            multiplicand <= 16'd0;
+            work         <= 30'd0;
+            divisor      <= 16'd0;
+            remainder    <= 16'd0;
+            saturated    <= 1'b0;
+            error        <= 19'd0;
+            magnitude    <= 19'd0;
+            integral     <= 40'd0;
+            total        <= 42'd0;
+            addend       <= 42'd0;
+            carry        <= 1'b0;
+            hits         <= 3'd0;
+            locked       <= 1'b0;
+            lock_lost    <= 1'b0;
+            frequency    <= 32'd0;
+        end else if (!running) begin
+            step      <= IDLE;
+            sampled   <= 1'b0;
+            integral  <= 40'd0;
+            hits      <= 3'd0;
+            locked    <= 1'b0;
+            lock_lost <= 1'b0;
+            frequency <= rate_valid ? nominal : 32'd0;
+        end else begin
+            lock_lost <= 1'b0;
+
+            // The fill comes from registered counts one cycle behind the bytes.
+            sampled <= sample;
+            if (sampled) begin
+                sample_fill <= fill;
+            end
+
+            case (step)
+                IDLE: begin
+                    if (sample) begin
+                        sample_bytes <= frame_bytes;
+                        kp           <= locked ? cfg_gain[11:8] : cfg_gain[3:0];
+                        ki           <= locked ? cfg_gain[15:12] : cfg_gain[7:4];
+                        multiplicand <= elapsed_now;
+                        divisor      <= period_now;
+                        work         <= {16'd0, cm_now};
+                        saturated    <= 1'b0;
+                        divided      <= pulses_now == 2'd2;
+                        count        <= 5'd0;
+                        step         <= (pulses_now == 2'd2) ? MULTIPLY : QUOTIENT;
+                    end
+                end
+
+                // Cm times elapsed cycles, one multiplier bit a cycle
+                MULTIPLY: begin
+                    work  <= {product_sum, work[13:1]};
+                    count <= count + 5'd1;
+                    if (count == 5'd13) begin
+                        count <= 5'd0;
+                        step  <= PREPARE;
+                    end
+                end
+
+                // A quotient of 16 bits or more shows in the top 14 bits alone,
+                // and otherwise they are the remainder before the last 16 bits.
+                PREPARE: begin
+                    saturated <= {2'd0, work[29:16]} >= divisor;
+                    remainder <= {2'd0, work[29:16]};
+                    work      <= {work[15:0], 14'd0};
+                    step      <= DIVIDE;
+                end
+
+                // Divided by the previous frame's cycles, one quotient bit a cycle
+                DIVIDE: begin
+                    remainder <= trial_fits ? 16'(trial - {1'b0, divisor}) : trial[15:0];
+                    work      <= {work[28:0], trial_fits};
+                    count     <= count + 5'd1;
+                    if (count == 5'd15) begin
+                        count <= 5'd0;
+                        step  <= QUOTIENT;
+                    end
+                end
+
+                // e = expected - bytes + fill - target
+                QUOTIENT: begin
+                    total    <= {26'd0, divided ? quotient : sample_bytes};
+                    addend   <= ~{26'd0, sample_bytes};
+                    carry    <= 1'b1;
+                    after    <= OFFSET;
+                    step     <= ADD;
+                end
+
+                OFFSET: begin
+                    addend <= {{27{offset[14]}}, offset};
+                    carry  <= 1'b0;
+                    after  <= ERROR;
+                    step   <= ADD;
+                end
+
+                // Error, its magnitude and the integral step
+                ERROR: begin
+                    error     <= total[18:0];
+                    magnitude <= total[18] ? 19'd0 - total[18:0] : total[18:0];
+                    total     <= {{2{integral[39]}}, integral};
+                    addend    <= error_total <<< ki;
+                    carry     <= 1'b0;
+                    after     <= SATURATE;
+                    step      <= ADD;
+                end
+
+                // Integral saturates at 40 bits, lock detector, proportional step
+                SATURATE: begin
+                    if (total[41:39] != {3{total[41]}}) begin
+                        integral <= total[41] ? INTEGRAL_MIN : INTEGRAL_MAX;
+                    end else begin
+                        integral <= total[39:0];
+                    end
+                    if (!locked) begin
+                        if (magnitude <= {3'd0, cfg_lockwin[15:0]}) begin
+                            hits <= hits + 3'd1;
+                            if (hits == 3'd7) begin
+                                locked <= 1'b1;
+                            end
+                        end else begin
+                            hits <= 3'd0;
+                        end
+                    end else if (magnitude > {3'd0, cfg_lockwin[31:16]}) begin
+                        locked    <= 1'b0;
+                        lock_lost <= 1'b1;
+                        hits      <= 3'd0;
+                    end
+                    total  <= {10'd0, nominal};
+                    addend <= error_wide <<< kp;
+                    carry  <= 1'b0;
+                    after  <= INTEGRAL;
+                    step   <= ADD;
+                end
+
+                INTEGRAL: begin
+                    addend <= {{10{integral[39]}}, integral[39:8]};
+                    carry  <= 1'b0;
+                    after  <= UPDATE;
+                    step   <= ADD;
+                end
+
+                // Three digits, total and addend shift down
+                ADD: begin
+                    total  <= {digit_sum[13:0], total[41:14]};
+                    addend <= {14'd0, addend[41:14]};
+                    carry  <= digit_sum[14];
+                    count  <= count + 5'd1;
+                    if (count == 5'd2) begin
+                        count <= 5'd0;
+                        step  <= after;
+                    end
+                end
+
+                // Frequency word held within 32 bits
+                UPDATE: begin
+                    if (total[41]) begin
+                        frequency <= 32'd0;
+                    end else if (total[40:32] != 9'd0) begin
+                        frequency <= 32'hFFFF_FFFF;
+                    end else begin
+                        frequency <= total[31:0];
+                    end
+                    step <= IDLE;
+                end
+
+                default: begin
+                    step <= IDLE;
+                end
+            endcase
+        end
+    end
+
+endmodule

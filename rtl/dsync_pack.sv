@@ -1,0 +1,127 @@
+// -----------------------------------------------------------------------------
+// dsync_pack.sv  Byte residue and word packer for one channel
+// -----------------------------------------------------------------------------
+
+module dsync_pack #(
+    parameter int CHAN = 0
+) (
+    input  logic         clk,
+    input  logic         rst_n,
+
+    input  logic         bus_valid,
+    input  logic [2:0]   bus_chan,
+    input  logic         bus_fp,
+    input  logic [13:0]  bus_cm,
+    input  logic [4:0]   bus_count,
+    input  logic [127:0] bus_data,
+
+    input  logic         rate_valid,
+    input  logic         restart,
+
+    output logic         writing,
+    output logic [4:0]   accept_count,
+    output logic [1:0]   write_valid,
+    output logic [9:0]   write_word,
+    output logic [63:0]  write_data0,
+    output logic [63:0]  write_data1,
+
+    output logic         frame_pulse,
+    output logic [13:0]  frame_cm,
+    output logic [15:0]  frame_bytes
+);
+
+    localparam logic [2:0] CHAN_ID = 3'(CHAN);
+
+    logic         beat_match;
+    logic         start;
+    logic         stop;
+    logic         accept;
+    logic [183:0] combine;
+    logic [4:0]   combine_count;
+    logic [2:0]   residue_count;
+    logic [55:0]  residue;
+    logic [183:0] residue_wide;
+    logic [183:0] aligned;
+    logic [183:0] combine_next;
+    logic [4:0]   count_next;
+    logic [9:0]   word_pointer;
+    logic [16:0]  frame_sum;
+
+    // Beat selection
+    assign beat_match   = bus_valid & (bus_chan == CHAN_ID);
+    assign start        = beat_match & bus_fp & (bus_cm != 14'd0) & rate_valid & ~writing & ~restart;
+    assign stop         = restart | ~rate_valid | (beat_match & (bus_cm == 14'd0));
+    assign accept       = beat_match & (writing | start) & ~stop;
+    assign accept_count = accept ? bus_count : 5'd0;
+
+    // Complete words
+    assign write_valid[0] = combine_count[4] | combine_count[3];
+    assign write_valid[1] = combine_count[4];
+    assign write_word     = word_pointer;
+    assign write_data0    = combine[183:120];
+    assign write_data1    = combine[119:56];
+
+    // Residue behind the complete words
+    assign residue_count = combine_count[2:0];
+
+    always_comb begin
+        case (combine_count[4:3])
+            2'd0:    residue = combine[183:128];
+            2'd1:    residue = combine[119:64];
+            default: residue = combine[55:0];
+        endcase
+    end
+
+    // Residue first, then the new bytes
+    assign residue_wide = {residue, 128'd0};
+    assign aligned      = {bus_data, 56'd0} >> {residue_count, 3'b000};
+    assign count_next   = {2'b00, residue_count} + accept_count;
+
+    always_comb begin
+        for (int i = 0; i < 23; i++) begin
+            if (i < int'(residue_count)) begin
+                combine_next[183 - 8 * i -: 8] = residue_wide[183 - 8 * i -: 8];
+            end else begin
+                combine_next[183 - 8 * i -: 8] = aligned[183 - 8 * i -: 8];
+            end
+        end
+    end
+
+    // Bytes of the current frame
+    assign frame_sum = {1'b0, frame_bytes} + {12'd0, accept_count};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            writing       <= 1'b0;
+            combine       <= 184'd0;
+            combine_count <= 5'd0;
+            word_pointer  <= 10'd0;
+            frame_pulse   <= 1'b0;
+            frame_cm      <= 14'd0;
+            frame_bytes   <= 16'd0;
+        end else if (stop) begin
+            writing       <= 1'b0;
+            combine_count <= 5'd0;
+            word_pointer  <= 10'd0;
+            frame_pulse   <= 1'b0;
+            frame_bytes   <= 16'd0;
+        end else begin
+            if (start) begin
+                writing <= 1'b1;
+            end
+            if (accept | write_valid[0]) begin
+                combine <= combine_next;
+            end
+            combine_count <= count_next;
+            word_pointer  <= word_pointer + {8'd0, combine_count[4:3]};
+            frame_pulse   <= accept & bus_fp;
+            if (accept & bus_fp) begin
+                frame_cm    <= bus_cm;
+                frame_bytes <= {11'd0, bus_count};
+            end else if (accept) begin
+                frame_bytes <= frame_sum[16] ? 16'hFFFF : frame_sum[15:0];
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,152 @@
+// -----------------------------------------------------------------------------
+// dsync_pwr.sv  Resets, channel clock gates and domain clamp control
+// -----------------------------------------------------------------------------
+module dsync_pwr #(
+  parameter int NUM_CHAN = 4
+) (
+  input  logic                clk_core,
+  input  logic                clk_ring,
+  input  logic                rst_core_n,
+  input  logic                rst_ring_n,
+  input  logic                test_mode,
+  input  logic                scan_en,
+
+  input  logic [NUM_CHAN-1:0] chan_en,
+  input  logic                sw_iso,
+  input  logic                sw_rst,
+
+  output logic                core_rst_n,
+  output logic                ring_rst_n,
+  output logic                core_link_rst_n,
+  output logic                ring_link_rst_n,
+  output logic                core_ready,
+
+  output logic [NUM_CHAN-1:0] chan_clk,
+  output logic [NUM_CHAN-1:0] chan_rst_n,
+  output logic                clamp_pass,
+  output logic                clamped,
+  output logic                sw_held
+);
+
+  localparam int FIRST_SW = NUM_CHAN - NUM_CHAN / 2;
+  localparam int SEQ_LAST = 3;
+
+  logic                ring_in_core_n;
+  logic                core_in_ring_n;
+  logic                pass_q;
+  logic [NUM_CHAN-1:0] gate_en;
+  logic [NUM_CHAN-1:0] chan_rst_q;
+
+  // reset synchronizers
+  dsync_rsync u_core_rsync (
+    .clk       (clk_core),
+    .rst_n_in  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_rst_n)
+  );
+
+  dsync_rsync u_ring_rsync (
+    .clk       (clk_ring),
+    .rst_n_in  (rst_ring_n),
+    .test_mode (test_mode),
+    .rst_n_out (ring_rst_n)
+  );
+
+  dsync_rsync u_ring_in_core_rsync (
+    .clk       (clk_core),
+    .rst_n_in  (rst_ring_n),
+    .test_mode (test_mode),
+    .rst_n_out (ring_in_core_n)
+  );
+
+  dsync_rsync u_core_in_ring_rsync (
+    .clk       (clk_ring),
+    .rst_n_in  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_in_ring_n)
+  );
+
+  // Each half of a ring to core handshake is reset by either reset, so both halves restart from zero
+  // together and no write is lost or repeated.
+  assign core_link_rst_n = core_rst_n & ring_in_core_n;
+  assign ring_link_rst_n = ring_rst_n & core_in_ring_n;
+  assign core_ready      = core_in_ring_n;
+
+  // clamp enable
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pass_q <= 1'b0;
+    end else begin
+      pass_q <= !sw_iso;
+    end
+  end
+
+  assign clamp_pass = pass_q | test_mode;
+  assign clamped    = !clamp_pass;
+
+  // channel reset and clock gate sequence
+  for (genvar c = 0; c < NUM_CHAN; c++) begin : g_seq
+    logic       request;
+    logic       request_q;
+    logic [1:0] count;
+
+    if (c >= FIRST_SW) begin : g_switched
+      assign request = !chan_en[c] | sw_rst;
+    end else begin : g_always_on
+      assign request = !chan_en[c];
+    end
+
+    // Reset is asserted with the clock running and the gate closes 4 cycles later.
+    // Release runs the other way round.
+    always_ff @(posedge clk_core or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        request_q     <= 1'b1;
+        count         <= '0;
+        gate_en[c]    <= 1'b0;
+        chan_rst_q[c] <= 1'b0;
+      end else begin
+        request_q <= request;
+        if (!gate_en[c]) begin
+          count <= '0;
+          if (!request) begin
+            gate_en[c] <= 1'b1;
+          end
+        end else if (chan_rst_q[c]) begin
+          count <= '0;
+          if (request) begin
+            chan_rst_q[c] <= 1'b0;
+          end
+        end else if (request != request_q) begin
+          count <= '0;
+        end else if (count == 2'(SEQ_LAST)) begin
+          count <= '0;
+          if (request) begin
+            gate_en[c] <= 1'b0;
+          end else begin
+            chan_rst_q[c] <= 1'b1;
+          end
+        end else begin
+          count <= count + 2'd1;
+        end
+      end
+    end
+
+    dsync_cgate u_cgate (
+      .clk     (clk_core),
+      .en      (gate_en[c]),
+      .test_en (scan_en),
+      .gclk    (chan_clk[c])
+    );
+
+    assign chan_rst_n[c] = test_mode ? rst_core_n : chan_rst_q[c];
+  end
+
+  // domain state
+  always_comb begin
+    sw_held = sw_rst;
+    for (int c = FIRST_SW; c < NUM_CHAN; c++) begin
+      sw_held = sw_held & !chan_rst_q[c];
+    end
+  end
+
+endmodule

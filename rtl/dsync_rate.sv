@@ -1,0 +1,105 @@
+// -----------------------------------------------------------------------------
+// dsync_rate.sv  Client rate detector from averaged Cm
+// -----------------------------------------------------------------------------
+module dsync_rate #(
+  parameter int CHAN = 0
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  input  logic                 jc_event,
+  input  logic [2:0]           jc_chan,
+  input  logic [13:0]          jc_cm_next,
+  input  logic                 jc_cm_ok,
+
+  input  logic [2:0]           cfg_rate_log2,
+  input  logic                 cfg_preset_en,
+  input  logic [1:0]           cfg_preset_code,
+  input  logic [3:0][13:0]     cfg_win_lo,
+  input  logic [3:0][13:0]     cfg_win_hi,
+
+  output logic                 rate_valid,
+  output logic [1:0]           rate_code
+);
+
+  logic        take;
+  logic        check;
+  logic        judge;
+  logic [2:0]  log2;
+  logic [6:0]  frame_goal;
+  logic [19:0] cm_sum;
+  logic [6:0]  frames;
+  logic [13:0] cm_mean;
+  logic [3:0]  in_window;
+  logic        found_valid;
+  logic [1:0]  found_code;
+  logic        detect_valid;
+  logic [1:0]  detect_code;
+
+  assign take       = jc_event && jc_chan == 3'(CHAN) && jc_cm_ok;
+  assign log2       = cfg_rate_log2 > 3'd6 ? 3'd6 : cfg_rate_log2;
+  assign frame_goal = 7'd1 << log2;
+
+  // Accumulate
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cm_sum  <= '0;
+      frames  <= '0;
+      check   <= 1'b0;
+      judge   <= 1'b0;
+      cm_mean <= '0;
+    end else begin
+      check  <= take;
+      judge  <= 1'b0;
+      if (take) begin
+        cm_sum <= cm_sum + {6'd0, jc_cm_next};
+        frames <= frames + 7'd1;
+      end else if (check && frames >= frame_goal) begin
+        cm_sum  <= '0;
+        frames  <= '0;
+        cm_mean <= 14'(cm_sum >> log2);
+        judge   <= 1'b1;
+      end
+    end
+  end
+
+  // Windows, lowest code first
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      in_window[w] = cm_mean >= cfg_win_lo[w] && cm_mean <= cfg_win_hi[w];
+    end
+  end
+
+  always_comb begin
+    found_code = 2'd0;
+    for (int w = 3; w >= 0; w--) begin
+      if (in_window[w]) begin
+        found_code = 2'(w);
+      end
+    end
+  end
+
+  assign found_valid = |in_window;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      detect_valid <= 1'b0;
+      detect_code  <= '0;
+    end else if (judge) begin
+      detect_valid <= found_valid;
+      detect_code  <= found_code;
+    end
+  end
+
+  // Preset overrides the detector
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rate_valid <= 1'b0;
+      rate_code  <= '0;
+    end else begin
+      rate_valid <= cfg_preset_en || detect_valid;
+      rate_code  <= cfg_preset_en ? cfg_preset_code : detect_code;
+    end
+  end
+
+endmodule

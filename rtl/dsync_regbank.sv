@@ -1,0 +1,311 @@
+// -----------------------------------------------------------------------------
+// dsync_regbank.sv  Core-side register bank, write apply and snapshot capture
+// -----------------------------------------------------------------------------
+module dsync_regbank #(
+  parameter int NUM_CHAN = 4,
+  parameter int WORDS    = (NUM_CHAN + 1) * 16
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          link_rst_n,
+
+  input  logic                          wr_req,
+  input  logic [15:0]                   wr_addr,
+  input  logic [31:0]                   wr_data,
+  output logic                          wr_ack,
+
+  input  logic                          snap_req,
+  output logic                          snap_ack,
+  output logic [WORDS-1:0][31:0]        snap_bank,
+
+  input  logic                          drop,
+  input  logic                          jc_event,
+  input  logic [2:0]                    jc_chan,
+  input  logic                          jc_crc8_err,
+  input  logic                          jc_crc5_err,
+  input  logic [NUM_CHAN-1:0][13:0]     cur_cm,
+  input  logic [NUM_CHAN-1:0][9:0]      cur_cnd,
+  input  logic [NUM_CHAN-1:0]           rate_valid,
+  input  logic [NUM_CHAN-1:0][1:0]      rate_code,
+  input  logic [NUM_CHAN-1:0][63:0]     chan_status,
+  input  logic [NUM_CHAN-1:0][31:0]     chan_freq,
+  input  logic                          clamped,
+  input  logic                          sw_held,
+
+  output logic [NUM_CHAN-1:0]           cfg_chan_en,
+  output logic                          cfg_sw_iso,
+  output logic                          cfg_sw_rst,
+  output logic [NUM_CHAN-1:0][2:0]      cfg_rate_log2,
+  output logic [NUM_CHAN-1:0]           cfg_preset_en,
+  output logic [NUM_CHAN-1:0][1:0]      cfg_preset_code,
+  output logic [NUM_CHAN-1:0][3:0][13:0] cfg_win_lo,
+  output logic [NUM_CHAN-1:0][3:0][13:0] cfg_win_hi,
+  output logic [NUM_CHAN-1:0][13:0]     cfg_target,
+  output logic [NUM_CHAN-1:0][15:0]     cfg_gain,
+  output logic [NUM_CHAN-1:0][31:0]     cfg_lockwin,
+  output logic [NUM_CHAN-1:0][2:0]      clr_sticky
+);
+
+  localparam int FIRST_SW = NUM_CHAN - NUM_CHAN / 2;
+
+  localparam logic [31:0] ID_VALUE       = 32'h4453_0000 + 32'(NUM_CHAN);
+  localparam logic [13:0] TARGET_RESET   = 14'd4096;
+  localparam logic [15:0] GAIN_RESET     = 16'h7AFE;
+  localparam logic [31:0] LOCKWIN_RESET  = 32'h0400_0100;
+  localparam logic [2:0]  LOG2_RESET     = 3'd2;
+
+  // mean Cm per rate in thousandths of a byte
+  // Each channel has 1/NUM_CHAN of the beats, so a frame lasts 952 * NUM_CHAN cycles at 155 MHz.
+  localparam int MEAN_3G      = 2280194 * NUM_CHAN;
+  localparam int MEAN_3G_1001 = 2277916 * NUM_CHAN;
+  localparam int MEAN_HD      = 1140097 * NUM_CHAN;
+  localparam int MEAN_HD_1001 = 1138958 * NUM_CHAN;
+  localparam int GAP_3G       = MEAN_3G - MEAN_3G_1001;
+  localparam int GAP_HD       = MEAN_HD - MEAN_HD_1001;
+
+  // rate windows: half the gap either side of each mean
+  localparam int LO_0 = (MEAN_3G - GAP_3G / 2) / 1000 + 1;
+  localparam int HI_0 = (MEAN_3G + GAP_3G / 2) / 1000;
+  localparam int LO_1 = (MEAN_3G_1001 - GAP_3G / 2) / 1000 + 1;
+  localparam int HI_1 = (MEAN_3G_1001 + GAP_3G / 2) / 1000;
+  localparam int LO_2 = (MEAN_HD - GAP_HD / 2) / 1000 + 1;
+  localparam int HI_2 = (MEAN_HD + GAP_HD / 2) / 1000;
+  localparam int LO_3 = (MEAN_HD_1001 - GAP_HD / 2) / 1000 + 1;
+  localparam int HI_3 = (MEAN_HD_1001 + GAP_HD / 2) / 1000;
+
+  // code 3 down to 0
+  localparam logic [55:0] WIN_LO_RESET = {14'(LO_3), 14'(LO_2), 14'(LO_1), 14'(LO_0)};
+  localparam logic [55:0] WIN_HI_RESET = {14'(HI_3), 14'(HI_2), 14'(HI_1), 14'(HI_0)};
+
+  logic                    wr_req_sync;
+  logic                    snap_req_sync;
+  logic                    wr_pulse;
+  logic                    snap_pulse;
+  logic [7:0]              wr_page;
+  logic [7:0]              wr_index;
+  logic                    wr_global;
+
+  logic [31:0]             scratch;
+  logic [15:0]             drops;
+  logic [NUM_CHAN-1:0]     crc8_flag;
+  logic [NUM_CHAN-1:0]     crc5_flag;
+  logic [NUM_CHAN-1:0][15:0] crc8_count;
+  logic [NUM_CHAN-1:0][15:0] crc5_count;
+
+  logic [WORDS-1:0][31:0]  readable;
+
+  // write crossing
+  dsync_sync #(.WIDTH(1)) u_wr_sync (
+    .clk   (clk),
+    .rst_n (link_rst_n),
+    .d     (wr_req),
+    .q     (wr_req_sync)
+  );
+
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      wr_ack <= 1'b0;
+    end else begin
+      wr_ack <= wr_req_sync;
+    end
+  end
+
+  assign wr_pulse  = wr_req_sync ^ wr_ack;
+  assign wr_page   = wr_addr[15:8];
+  assign wr_index  = wr_addr[7:0];
+  assign wr_global = wr_pulse && wr_page == 8'h00;
+
+  // global registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_chan_en <= '0;
+      cfg_sw_iso  <= 1'b1;
+      cfg_sw_rst  <= 1'b1;
+      scratch     <= '0;
+    end else begin
+      if (wr_global && wr_index == 8'h01) begin
+        cfg_chan_en <= wr_data[NUM_CHAN-1:0];
+        cfg_sw_iso  <= wr_data[8];
+        cfg_sw_rst  <= wr_data[9];
+      end
+      if (wr_global && wr_index == 8'h04) begin
+        scratch <= wr_data;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drops <= '0;
+    end else if (drop && drops != 16'hFFFF) begin
+      drops <= drops + 16'd1;
+    end
+  end
+
+  // channel registers
+  for (genvar c = 0; c < NUM_CHAN; c++) begin : g_chan
+    logic wr_chan;
+    logic jc_here;
+    logic clear_crc8;
+    logic clear_crc5;
+
+    assign wr_chan    = wr_pulse && wr_page == 8'(8'h10 + c);
+    assign jc_here    = jc_event && jc_chan == 3'(c);
+    assign clear_crc8 = wr_chan && wr_index == 8'h08 && wr_data[3];
+    assign clear_crc5 = wr_chan && wr_index == 8'h08 && wr_data[4];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg_rate_log2[c]   <= LOG2_RESET;
+        cfg_preset_en[c]   <= 1'b0;
+        cfg_preset_code[c] <= 2'd0;
+        cfg_target[c]      <= TARGET_RESET;
+        cfg_gain[c]        <= GAIN_RESET;
+        cfg_lockwin[c]     <= LOCKWIN_RESET;
+        cfg_win_lo[c]      <= WIN_LO_RESET;
+        cfg_win_hi[c]      <= WIN_HI_RESET;
+      end else if (wr_chan) begin
+        case (wr_index)
+          8'h00: begin
+            cfg_rate_log2[c]   <= wr_data[2:0];
+            cfg_preset_en[c]   <= wr_data[4];
+            cfg_preset_code[c] <= wr_data[6:5];
+          end
+          8'h01: cfg_target[c]  <= wr_data[13:0];
+          8'h02: cfg_gain[c]    <= wr_data[15:0];
+          8'h03: cfg_lockwin[c] <= wr_data;
+          8'h04: begin
+            cfg_win_lo[c][0] <= wr_data[13:0];
+            cfg_win_hi[c][0] <= wr_data[29:16];
+          end
+          8'h05: begin
+            cfg_win_lo[c][1] <= wr_data[13:0];
+            cfg_win_hi[c][1] <= wr_data[29:16];
+          end
+          8'h06: begin
+            cfg_win_lo[c][2] <= wr_data[13:0];
+            cfg_win_hi[c][2] <= wr_data[29:16];
+          end
+          8'h07: begin
+            cfg_win_lo[c][3] <= wr_data[13:0];
+            cfg_win_hi[c][3] <= wr_data[29:16];
+          end
+          default: ;
+        endcase
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        clr_sticky[c] <= '0;
+      end else if (wr_chan && wr_index == 8'h08) begin
+        clr_sticky[c] <= wr_data[2:0];
+      end else begin
+        clr_sticky[c] <= '0;
+      end
+    end
+
+    // A new error in the cycle of a clear is kept
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        crc8_flag[c] <= 1'b0;
+        crc5_flag[c] <= 1'b0;
+      end else begin
+        if (jc_here && jc_crc8_err) begin
+          crc8_flag[c] <= 1'b1;
+        end else if (clear_crc8) begin
+          crc8_flag[c] <= 1'b0;
+        end
+        if (jc_here && jc_crc5_err) begin
+          crc5_flag[c] <= 1'b1;
+        end else if (clear_crc5) begin
+          crc5_flag[c] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        crc8_count[c] <= '0;
+        crc5_count[c] <= '0;
+      end else begin
+        if (jc_here && jc_crc8_err && crc8_count[c] != 16'hFFFF) begin
+          crc8_count[c] <= crc8_count[c] + 16'd1;
+        end
+        if (jc_here && jc_crc5_err && crc5_count[c] != 16'hFFFF) begin
+          crc5_count[c] <= crc5_count[c] + 16'd1;
+        end
+      end
+    end
+  end
+
+  // readable values, word = page slot * 16 + index
+  always_comb begin
+    readable = '0;
+
+    readable[0]       = ID_VALUE;
+    readable[1][7:0]  = 8'(cfg_chan_en);
+    readable[1][8]    = cfg_sw_iso;
+    readable[1][9]    = cfg_sw_rst;
+    readable[2][0]    = clamped;
+    readable[2][1]    = sw_held;
+    readable[3][15:0] = drops;
+    readable[4]       = scratch;
+
+    for (int c = 0; c < NUM_CHAN; c++) begin
+      readable[16 * c + 16][2:0]   = cfg_rate_log2[c];
+      readable[16 * c + 16][4]     = cfg_preset_en[c];
+      readable[16 * c + 16][6:5]   = cfg_preset_code[c];
+      readable[16 * c + 17][13:0]  = cfg_target[c];
+      readable[16 * c + 18][15:0]  = cfg_gain[c];
+      readable[16 * c + 19]        = cfg_lockwin[c];
+      for (int k = 0; k < 4; k++) begin
+        readable[16 * c + 20 + k][13:0]  = cfg_win_lo[c][k];
+        readable[16 * c + 20 + k][29:16] = cfg_win_hi[c][k];
+      end
+      readable[16 * c + 24][2:0]   = chan_status[c][2:0];
+      readable[16 * c + 24][3]     = crc8_flag[c];
+      readable[16 * c + 24][4]     = crc5_flag[c];
+      readable[16 * c + 24][9:8]   = chan_status[c][4:3];
+      readable[16 * c + 24][10]    = rate_valid[c];
+      readable[16 * c + 24][12:11] = rate_code[c];
+      readable[16 * c + 24][16]    = c >= FIRST_SW && clamped;
+      readable[16 * c + 25][13:0]  = cur_cm[c];
+      readable[16 * c + 25][25:16] = cur_cnd[c];
+      readable[16 * c + 26][13:0]  = chan_status[c][29:16];
+      readable[16 * c + 26][31:16] = chan_status[c][47:32];
+      readable[16 * c + 27]        = chan_freq[c];
+      readable[16 * c + 28][15:0]  = crc8_count[c];
+      readable[16 * c + 28][31:16] = crc5_count[c];
+      readable[16 * c + 29][15:0]  = chan_status[c][63:48];
+    end
+  end
+
+  // snapshot capture
+  dsync_sync #(.WIDTH(1)) u_snap_sync (
+    .clk   (clk),
+    .rst_n (link_rst_n),
+    .d     (snap_req),
+    .q     (snap_req_sync)
+  );
+
+  assign snap_pulse = snap_req_sync ^ snap_ack;
+
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      snap_ack <= 1'b0;
+    end else begin
+      snap_ack <= snap_req_sync;
+    end
+  end
+
+  // The bank holds from one capture to the next request, which the ring side sends only after its copy
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snap_bank <= '0;
+    end else if (snap_pulse) begin
+      snap_bank <= readable;
+    end
+  end
+
+endmodule

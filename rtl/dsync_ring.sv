@@ -1,0 +1,336 @@
+// -----------------------------------------------------------------------------
+// dsync_ring.sv  Register ring node and its crossings to the core
+// -----------------------------------------------------------------------------
+module dsync_ring #(
+  parameter int          NUM_CHAN  = 4,
+  parameter logic [5:0]  RING_NODE = 6'd1
+) (
+  input  logic                          clk_ring,
+  input  logic                          ring_rst_n,
+  input  logic                          ring_link_rst_n,
+  input  logic                          core_ready,
+
+  input  logic                          clk_core,
+  input  logic                          core_rst_n,
+  input  logic                          core_link_rst_n,
+
+  input  logic                          ring_in_valid,
+  input  logic                          ring_in_sop,
+  input  logic [15:0]                   ring_in_data,
+  output logic                          ring_out_valid,
+  output logic                          ring_out_sop,
+  output logic [15:0]                   ring_out_data,
+
+  input  logic                          drop,
+  input  logic                          jc_event,
+  input  logic [2:0]                    jc_chan,
+  input  logic                          jc_crc8_err,
+  input  logic                          jc_crc5_err,
+  input  logic [NUM_CHAN-1:0][13:0]     cur_cm,
+  input  logic [NUM_CHAN-1:0][9:0]      cur_cnd,
+  input  logic [NUM_CHAN-1:0]           rate_valid,
+  input  logic [NUM_CHAN-1:0][1:0]      rate_code,
+  input  logic [NUM_CHAN-1:0][63:0]     chan_status,
+  input  logic [NUM_CHAN-1:0][31:0]     chan_freq,
+  input  logic                          clamped,
+  input  logic                          sw_held,
+
+  output logic [NUM_CHAN-1:0]           cfg_chan_en,
+  output logic                          cfg_sw_iso,
+  output logic                          cfg_sw_rst,
+  output logic [NUM_CHAN-1:0][2:0]      cfg_rate_log2,
+  output logic [NUM_CHAN-1:0]           cfg_preset_en,
+  output logic [NUM_CHAN-1:0][1:0]      cfg_preset_code,
+  output logic [NUM_CHAN-1:0][3:0][13:0] cfg_win_lo,
+  output logic [NUM_CHAN-1:0][3:0][13:0] cfg_win_hi,
+  output logic [NUM_CHAN-1:0][13:0]     cfg_target,
+  output logic [NUM_CHAN-1:0][15:0]     cfg_gain,
+  output logic [NUM_CHAN-1:0][31:0]     cfg_lockwin,
+  output logic [NUM_CHAN-1:0][2:0]      clr_sticky
+);
+
+  localparam int WORDS = (NUM_CHAN + 1) * 16;
+
+  // header commands and answers
+  localparam logic [1:0] CMD_READ       = 2'b01;
+  localparam logic [1:0] CMD_WRITE      = 2'b10;
+  localparam logic [3:0] ST_NONE        = 4'd0;
+  localparam logic [3:0] ST_DONE        = 4'd1;
+  localparam logic [3:0] ST_RETRY       = 4'd2;
+  localparam logic [3:0] ST_NOT_READY   = 4'd3;
+  localparam logic [3:0] ST_NO_REGISTER = 4'd4;
+
+  logic                   s1_valid;
+  logic                   s1_sop;
+  logic [15:0]            s1_data;
+
+  logic [1:0]             hdr_cmd;
+  logic                   hdr_hit;
+  logic [7:0]             addr_page;
+  logic [7:0]             addr_index;
+  logic [2:0]             addr_slot;
+  logic                   addr_known;
+  logic [3:0]             answer;
+  logic [31:0]            lookup;
+
+  logic                   op_read;
+  logic                   op_write;
+  logic [1:0]             op_beat;
+  logic                   beat_ok;
+  logic [31:0]            read_value;
+
+  logic                   wr_req;
+  logic [15:0]            wr_addr;
+  logic [31:0]            wr_data;
+  logic                   wr_ack;
+  logic                   wr_ack_sync;
+  logic                   wr_busy;
+  logic                   post;
+
+  logic                   snap_req;
+  logic                   snap_ack;
+  logic                   snap_ack_sync;
+  logic                   snap_seen;
+  logic                   snap_copy;
+  logic                   snap_issue;
+  logic                   snap_clean;
+  logic                   fresh;
+  logic [WORDS-1:0][31:0] snap_bank;
+  logic [WORDS-1:0][31:0] copy_bank;
+
+  // input stage
+  always_ff @(posedge clk_ring or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      s1_valid <= 1'b0;
+      s1_sop   <= 1'b0;
+      s1_data  <= '0;
+    end else begin
+      s1_valid <= ring_in_valid;
+      s1_sop   <= ring_in_sop;
+      s1_data  <= ring_in_data;
+    end
+  end
+
+  // The answer is decided while the header is in the input stage and the address beat is on the pins,
+  // so that it leaves with the header two cycles after arrival.
+  assign hdr_cmd = s1_data[15:14];
+  assign hdr_hit = s1_valid
+                && s1_sop
+                && s1_data[13:8] == RING_NODE
+                && s1_data[3:0] == ST_NONE
+                && (hdr_cmd == CMD_READ || hdr_cmd == CMD_WRITE)
+                && ring_in_valid
+                && !ring_in_sop;
+
+  // address decode
+  assign addr_page  = ring_in_data[15:8];
+  assign addr_index = ring_in_data[7:0];
+
+  always_comb begin
+    addr_slot  = '0;
+    addr_known = 1'b0;
+    if (addr_page == 8'h00) begin
+      addr_known = addr_index <= 8'h04;
+    end
+    for (int c = 0; c < NUM_CHAN; c++) begin
+      if (addr_page == 8'(8'h10 + c)) begin
+        addr_slot  = 3'(c + 1);
+        addr_known = addr_index <= 8'h0D;
+      end
+    end
+  end
+
+  always_comb begin
+    lookup = '0;
+    for (int w = 0; w < WORDS; w++) begin
+      if ({addr_slot, addr_index[3:0]} == 7'(w)) begin
+        lookup = copy_bank[w];
+      end
+    end
+  end
+
+  assign wr_busy = wr_req ^ wr_ack_sync;
+
+  always_comb begin
+    if (!addr_known) begin
+      answer = ST_NO_REGISTER;
+    end else if (!core_ready) begin
+      answer = ST_NOT_READY;
+    end else if (hdr_cmd == CMD_READ) begin
+      answer = fresh ? ST_DONE : ST_RETRY;
+    end else begin
+      answer = wr_busy ? ST_RETRY : ST_DONE;
+    end
+  end
+
+  assign post = hdr_hit && hdr_cmd == CMD_WRITE && answer == ST_DONE;
+
+  // packet tracking
+  assign beat_ok = s1_valid && !s1_sop;
+
+  always_ff @(posedge clk_ring or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      op_read    <= 1'b0;
+      op_write   <= 1'b0;
+      op_beat    <= '0;
+      read_value <= '0;
+    end else if (hdr_hit) begin
+      op_read    <= hdr_cmd == CMD_READ;
+      op_write   <= post;
+      op_beat    <= 2'd1;
+      read_value <= hdr_cmd == CMD_READ && answer == ST_DONE ? lookup : '0;
+    end else if (!beat_ok || op_beat == 2'd3) begin
+      op_read    <= 1'b0;
+      op_write   <= 1'b0;
+      op_beat    <= '0;
+    end else if (op_read || op_write) begin
+      op_beat    <= op_beat + 2'd1;
+    end
+  end
+
+  // output stage
+  always_ff @(posedge clk_ring or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ring_out_valid <= 1'b0;
+      ring_out_sop   <= 1'b0;
+      ring_out_data  <= '0;
+    end else begin
+      ring_out_valid <= s1_valid;
+      ring_out_sop   <= s1_sop;
+      if (hdr_hit) begin
+        ring_out_data <= {s1_data[15:4], answer};
+      end else if (op_read && beat_ok && op_beat == 2'd2) begin
+        ring_out_data <= read_value[31:16];
+      end else if (op_read && beat_ok && op_beat == 2'd3) begin
+        ring_out_data <= read_value[15:0];
+      end else begin
+        ring_out_data <= s1_data;
+      end
+    end
+  end
+
+  // Address and data hold from the post until the acknowledge. Only a core reset clears them, so a ring
+  // reset cannot change them under a write that the core is applying.
+  always_ff @(posedge clk_ring or negedge core_ready) begin
+    if (!core_ready) begin
+      wr_addr <= '0;
+      wr_data <= '0;
+    end else begin
+      if (post) begin
+        wr_addr <= ring_in_data;
+      end
+      if (op_write && beat_ok && op_beat == 2'd2) begin
+        wr_data[31:16] <= s1_data;
+      end
+      if (op_write && beat_ok && op_beat == 2'd3) begin
+        wr_data[15:0] <= s1_data;
+      end
+    end
+  end
+
+  // write request
+  always_ff @(posedge clk_ring or negedge ring_link_rst_n) begin
+    if (!ring_link_rst_n) begin
+      wr_req <= 1'b0;
+    end else if (op_write && beat_ok && op_beat == 2'd3) begin
+      wr_req <= !wr_req;
+    end
+  end
+
+  dsync_sync #(.WIDTH(1)) u_wr_ack_sync (
+    .clk   (clk_ring),
+    .rst_n (ring_link_rst_n),
+    .d     (wr_ack),
+    .q     (wr_ack_sync)
+  );
+
+  // snapshot request
+  dsync_sync #(.WIDTH(1)) u_snap_ack_sync (
+    .clk   (clk_ring),
+    .rst_n (ring_link_rst_n),
+    .d     (snap_ack),
+    .q     (snap_ack_sync)
+  );
+
+  assign snap_copy  = snap_ack_sync ^ snap_seen;
+  assign snap_issue = snap_req == snap_seen && !snap_copy;
+
+  always_ff @(posedge clk_ring or negedge ring_link_rst_n) begin
+    if (!ring_link_rst_n) begin
+      snap_req   <= 1'b0;
+      snap_seen  <= 1'b0;
+      snap_clean <= 1'b0;
+    end else begin
+      snap_seen <= snap_ack_sync;
+      if (snap_issue) begin
+        snap_req <= !snap_req;
+      end
+      if (snap_issue) begin
+        snap_clean <= !wr_busy && !op_write && !post;
+      end else if (post) begin
+        snap_clean <= 1'b0;
+      end
+    end
+  end
+
+  // A snapshot is fresh when its capture began after the last posted write had landed
+  always_ff @(posedge clk_ring or negedge ring_link_rst_n) begin
+    if (!ring_link_rst_n) begin
+      fresh <= 1'b0;
+    end else if (post) begin
+      fresh <= 1'b0;
+    end else if (snap_copy) begin
+      fresh <= snap_clean;
+    end
+  end
+
+  always_ff @(posedge clk_ring or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      copy_bank <= '0;
+    end else if (snap_copy) begin
+      copy_bank <= snap_bank;
+    end
+  end
+
+  // core-side register bank
+  dsync_regbank #(
+    .NUM_CHAN (NUM_CHAN)
+  ) u_regbank (
+    .clk             (clk_core),
+    .rst_n           (core_rst_n),
+    .link_rst_n      (core_link_rst_n),
+    .wr_req          (wr_req),
+    .wr_addr         (wr_addr),
+    .wr_data         (wr_data),
+    .wr_ack          (wr_ack),
+    .snap_req        (snap_req),
+    .snap_ack        (snap_ack),
+    .snap_bank       (snap_bank),
+    .drop            (drop),
+    .jc_event        (jc_event),
+    .jc_chan         (jc_chan),
+    .jc_crc8_err     (jc_crc8_err),
+    .jc_crc5_err     (jc_crc5_err),
+    .cur_cm          (cur_cm),
+    .cur_cnd         (cur_cnd),
+    .rate_valid      (rate_valid),
+    .rate_code       (rate_code),
+    .chan_status     (chan_status),
+    .chan_freq       (chan_freq),
+    .clamped         (clamped),
+    .sw_held         (sw_held),
+    .cfg_chan_en     (cfg_chan_en),
+    .cfg_sw_iso      (cfg_sw_iso),
+    .cfg_sw_rst      (cfg_sw_rst),
+    .cfg_rate_log2   (cfg_rate_log2),
+    .cfg_preset_en   (cfg_preset_en),
+    .cfg_preset_code (cfg_preset_code),
+    .cfg_win_lo      (cfg_win_lo),
+    .cfg_win_hi      (cfg_win_hi),
+    .cfg_target      (cfg_target),
+    .cfg_gain        (cfg_gain),
+    .cfg_lockwin     (cfg_lockwin),
+    .clr_sticky      (clr_sticky)
+  );
+
+endmodule

@@ -1,0 +1,65 @@
+// -----------------------------------------------------------------------------
+// dsync_status.sv  Channel sticky flags, restarts and status vector
+// -----------------------------------------------------------------------------
+
+module dsync_status (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    input  logic        overflow,
+    input  logic        underflow,
+    input  logic        lock_lost,
+    input  logic [2:0]  clr_sticky,
+
+    input  logic        running,
+    input  logic        locked,
+    input  logic [13:0] fill,
+    input  logic [15:0] line_length,
+
+    output logic        restart,
+    output logic [63:0] status
+);
+
+    logic [2:0]  event_set;
+    logic [2:0]  sticky;
+    logic        error;
+    logic [15:0] restarts;
+
+    // Errors are ignored while the restart they caused is in progress.
+    assign error        = (overflow | underflow) & ~restart;
+    assign event_set[0] = overflow & ~restart;
+    assign event_set[1] = underflow & ~restart;
+    assign event_set[2] = lock_lost;
+
+    // Sticky flags, a new event wins over its clear
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sticky   <= 3'd0;
+            restart  <= 1'b0;
+            restarts <= 16'd0;
+        end else begin
+            sticky  <= event_set | (sticky & ~clr_sticky);
+            restart <= error;
+            if (error && restarts != 16'hFFFF) begin
+                restarts <= restarts + 16'd1;
+            end
+        end
+    end
+
+    // Status vector
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            status <= 64'd0;
+        end else begin
+            status[2:0]   <= sticky;
+            status[3]     <= running;
+            status[4]     <= locked;
+            status[15:5]  <= 11'd0;
+            status[29:16] <= fill;
+            status[31:30] <= 2'd0;
+            status[47:32] <= line_length;
+            status[63:48] <= restarts;
+        end
+    end
+
+endmodule
