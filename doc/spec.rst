@@ -712,7 +712,9 @@ Margin to overflow                                          448
 ==========================================================  ================
 
 The overflow threshold stands 64 bytes below the capacity to cover the two
-words a cycle written between the fill comparison and the write. With a bound
+words a cycle written between the fill comparison and the write, and the one
+cycle by which the fill count lags the combining register. An overflow is
+caught at a fill of 8,160 bytes at most. With a bound
 of 2,048 bytes the swing would be 4,096 bytes either way and would reach both
 0 and 8,192. For example, a 3G-SDI channel that receives 570 of its beats back
 to back once a frame, and falls behind for the rest of the frame, swings from
