@@ -25,27 +25,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 6.451, "target_ns": 6.451},
-    {"port": "clk_ring", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk_core",
+      "period_ns": 6.451,
+      "target_ns": 6.451
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_ring_n", "active": "low", "sync": false}
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "dsync_tb",
-    "files": ["tb/dsync_tb.sv"],
+    "files": [
+      "tb/dsync_tb_rand.sv",
+      "tb/dsync_tb_client.sv",
+      "tb/dsync_tb_gmp.sv",
+      "tb/dsync_tb_demux.sv",
+      "tb/dsync_tb_score.sv",
+      "tb/dsync_tb_ring.sv",
+      "tb/dsync_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=mix +seed=1",
+      "+test=mix +seed=2",
+      "+test=jc_errors",
+      "+test=rates",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=domain",
+      "+test=overflow",
+      "+test=ring_access",
+      "+test=chan_enable"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/dsync_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_payload_words_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_payload_words_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
