@@ -15,7 +15,7 @@ The block is built in IHP SG13G2 as one flat level named ``dsync``, with
 clk_core at 155 MHz. NUM_CHAN is the sizing parameter, 2 to 5. The planned
 size is about 105,000 cells. The trial synthesis at NUM_CHAN = 4 gave 71,879
 cells, so NUM_CHAN is 5, the value that comes nearest the planned size: about
-83,000 to 84,000 cells and twenty 256x64 SRAMs (section 14). The upper half of
+88,601 cells and twenty 256x64 SRAMs (section 14). The upper half of
 the channels and their SRAMs are supplied from VDD_SW, which the board can
 remove. The ports, registers and all
 behaviour seen at them are specified in the Qomolangma-DSYNC Interface
@@ -603,18 +603,18 @@ tests/cases/.
 13.1 Area
 ---------
 
-The area is derived in the following table for NUM_CHAN = 5 from the trial
-synthesis at NUM_CHAN = 4. Every figure in it is an estimate.
+The area is derived in the following table for NUM_CHAN = 5 from the
+synthesis at five channels (run record r02). The rows below the side of the L
+are estimates that the floorplan replaces.
 
 ==========================================================  ================
 Item                                                        Value
 ==========================================================  ================
-Cells at N = 5 (section 14)                                 83,000 to 84,000
-Area of one cell, 1.342 mm2 / 71,879 cells (trial)          18.7 um2
-Cell area as synthesized, 83,500 x 18.7 um2                 1.55 mm2
+Cells at N = 5, without synthesis buffers (section 14)      88,601
+Cell area as synthesized, buffers included                  1.76 mm2
 SRAMs, 20 x 0.0932 mm2                                      1.86 mm2
-L at 62% utilization, (1.55 + 1.86) / 0.62                  5.5 mm2
-Side of the L, sqrt(5.5 / 0.75)                             2.71 mm
+L at 62% utilization, (1.76 + 1.86) / 0.62                  5.8 mm2
+Side of the L, sqrt(5.8 / 0.75)                             2.79 mm
 Four macros with halos, 2 x (804.5 um x 317.6 um)           0.51 mm2
 Channel cells, 9,750 x 18.7 um2                             0.18 mm2
 Shared cells, 1.55 - 5 x 0.18                               0.65 mm2
@@ -737,29 +737,25 @@ The trial gave 71,879 cells, far under the planned 105,000. One more channel
 adds about 9,750 cells, a rate detector of about 430 and the register bank's
 share of a channel, so NUM_CHAN = 5 gives about 83,000 to 84,000 cells, the
 nearest to the planned size in the range 2 to 5. NUM_CHAN is therefore 5, with
-twenty SRAMs. The figures for five channels are
-estimates and stay so until the synthesis at NUM_CHAN = 5 has its run record,
-which fills the last column of the following table.
+twenty SRAMs. The synthesis at NUM_CHAN = 5 (run record r02) fills the last
+column of the following table.
 
 ==================================  ===============  ======================  ==========================
 Item                                Plan             Trial, NUM_CHAN = 4     Synthesis, NUM_CHAN = 5
 ==================================  ===============  ======================  ==========================
-Shared units, cells                 38,000           32,890                  not yet recorded
-Per channel, cells                  17,300           9,706 to 9,813          not yet recorded
-Total, cells                        105,000          71,879                  not yet recorded (estimate
-                                                                             83,000 to 84,000)
-Flip-flops                                           17,450                  not yet recorded (estimate
-                                                                             about 20,000)
-Cell area without buffers           1.9 mm2          1.342 mm2               not yet recorded (estimate
-                                                                             1.55 mm2)
+Shared units, cells                 38,000           32,890                  43,732
+Per channel, cells                  17,300           9,706 to 9,813          8,892 to 9,052
+Total, cells                        105,000          71,879                  88,601
+Flip-flops                                           17,450                  22,318
+Cell area with buffers              1.9 mm2          1.404 mm2               1.760 mm2
 SRAMs                               16               16                      20
 NUM_CHAN                            4                4                       5
 NUM_SCAN                            32               32                      32
 ==================================  ===============  ======================  ==========================
 
 Of the trial's cell area, flip-flops take 0.856 mm2, other logic 0.486 mm2
-and synthesis buffers 0.062 mm2. The SRAMs add 1.491 mm2. With about 20,000
-flip-flops at five channels the chains hold about 630 each, so NUM_SCAN stays
+and synthesis buffers 0.062 mm2. The SRAMs add 1.491 mm2. With 22,318
+flip-flops at five channels the chains hold about 700 each, so NUM_SCAN stays
 32.
 
 The trial found paths of 26 to 36 gate levels, beyond the 25 of section 1.2,
