@@ -301,7 +301,7 @@ not reported.
 At each EAV of a running channel the loop takes one sample and updates FW
 within 64 clk_core cycles after the pair that holds the EAV's H bit is sent.
 In the RTL the EAV is found 2 cycles after that pair leaves the output
-register and the update takes about 52 cycles more. An EAV found while an
+register and the update takes about 53 cycles more. An EAV found while an
 update is in progress is skipped.
 
 W is the number of bytes that have entered the write port and R the number of

@@ -44,7 +44,7 @@ module dsync #(
   logic                           core_ready;
   logic [NUM_CHAN-1:0]            chan_clk;
   logic [NUM_CHAN-1:0]            chan_rst_n;
-  logic                           clamp_pass;
+  logic [NUM_CHAN-1:FIRST_SW]     clamp_pass;
   logic                           clamped;
   logic                           sw_held;
 
@@ -84,20 +84,6 @@ module dsync #(
   logic [127:0]                   bus_data;
   logic [NUM_CHAN-1:0]            rate_valid;
   logic [NUM_CHAN-1:0][1:0]       rate_code;
-
-  // bus repeaters, one per channel group
-  logic                           rep_aon_valid;
-  logic [2:0]                     rep_aon_chan;
-  logic                           rep_aon_fp;
-  logic [13:0]                    rep_aon_cm;
-  logic [4:0]                     rep_aon_count;
-  logic [127:0]                   rep_aon_data;
-  logic                           rep_sw_valid;
-  logic [2:0]                     rep_sw_chan;
-  logic                           rep_sw_fp;
-  logic [13:0]                    rep_sw_cm;
-  logic [4:0]                     rep_sw_count;
-  logic [127:0]                   rep_sw_data;
 
   // configuration
   logic [NUM_CHAN-1:0]            cfg_chan_en;
@@ -258,63 +244,48 @@ module dsync #(
   end
 
   // -----------------------------------------------------------------------------
-  // Bus repeaters (S4)
-  // -----------------------------------------------------------------------------
-  // Two copies on purpose, one at the split toward the always-on channels and one at the switched region.
-  // They must not be merged.
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      rep_aon_valid <= 1'b0;
-      rep_aon_chan  <= '0;
-      rep_aon_fp    <= 1'b0;
-      rep_aon_cm    <= '0;
-      rep_aon_count <= '0;
-      rep_aon_data  <= '0;
-    end else begin
-      rep_aon_valid <= bus_valid;
-      rep_aon_chan  <= bus_chan;
-      rep_aon_fp    <= bus_fp;
-      rep_aon_cm    <= bus_cm;
-      rep_aon_count <= bus_count;
-      rep_aon_data  <= bus_data;
-    end
-  end
-
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      rep_sw_valid <= 1'b0;
-      rep_sw_chan  <= '0;
-      rep_sw_fp    <= 1'b0;
-      rep_sw_cm    <= '0;
-      rep_sw_count <= '0;
-      rep_sw_data  <= '0;
-    end else begin
-      rep_sw_valid <= bus_valid;
-      rep_sw_chan  <= bus_chan;
-      rep_sw_fp    <= bus_fp;
-      rep_sw_cm    <= bus_cm;
-      rep_sw_count <= bus_count;
-      rep_sw_data  <= bus_data;
-    end
-  end
-
-  // -----------------------------------------------------------------------------
   // Channels
   // -----------------------------------------------------------------------------
+  // Each channel has its own S4 bus repeater, placed in the channel's tile. The copies hold the same
+  // data and must not be merged.
   for (genvar c = 0; c < NUM_CHAN; c++) begin : gen_chan
-    localparam bit SWITCHED = c >= FIRST_SW;
+    logic         rep_valid;
+    logic [2:0]   rep_chan;
+    logic         rep_fp;
+    logic [13:0]  rep_cm;
+    logic [4:0]   rep_count;
+    logic [127:0] rep_data;
+
+    // S4 repeater
+    always_ff @(posedge clk_core or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        rep_valid <= 1'b0;
+        rep_chan  <= '0;
+        rep_fp    <= 1'b0;
+        rep_cm    <= '0;
+        rep_count <= '0;
+        rep_data  <= '0;
+      end else begin
+        rep_valid <= bus_valid;
+        rep_chan  <= bus_chan;
+        rep_fp    <= bus_fp;
+        rep_cm    <= bus_cm;
+        rep_count <= bus_count;
+        rep_data  <= bus_data;
+      end
+    end
 
     dsync_chan #(
       .CHAN (c)
     ) u_chan (
       .clk         (chan_clk[c]),
       .rst_n       (chan_rst_n[c]),
-      .bus_valid   (SWITCHED ? rep_sw_valid : rep_aon_valid),
-      .bus_chan    (SWITCHED ? rep_sw_chan  : rep_aon_chan),
-      .bus_fp      (SWITCHED ? rep_sw_fp    : rep_aon_fp),
-      .bus_cm      (SWITCHED ? rep_sw_cm    : rep_aon_cm),
-      .bus_count   (SWITCHED ? rep_sw_count : rep_aon_count),
-      .bus_data    (SWITCHED ? rep_sw_data  : rep_aon_data),
+      .bus_valid   (rep_valid),
+      .bus_chan    (rep_chan),
+      .bus_fp      (rep_fp),
+      .bus_cm      (rep_cm),
+      .bus_count   (rep_count),
+      .bus_data    (rep_data),
       .rate_valid  (rate_valid[c]),
       .rate_code   (rate_code[c]),
       .cfg_target  (cfg_target[c]),
@@ -338,11 +309,12 @@ module dsync #(
       assign freq_out[c]            = chan_freq[c];
       assign status_out[c]          = chan_status[c];
     end else begin : g_clamp
-      // Only the status fields that the channel drives pass a clamp; the rest are tied to zero here
+      // Only the status fields that the channel drives pass a clamp; the rest are tied to zero here.
+      // Each switched channel's clamps have their own enable register in dsync_pwr.
       dsync_clamp #(
         .WIDTH (124)
       ) u_clamp (
-        .pass (clamp_pass),
+        .pass (clamp_pass[c]),
         .d    ({chan_valid[c],
                 chan_data[c],
                 chan_freq[c],

@@ -40,12 +40,22 @@ add_pst_state SW_OFF -pst dsync_pst -state {ON  OFF GND}
 
 # Isolation
 # The library has no isolation cells, so the RTL instantiates the clamps. Every PD_SW output passes a
-# dsync_clamp in the top (gen_out[c].g_clamp.u_clamp, one sg13g2_and2_1 per bit on VDD) whose enable
-# u_pwr/clamp_pass is low while sw_iso is set. No cell is to be inserted for this strategy.
-set_isolation ISO_SW -domain PD_SW \
+# dsync_clamp in the top (gen_out[c].g_clamp.u_clamp, one sg13g2_and2_1 per bit on VDD). Each switched
+# channel has its own enable, u_pwr/clamp_pass[c], low while sw_iso is set. No cell is to be inserted.
+set_isolation ISO_SW3 -domain PD_SW \
+  -elements {gen_chan[3].u_chan} \
   -applies_to outputs \
   -isolation_supply_set SS_AON \
-  -isolation_signal u_pwr/clamp_pass \
+  -isolation_signal u_pwr/clamp_pass[3] \
+  -isolation_sense low \
+  -clamp_value 0 \
+  -location parent
+
+set_isolation ISO_SW4 -domain PD_SW \
+  -elements {gen_chan[4].u_chan} \
+  -applies_to outputs \
+  -isolation_supply_set SS_AON \
+  -isolation_signal u_pwr/clamp_pass[4] \
   -isolation_sense low \
   -clamp_value 0 \
   -location parent

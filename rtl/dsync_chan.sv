@@ -34,6 +34,8 @@ module dsync_chan #(
     logic [4:0]  accept_count;
     logic [1:0]  write_valid;
     logic [9:0]  write_word;
+    logic [7:0]  write_second;
+    logic [3:0]  write_bank;
     logic [63:0] write_data0;
     logic [63:0] write_data1;
     logic        frame_pulse;
@@ -75,6 +77,8 @@ module dsync_chan #(
         .accept_count (accept_count),
         .write_valid  (write_valid),
         .write_word   (write_word),
+        .write_second (write_second),
+        .write_bank   (write_bank),
         .write_data0  (write_data0),
         .write_data1  (write_data1),
         .frame_pulse  (frame_pulse),
@@ -91,6 +95,8 @@ module dsync_chan #(
         .accept_count (accept_count),
         .write_valid  (write_valid),
         .write_word   (write_word),
+        .write_second (write_second),
+        .write_bank   (write_bank),
         .write_data0  (write_data0),
         .write_data1  (write_data1),
         .cfg_target   (cfg_target),

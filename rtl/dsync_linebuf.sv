@@ -11,6 +11,8 @@ module dsync_linebuf (
     input  logic [4:0]  accept_count,
     input  logic [1:0]  write_valid,
     input  logic [9:0]  write_word,
+    input  logic [7:0]  write_second,
+    input  logic [3:0]  write_bank,
     input  logic [63:0] write_data0,
     input  logic [63:0] write_data1,
 
@@ -27,12 +29,12 @@ module dsync_linebuf (
 
     localparam logic [14:0] FILL_LIMIT = 15'd8128;
 
-    logic [9:0]  second_word;
     logic [3:0]  first_bank;
     logic [3:0]  second_bank;
     logic [3:0]  bank_write;
     logic [3:0]  bank_fetch;
     logic [9:0]  read_word;
+    logic [3:0]  read_bank;
     logic        word_ready;
     logic [14:0] fill_count;
     logic [14:0] fill_base;
@@ -55,26 +57,19 @@ module dsync_linebuf (
     logic        stage3_valid;
     logic [1:0]  stage3_bank;
 
-    // Banks written this cycle
-    assign second_word = write_word + 10'd1;
-
+    // Banks written this cycle, from the bank of the first word kept by the packer
     always_comb begin
         for (int b = 0; b < 4; b++) begin
-            first_bank[b]  = write_valid[0] & (write_word[1:0] == 2'(b));
-            second_bank[b] = write_valid[1] & (second_word[1:0] == 2'(b));
+            first_bank[b]  = write_valid[0] & write_bank[b];
+            second_bank[b] = write_valid[1] & write_bank[(b + 3) % 4];
             bank_write[b]  = first_bank[b] | second_bank[b];
         end
     end
 
     // Read takes its bank only when no write uses it
     assign word_ready = read_word != write_word;
-    assign fetch      = reading & fetch_enable & word_ready & ~bank_write[read_word[1:0]];
-
-    always_comb begin
-        for (int b = 0; b < 4; b++) begin
-            bank_fetch[b] = fetch & (read_word[1:0] == 2'(b));
-        end
-    end
+    assign fetch      = reading & fetch_enable & word_ready & ~|(bank_write & read_bank);
+    assign bank_fetch = {4{fetch}} & read_bank;
 
     // SRAM input registers
     always_ff @(posedge clk or negedge rst_n) begin
@@ -95,7 +90,7 @@ module dsync_linebuf (
                     sram_addr[b] <= write_word[9:2];
                     sram_din[b]  <= write_data0;
                 end else if (second_bank[b]) begin
-                    sram_addr[b] <= second_word[9:2];
+                    sram_addr[b] <= write_second;
                     sram_din[b]  <= write_data1;
                 end else if (bank_fetch[b]) begin
                     sram_addr[b] <= read_word[9:2];
@@ -171,20 +166,23 @@ module dsync_linebuf (
         end
     end
 
-    // Read pointer
+    // Read pointer and its bank
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             reading   <= 1'b0;
             read_word <= 10'd0;
+            read_bank <= 4'b0001;
         end else if (restart | ~writing) begin
             reading   <= 1'b0;
             read_word <= 10'd0;
+            read_bank <= 4'b0001;
         end else begin
             if (fill_count >= {1'b0, cfg_target}) begin
                 reading <= 1'b1;
             end
             if (fetch) begin
                 read_word <= read_word + 10'd1;
+                read_bank <= {read_bank[2:0], read_bank[3]};
             end
         end
     end

@@ -29,6 +29,7 @@ module dsync_loop (
     typedef enum logic [3:0] {
         IDLE,
         MULTIPLY,
+        RESOLVE,
         PREPARE,
         DIVIDE,
         QUOTIENT,
@@ -66,12 +67,19 @@ module dsync_loop (
     logic [3:0]   kp;
     logic [3:0]   ki;
     logic [15:0]  multiplicand;
-    logic [16:0]  product_sum;
+    logic [15:0]  product_addend;
+    logic [15:0]  product_sum;
+    logic [15:0]  product_carry;
+    logic [15:0]  partial_carry;
     logic [29:0]  work;
     logic [15:0]  divisor;
-    logic [15:0]  remainder;
-    logic [16:0]  trial;
-    logic         trial_fits;
+    logic [16:0]  remainder;
+    logic [17:0]  trial;
+    logic [17:0]  divisor_term;
+    logic [9:0]   difference_low;
+    logic [8:0]   difference_high0;
+    logic [8:0]   difference_high1;
+    logic [17:0]  difference;
     logic         saturated;
     logic [15:0]  quotient;
 
@@ -126,18 +134,28 @@ module dsync_loop (
     // An EAV that arrives while the previous sample is still in work is skipped.
     assign sample = eav & running & (step == IDLE);
 
-    // Multiplication step, product high half plus multiplicand
-    assign product_sum = {1'b0, work[29:14]} + (work[0] ? {1'b0, multiplicand} : 17'd0);
+    // Multiplication step in carry-save form: the high half of the product is work[29:14] plus
+    // partial_carry, and one full adder per bit takes in the multiplicand.
+    assign product_addend = work[0] ? multiplicand : 16'd0;
+    assign product_sum    = work[29:14] ^ partial_carry ^ product_addend;
+    assign product_carry  = (work[29:14] & partial_carry)
+                          | (work[29:14] & product_addend)
+                          | (partial_carry & product_addend);
 
-    // Restoring division step
-    assign trial      = {remainder, work[29]};
-    assign trial_fits = trial >= {1'b0, divisor};
+    // Non-restoring division step: the signed remainder's sign chooses add or subtract, and the
+    // new sign gives the quotient bit, with no compare ahead of the adder. The high half is formed
+    // for both carries from the low half.
+    assign trial            = {remainder, work[29]};
+    assign divisor_term     = {2'd0, divisor} ^ {18{~remainder[16]}};
+    assign difference_low   = {1'b0, trial[8:0]} + {1'b0, divisor_term[8:0]} + {9'd0, ~remainder[16]};
+    assign difference_high0 = trial[17:9] + divisor_term[17:9];
+    assign difference_high1 = trial[17:9] + divisor_term[17:9] + 9'd1;
+    assign difference       = {difference_low[9] ? difference_high1 : difference_high0, difference_low[8:0]};
 
     // Expected count saturates at 16 bits
     assign quotient = saturated ? 16'hFFFF : work[15:0];
 
     // Error terms
-    assign offset      = {1'b0, sample_fill} - {1'b0, cfg_target};
     assign error_total = {{23{total[18]}}, total[18:0]};
     assign error_wide  = {{23{error[18]}}, error};
 
@@ -147,30 +165,32 @@ module dsync_loop (
     // Sample sequence
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            step         <= IDLE;
-            after        <= IDLE;
-            count        <= 5'd0;
-            sampled      <= 1'b0;
-            sample_fill  <= 14'd0;
-            sample_bytes <= 16'd0;
-            divided      <= 1'b0;
-            kp           <= 4'd0;
-            ki           <= 4'd0;
-            multiplicand <= 16'd0;
-            work         <= 30'd0;
-            divisor      <= 16'd0;
-            remainder    <= 16'd0;
-            saturated    <= 1'b0;
-            error        <= 19'd0;
-            magnitude    <= 19'd0;
-            integral     <= 40'd0;
-            total        <= 42'd0;
-            addend       <= 42'd0;
-            carry        <= 1'b0;
-            hits         <= 3'd0;
-            locked       <= 1'b0;
-            lock_lost    <= 1'b0;
-            frequency    <= 32'd0;
+            step          <= IDLE;
+            after         <= IDLE;
+            count         <= 5'd0;
+            sampled       <= 1'b0;
+            sample_fill   <= 14'd0;
+            offset        <= 15'd0;
+            sample_bytes  <= 16'd0;
+            divided       <= 1'b0;
+            kp            <= 4'd0;
+            ki            <= 4'd0;
+            multiplicand  <= 16'd0;
+            work          <= 30'd0;
+            divisor       <= 16'd0;
+            remainder     <= 17'd0;
+            partial_carry <= 16'd0;
+            saturated     <= 1'b0;
+            error         <= 19'd0;
+            magnitude     <= 19'd0;
+            integral      <= 40'd0;
+            total         <= 42'd0;
+            addend        <= 42'd0;
+            carry         <= 1'b0;
+            hits          <= 3'd0;
+            locked        <= 1'b0;
+            lock_lost     <= 1'b0;
+            frequency     <= 32'd0;
         end else if (!running) begin
             step      <= IDLE;
             sampled   <= 1'b0;
@@ -182,51 +202,61 @@ module dsync_loop (
         end else begin
             lock_lost <= 1'b0;
 
-            // The fill comes from registered counts one cycle behind the bytes.
+            // The fill comes from registered counts one cycle behind the bytes. Its offset from
+            // the target is registered, ready well before the OFFSET step.
             sampled <= sample;
             if (sampled) begin
                 sample_fill <= fill;
             end
+            offset <= {1'b0, sample_fill} - {1'b0, cfg_target};
 
             case (step)
                 IDLE: begin
                     if (sample) begin
-                        sample_bytes <= frame_bytes;
-                        kp           <= locked ? cfg_gain[11:8] : cfg_gain[3:0];
-                        ki           <= locked ? cfg_gain[15:12] : cfg_gain[7:4];
-                        multiplicand <= elapsed_now;
-                        divisor      <= period_now;
-                        work         <= {16'd0, cm_now};
-                        saturated    <= 1'b0;
-                        divided      <= pulses_now == 2'd2;
-                        count        <= 5'd0;
-                        step         <= (pulses_now == 2'd2) ? MULTIPLY : QUOTIENT;
+                        sample_bytes  <= frame_bytes;
+                        kp            <= locked ? cfg_gain[11:8] : cfg_gain[3:0];
+                        ki            <= locked ? cfg_gain[15:12] : cfg_gain[7:4];
+                        multiplicand  <= elapsed_now;
+                        divisor       <= period_now;
+                        work          <= {16'd0, cm_now};
+                        partial_carry <= 16'd0;
+                        saturated     <= 1'b0;
+                        divided       <= pulses_now == 2'd2;
+                        count         <= 5'd0;
+                        step          <= (pulses_now == 2'd2) ? MULTIPLY : QUOTIENT;
                     end
                 end
 
                 // Cm times elapsed cycles, one multiplier bit a cycle
                 MULTIPLY: begin
-                    work  <= {product_sum, work[13:1]};
-                    count <= count + 5'd1;
+                    work          <= {1'b0, product_sum[15:1], product_sum[0], work[13:1]};
+                    partial_carry <= product_carry;
+                    count         <= count + 5'd1;
                     if (count == 5'd13) begin
                         count <= 5'd0;
-                        step  <= PREPARE;
+                        step  <= RESOLVE;
                     end
+                end
+
+                // Carry-save high half resolved
+                RESOLVE: begin
+                    work[29:14] <= work[29:14] + partial_carry;
+                    step        <= PREPARE;
                 end
 
                 // A quotient of 16 bits or more shows in the top 14 bits alone,
                 // and otherwise they are the remainder before the last 16 bits.
                 PREPARE: begin
                     saturated <= {2'd0, work[29:16]} >= divisor;
-                    remainder <= {2'd0, work[29:16]};
+                    remainder <= {3'd0, work[29:16]};
                     work      <= {work[15:0], 14'd0};
                     step      <= DIVIDE;
                 end
 
                 // Divided by the previous frame's cycles, one quotient bit a cycle
                 DIVIDE: begin
-                    remainder <= trial_fits ? 16'(trial - {1'b0, divisor}) : trial[15:0];
-                    work      <= {work[28:0], trial_fits};
+                    remainder <= difference[16:0];
+                    work      <= {work[28:0], ~difference[17]};
                     count     <= count + 5'd1;
                     if (count == 5'd15) begin
                         count <= 5'd0;

@@ -22,6 +22,8 @@ module dsync_pack #(
     output logic [4:0]   accept_count,
     output logic [1:0]   write_valid,
     output logic [9:0]   write_word,
+    output logic [7:0]   write_second,
+    output logic [3:0]   write_bank,
     output logic [63:0]  write_data0,
     output logic [63:0]  write_data1,
 
@@ -33,6 +35,7 @@ module dsync_pack #(
     localparam logic [2:0] CHAN_ID = 3'(CHAN);
 
     logic         beat_match;
+    logic         cm_known;
     logic         start;
     logic         stop;
     logic         accept;
@@ -43,14 +46,22 @@ module dsync_pack #(
     logic [183:0] residue_wide;
     logic [183:0] aligned;
     logic [183:0] combine_next;
+    logic [4:0]   count_take;
     logic [4:0]   count_next;
     logic [9:0]   word_pointer;
-    logic [16:0]  frame_sum;
+    logic [9:0]   word_second;
+    logic [3:0]   word_bank;
+    logic [1:0]   word_step;
+    logic [5:0]   frame_low;
+    logic [10:0]  frame_high;
+    logic [11:0]  frame_high_next;
+    logic [15:0]  frame_take;
 
     // Beat selection
     assign beat_match   = bus_valid & (bus_chan == CHAN_ID);
-    assign start        = beat_match & bus_fp & (bus_cm != 14'd0) & rate_valid & ~writing & ~restart;
-    assign stop         = restart | ~rate_valid | (beat_match & (bus_cm == 14'd0));
+    assign cm_known     = bus_cm != 14'd0;
+    assign start        = beat_match & bus_fp & cm_known & rate_valid & ~writing & ~restart;
+    assign stop         = restart | ~rate_valid | (beat_match & ~cm_known);
     assign accept       = beat_match & (writing | start) & ~stop;
     assign accept_count = accept ? bus_count : 5'd0;
 
@@ -58,6 +69,8 @@ module dsync_pack #(
     assign write_valid[0] = combine_count[4] | combine_count[3];
     assign write_valid[1] = combine_count[4];
     assign write_word     = word_pointer;
+    assign write_second   = word_second[9:2];
+    assign write_bank     = word_bank;
     assign write_data0    = combine[183:120];
     assign write_data1    = combine[119:56];
 
@@ -75,7 +88,10 @@ module dsync_pack #(
     // Residue first, then the new bytes
     assign residue_wide = {residue, 128'd0};
     assign aligned      = {bus_data, 56'd0} >> {residue_count, 3'b000};
-    assign count_next   = {2'b00, residue_count} + accept_count;
+
+    // Counts are summed from the beat's count alone, so that bus_cm and the channel match only select.
+    assign count_take   = {2'b00, residue_count} + bus_count;
+    assign count_next   = accept ? count_take : {2'b00, residue_count};
 
     always_comb begin
         for (int i = 0; i < 23; i++) begin
@@ -88,7 +104,16 @@ module dsync_pack #(
     end
 
     // Bytes of the current frame
-    assign frame_sum = {1'b0, frame_bytes} + {12'd0, accept_count};
+    // The low 5 bits take the beat's count, and the high 11 bits are incremented beside them.
+    assign frame_low       = {1'b0, frame_bytes[4:0]} + {1'b0, bus_count};
+    assign frame_high      = frame_bytes[15:5];
+    assign frame_high_next = {1'b0, frame_high} + 12'd1;
+    assign frame_take      = ~frame_low[5]        ? {frame_high, frame_low[4:0]}
+                           : frame_high_next[11] ? 16'hFFFF
+                           :                       {frame_high_next[10:0], frame_low[4:0]};
+
+    // Word pointer, its successor and its bank kept ahead for the line buffer
+    assign word_step = combine_count[4:3];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -96,6 +121,8 @@ module dsync_pack #(
             combine       <= 184'd0;
             combine_count <= 5'd0;
             word_pointer  <= 10'd0;
+            word_second   <= 10'd1;
+            word_bank     <= 4'b0001;
             frame_pulse   <= 1'b0;
             frame_cm      <= 14'd0;
             frame_bytes   <= 16'd0;
@@ -103,6 +130,8 @@ module dsync_pack #(
             writing       <= 1'b0;
             combine_count <= 5'd0;
             word_pointer  <= 10'd0;
+            word_second   <= 10'd1;
+            word_bank     <= 4'b0001;
             frame_pulse   <= 1'b0;
             frame_bytes   <= 16'd0;
         end else begin
@@ -113,13 +142,19 @@ module dsync_pack #(
                 combine <= combine_next;
             end
             combine_count <= count_next;
-            word_pointer  <= word_pointer + {8'd0, combine_count[4:3]};
+            word_pointer  <= word_pointer + {8'd0, word_step};
+            word_second   <= word_second + {8'd0, word_step};
+            case (word_step)
+                2'd0:    word_bank <= word_bank;
+                2'd1:    word_bank <= {word_bank[2:0], word_bank[3]};
+                default: word_bank <= {word_bank[1:0], word_bank[3:2]};
+            endcase
             frame_pulse   <= accept & bus_fp;
             if (accept & bus_fp) begin
                 frame_cm    <= bus_cm;
                 frame_bytes <= {11'd0, bus_count};
             end else if (accept) begin
-                frame_bytes <= frame_sum[16] ? 16'hFFFF : frame_sum[15:0];
+                frame_bytes <= frame_take;
             end
         end
     end

@@ -23,7 +23,7 @@ module dsync_pwr #(
 
   output logic [NUM_CHAN-1:0] chan_clk,
   output logic [NUM_CHAN-1:0] chan_rst_n,
-  output logic                clamp_pass,
+  output logic [NUM_CHAN-1:NUM_CHAN-NUM_CHAN/2] clamp_pass,
   output logic                clamped,
   output logic                sw_held
 );
@@ -33,7 +33,7 @@ module dsync_pwr #(
 
   logic                ring_in_core_n;
   logic                core_in_ring_n;
-  logic                pass_q;
+  logic [NUM_CHAN-1:FIRST_SW] pass_q;
   logic [NUM_CHAN-1:0] gate_en;
   logic [NUM_CHAN-1:0] chan_rst_q;
 
@@ -72,17 +72,21 @@ module dsync_pwr #(
   assign ring_link_rst_n = ring_rst_n & core_in_ring_n;
   assign core_ready      = core_in_ring_n;
 
-  // clamp enable
+  // Clamp enable, one register per switched channel so that each drives only its own channel's clamps.
+  // They hold the same value and must not be merged.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      pass_q <= 1'b0;
+      pass_q <= '0;
     end else begin
-      pass_q <= !sw_iso;
+      pass_q <= {(NUM_CHAN - FIRST_SW){!sw_iso}};
     end
   end
 
-  assign clamp_pass = pass_q | test_mode;
-  assign clamped    = !clamp_pass;
+  for (genvar c = FIRST_SW; c < NUM_CHAN; c++) begin : g_pass
+    assign clamp_pass[c] = pass_q[c] | test_mode;
+  end
+
+  assign clamped = !clamp_pass[FIRST_SW];
 
   // channel reset and clock gate sequence
   for (genvar c = 0; c < NUM_CHAN; c++) begin : g_seq

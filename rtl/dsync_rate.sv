@@ -23,10 +23,16 @@ module dsync_rate #(
 );
 
   logic        take;
+  logic        taken;
+  logic [13:0] taken_cm;
   logic        check;
   logic        judge;
   logic [2:0]  log2;
   logic [6:0]  frame_goal;
+  logic [13:0] cm_low;
+  logic        cm_carry;
+  logic [5:0]  cm_high;
+  logic [5:0]  cm_high_next;
   logic [19:0] cm_sum;
   logic [6:0]  frames;
   logic [13:0] cm_mean;
@@ -40,25 +46,49 @@ module dsync_rate #(
   assign log2       = cfg_rate_log2 > 3'd6 ? 3'd6 : cfg_rate_log2;
   assign frame_goal = 7'd1 << log2;
 
-  // Accumulate
+  // The event is registered beside the detector before the sum, since the JC outputs reach every
+  // detector across the die. The decision comes one cycle later for it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cm_sum  <= '0;
-      frames  <= '0;
-      check   <= 1'b0;
-      judge   <= 1'b0;
-      cm_mean <= '0;
+      taken    <= 1'b0;
+      taken_cm <= '0;
     end else begin
-      check  <= take;
-      judge  <= 1'b0;
+      taken <= take;
       if (take) begin
-        cm_sum <= cm_sum + {6'd0, jc_cm_next};
-        frames <= frames + 7'd1;
+        taken_cm <= jc_cm_next;
+      end
+    end
+  end
+
+  // Accumulate in two halves: the low half's carry enters the high half in the check cycle after.
+  assign cm_high_next = cm_high + {5'd0, cm_carry};
+  assign cm_sum       = {cm_high_next, cm_low};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cm_low   <= '0;
+      cm_carry <= 1'b0;
+      cm_high  <= '0;
+      frames   <= '0;
+      check    <= 1'b0;
+      judge    <= 1'b0;
+      cm_mean  <= '0;
+    end else begin
+      check <= taken;
+      judge <= 1'b0;
+      if (check) begin
+        cm_high  <= cm_high_next;
+        cm_carry <= 1'b0;
+      end
+      if (taken) begin
+        {cm_carry, cm_low} <= {1'b0, cm_low} + {1'b0, taken_cm};
+        frames             <= frames + 7'd1;
       end else if (check && frames >= frame_goal) begin
-        cm_sum  <= '0;
-        frames  <= '0;
-        cm_mean <= 14'(cm_sum >> log2);
-        judge   <= 1'b1;
+        cm_low   <= '0;
+        cm_high  <= '0;
+        frames   <= '0;
+        cm_mean  <= 14'(cm_sum >> log2);
+        judge    <= 1'b1;
       end
     end
   end

@@ -26,7 +26,6 @@ module dsync_readout (
     logic [1:0]   head;
     logic [1:0]   tail;
     logic [2:0]   stored;
-    logic [1:0]   in_flight;
     logic [2:0]   pending;
     logic         load;
 
@@ -36,38 +35,48 @@ module dsync_readout (
     logic         short;
     logic         fire;
     logic [3:0]   level_fired;
-    logic [3:0]   level_after;
+    logic         load_fired;
+    logic         load_kept;
+    logic [3:0]   level_after_fired;
+    logic [3:0]   level_after_kept;
     logic [3:0]   level_next;
     logic [103:0] shifted;
-    logic [103:0] aligned;
+    logic [143:0] aligned;
+    logic [103:0] gear_fired;
+    logic [103:0] gear_kept;
     logic [103:0] gear_next;
 
     logic [15:0]  phase_low;
     logic [15:0]  phase_high;
     logic [15:0]  frequency_high;
     logic         low_carry;
+    logic [8:0]   low_lower;
+    logic [8:0]   low_upper0;
+    logic [8:0]   low_upper1;
     logic [16:0]  low_sum;
+    logic [8:0]   high_lower;
+    logic [8:0]   high_upper0;
+    logic [8:0]   high_upper1;
     logic [16:0]  high_sum;
     logic         pair_due;
 
-    // Prefetch of four words, counting reads in flight
-    assign pending      = stored + {1'b0, in_flight};
-    assign fetch_enable = reading & (pending < 3'd4);
+    // Prefetch of four words, counting reads in flight: pending = words stored + reads in flight
+    assign fetch_enable = reading & ~pending[2];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            head      <= 2'd0;
-            tail      <= 2'd0;
-            stored    <= 3'd0;
-            in_flight <= 2'd0;
+            head    <= 2'd0;
+            tail    <= 2'd0;
+            stored  <= 3'd0;
+            pending <= 3'd0;
             for (int i = 0; i < 4; i++) begin
                 prefetch[i] <= 64'd0;
             end
         end else if (restart | ~reading) begin
-            head      <= 2'd0;
-            tail      <= 2'd0;
-            stored    <= 3'd0;
-            in_flight <= 2'd0;
+            head    <= 2'd0;
+            tail    <= 2'd0;
+            stored  <= 3'd0;
+            pending <= 3'd0;
         end else begin
             if (read_valid) begin
                 prefetch[tail] <= read_data;
@@ -76,30 +85,43 @@ module dsync_readout (
             if (load) begin
                 head <= head + 2'd1;
             end
-            stored    <= stored + {2'd0, read_valid} - {2'd0, load};
-            in_flight <= in_flight + {1'b0, fetch} - {1'b0, read_valid};
+            stored  <= stored + {2'd0, read_valid} - {2'd0, load};
+            pending <= pending + {2'd0, fetch} - {2'd0, load};
         end
     end
 
     // Gearbox, level in bytes, first stream bit in bit 103
-    assign consume     = pair_due & running;
-    assign fire        = consume & ~short;
-    assign underflow   = consume & short;
-    assign level_after = fire ? level_fired : level;
-    assign level_next  = load ? level_after + 4'd8 : level_after;
-    assign load        = (stored != 3'd0) & (level_after <= 4'd5);
-    assign shifted     = fire ? {gear[63:0], 40'd0} : gear;
-    assign aligned     = {prefetch[head], 40'd0} >> {level_after, 3'b000};
+    assign consume   = pair_due & running;
+    assign fire      = consume & ~short;
+    assign underflow = consume & short;
+
+    // Both outcomes of the pair decision are formed ahead, so that fire only selects.
+    // The head word aligned to the level serves both: after a pair it stands 5 bytes further up.
+    assign load_fired        = (stored != 3'd0) & (level_fired <= 4'd5);
+    assign load_kept         = (stored != 3'd0) & (level <= 4'd5);
+    assign level_after_fired = load_fired ? level_fired + 4'd8 : level_fired;
+    assign level_after_kept  = load_kept ? level + 4'd8 : level;
+    assign shifted           = {gear[63:0], 40'd0};
+    assign aligned           = {prefetch[head], 80'd0} >> {level, 3'b000};
 
     always_comb begin
         for (int i = 0; i < 13; i++) begin
-            if (load && (i >= int'(level_after))) begin
-                gear_next[103 - 8 * i -: 8] = aligned[103 - 8 * i -: 8];
+            if (load_fired && (i >= int'(level_fired))) begin
+                gear_fired[103 - 8 * i -: 8] = aligned[103 - 8 * i -: 8];
             end else begin
-                gear_next[103 - 8 * i -: 8] = shifted[103 - 8 * i -: 8];
+                gear_fired[103 - 8 * i -: 8] = shifted[103 - 8 * i -: 8];
+            end
+            if (load_kept && (i >= int'(level))) begin
+                gear_kept[103 - 8 * i -: 8] = aligned[143 - 8 * i -: 8];
+            end else begin
+                gear_kept[103 - 8 * i -: 8] = gear[103 - 8 * i -: 8];
             end
         end
     end
+
+    assign load       = fire ? load_fired : load_kept;
+    assign level_next = fire ? level_after_fired : level_after_kept;
+    assign gear_next  = fire ? gear_fired : gear_kept;
 
     // Level after a pair and short flag kept ahead of use
     always_ff @(posedge clk or negedge rst_n) begin
@@ -113,7 +135,7 @@ module dsync_readout (
             level_fired <= 4'd0;
             short       <= 1'b1;
         end else begin
-            if (fire | load) begin
+            if (fire | load_kept) begin
                 gear <= gear_next;
             end
             level       <= level_next;
@@ -134,8 +156,15 @@ module dsync_readout (
     end
 
     // Pair pacing, high half one cycle behind the low half
-    assign low_sum  = {1'b0, phase_low} + {1'b0, ser_freq[15:0]};
-    assign high_sum = {1'b0, phase_high} + {1'b0, frequency_high} + {16'd0, low_carry};
+    // Each 16-bit half adds in two bytes, the upper byte formed for both carries.
+    assign low_lower   = {1'b0, phase_low[7:0]} + {1'b0, ser_freq[7:0]};
+    assign low_upper0  = {1'b0, phase_low[15:8]} + {1'b0, ser_freq[15:8]};
+    assign low_upper1  = {1'b0, phase_low[15:8]} + {1'b0, ser_freq[15:8]} + 9'd1;
+    assign low_sum     = {low_lower[8] ? low_upper1 : low_upper0, low_lower[7:0]};
+    assign high_lower  = {1'b0, phase_high[7:0]} + {1'b0, frequency_high[7:0]} + {8'd0, low_carry};
+    assign high_upper0 = {1'b0, phase_high[15:8]} + {1'b0, frequency_high[15:8]};
+    assign high_upper1 = {1'b0, phase_high[15:8]} + {1'b0, frequency_high[15:8]} + 9'd1;
+    assign high_sum    = {high_lower[8] ? high_upper1 : high_upper0, high_lower[7:0]};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -47,6 +47,7 @@ module dsync_regbank #(
 );
 
   localparam int FIRST_SW = NUM_CHAN - NUM_CHAN / 2;
+  localparam int PAGES    = NUM_CHAN + 1;
 
   localparam logic [31:0] ID_VALUE       = 32'h4453_0000 + 32'(NUM_CHAN);
   localparam logic [13:0] TARGET_RESET   = 14'd4096;
@@ -79,8 +80,9 @@ module dsync_regbank #(
 
   logic                    wr_req_sync;
   logic                    snap_req_sync;
+  logic                    snap_seen;
+  logic [PAGES-1:0]        snap_take;
   logic                    wr_pulse;
-  logic                    snap_pulse;
   logic [7:0]              wr_page;
   logic [7:0]              wr_index;
   logic                    wr_global;
@@ -91,6 +93,20 @@ module dsync_regbank #(
   logic [NUM_CHAN-1:0]     crc5_flag;
   logic [NUM_CHAN-1:0][15:0] crc8_count;
   logic [NUM_CHAN-1:0][15:0] crc5_count;
+  logic [NUM_CHAN-1:0]     crc8_hit;
+  logic [NUM_CHAN-1:0]     crc5_hit;
+
+  logic [NUM_CHAN-1:0][4:0]  stage_flags;
+  logic [NUM_CHAN-1:0][13:0] stage_fill;
+  logic [NUM_CHAN-1:0][15:0] stage_length;
+  logic [NUM_CHAN-1:0][15:0] stage_restarts;
+  logic [NUM_CHAN-1:0][31:0] stage_freq;
+  logic [NUM_CHAN-1:0][13:0] stage_cm;
+  logic [NUM_CHAN-1:0][9:0]  stage_cnd;
+  logic [NUM_CHAN-1:0]       stage_rate_valid;
+  logic [NUM_CHAN-1:0][1:0]  stage_rate_code;
+  logic                      stage_clamped;
+  logic                      stage_held;
 
   logic [WORDS-1:0][31:0]  readable;
 
@@ -145,12 +161,10 @@ module dsync_regbank #(
   // channel registers
   for (genvar c = 0; c < NUM_CHAN; c++) begin : g_chan
     logic wr_chan;
-    logic jc_here;
     logic clear_crc8;
     logic clear_crc5;
 
     assign wr_chan    = wr_pulse && wr_page == 8'(8'h10 + c);
-    assign jc_here    = jc_event && jc_chan == 3'(c);
     assign clear_crc8 = wr_chan && wr_index == 8'h08 && wr_data[3];
     assign clear_crc5 = wr_chan && wr_index == 8'h08 && wr_data[4];
 
@@ -205,18 +219,29 @@ module dsync_regbank #(
       end
     end
 
+    // JC errors registered per channel ahead of the flags and counters
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        crc8_hit[c] <= 1'b0;
+        crc5_hit[c] <= 1'b0;
+      end else begin
+        crc8_hit[c] <= jc_event && jc_chan == 3'(c) && jc_crc8_err;
+        crc5_hit[c] <= jc_event && jc_chan == 3'(c) && jc_crc5_err;
+      end
+    end
+
     // A new error in the cycle of a clear is kept
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         crc8_flag[c] <= 1'b0;
         crc5_flag[c] <= 1'b0;
       end else begin
-        if (jc_here && jc_crc8_err) begin
+        if (crc8_hit[c]) begin
           crc8_flag[c] <= 1'b1;
         end else if (clear_crc8) begin
           crc8_flag[c] <= 1'b0;
         end
-        if (jc_here && jc_crc5_err) begin
+        if (crc5_hit[c]) begin
           crc5_flag[c] <= 1'b1;
         end else if (clear_crc5) begin
           crc5_flag[c] <= 1'b0;
@@ -229,13 +254,49 @@ module dsync_regbank #(
         crc8_count[c] <= '0;
         crc5_count[c] <= '0;
       end else begin
-        if (jc_here && jc_crc8_err && crc8_count[c] != 16'hFFFF) begin
+        if (crc8_hit[c] && crc8_count[c] != 16'hFFFF) begin
           crc8_count[c] <= crc8_count[c] + 16'd1;
         end
-        if (jc_here && jc_crc5_err && crc5_count[c] != 16'hFFFF) begin
+        if (crc5_hit[c] && crc5_count[c] != 16'hFFFF) begin
           crc5_count[c] <= crc5_count[c] + 16'd1;
         end
       end
+    end
+
+    // Sources from outside the bank staged beside the channel, so that the capture only selects
+    // between registers and the snapshot bank can stand at the ring copy
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage_flags[c]      <= '0;
+        stage_fill[c]       <= '0;
+        stage_length[c]     <= '0;
+        stage_restarts[c]   <= '0;
+        stage_freq[c]       <= '0;
+        stage_cm[c]         <= '0;
+        stage_cnd[c]        <= '0;
+        stage_rate_valid[c] <= 1'b0;
+        stage_rate_code[c]  <= '0;
+      end else begin
+        stage_flags[c]      <= chan_status[c][4:0];
+        stage_fill[c]       <= chan_status[c][29:16];
+        stage_length[c]     <= chan_status[c][47:32];
+        stage_restarts[c]   <= chan_status[c][63:48];
+        stage_freq[c]       <= chan_freq[c];
+        stage_cm[c]         <= cur_cm[c];
+        stage_cnd[c]        <= cur_cnd[c];
+        stage_rate_valid[c] <= rate_valid[c];
+        stage_rate_code[c]  <= rate_code[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_clamped <= 1'b0;
+      stage_held    <= 1'b0;
+    end else begin
+      stage_clamped <= clamped;
+      stage_held    <= sw_held;
     end
   end
 
@@ -247,8 +308,8 @@ module dsync_regbank #(
     readable[1][7:0]  = 8'(cfg_chan_en);
     readable[1][8]    = cfg_sw_iso;
     readable[1][9]    = cfg_sw_rst;
-    readable[2][0]    = clamped;
-    readable[2][1]    = sw_held;
+    readable[2][0]    = stage_clamped;
+    readable[2][1]    = stage_held;
     readable[3][15:0] = drops;
     readable[4]       = scratch;
 
@@ -263,21 +324,21 @@ module dsync_regbank #(
         readable[16 * c + 20 + k][13:0]  = cfg_win_lo[c][k];
         readable[16 * c + 20 + k][29:16] = cfg_win_hi[c][k];
       end
-      readable[16 * c + 24][2:0]   = chan_status[c][2:0];
+      readable[16 * c + 24][2:0]   = stage_flags[c][2:0];
       readable[16 * c + 24][3]     = crc8_flag[c];
       readable[16 * c + 24][4]     = crc5_flag[c];
-      readable[16 * c + 24][9:8]   = chan_status[c][4:3];
-      readable[16 * c + 24][10]    = rate_valid[c];
-      readable[16 * c + 24][12:11] = rate_code[c];
-      readable[16 * c + 24][16]    = c >= FIRST_SW && clamped;
-      readable[16 * c + 25][13:0]  = cur_cm[c];
-      readable[16 * c + 25][25:16] = cur_cnd[c];
-      readable[16 * c + 26][13:0]  = chan_status[c][29:16];
-      readable[16 * c + 26][31:16] = chan_status[c][47:32];
-      readable[16 * c + 27]        = chan_freq[c];
+      readable[16 * c + 24][9:8]   = stage_flags[c][4:3];
+      readable[16 * c + 24][10]    = stage_rate_valid[c];
+      readable[16 * c + 24][12:11] = stage_rate_code[c];
+      readable[16 * c + 24][16]    = c >= FIRST_SW && stage_clamped;
+      readable[16 * c + 25][13:0]  = stage_cm[c];
+      readable[16 * c + 25][25:16] = stage_cnd[c];
+      readable[16 * c + 26][13:0]  = stage_fill[c];
+      readable[16 * c + 26][31:16] = stage_length[c];
+      readable[16 * c + 27]        = stage_freq[c];
       readable[16 * c + 28][15:0]  = crc8_count[c];
       readable[16 * c + 28][31:16] = crc5_count[c];
-      readable[16 * c + 29][15:0]  = chan_status[c][63:48];
+      readable[16 * c + 29][15:0]  = stage_restarts[c];
     end
   end
 
@@ -289,13 +350,16 @@ module dsync_regbank #(
     .q     (snap_req_sync)
   );
 
-  assign snap_pulse = snap_req_sync ^ snap_ack;
-
+  // The capture strobe is a register, one copy per page, and the acknowledge toggles at the capture.
   always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
-      snap_ack <= 1'b0;
+      snap_seen <= 1'b0;
+      snap_ack  <= 1'b0;
+      snap_take <= '0;
     end else begin
-      snap_ack <= snap_req_sync;
+      snap_seen <= snap_req_sync;
+      snap_ack  <= snap_seen;
+      snap_take <= {PAGES{snap_req_sync ^ snap_seen}};
     end
   end
 
@@ -303,8 +367,12 @@ module dsync_regbank #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       snap_bank <= '0;
-    end else if (snap_pulse) begin
-      snap_bank <= readable;
+    end else begin
+      for (int p = 0; p < PAGES; p++) begin
+        if (snap_take[p]) begin
+          snap_bank[16 * p +: 16] <= readable[16 * p +: 16];
+        end
+      end
     end
   end
 
