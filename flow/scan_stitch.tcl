@@ -15,6 +15,9 @@ if { [info exists ::env(SCAN_EN_FANOUT)] } {
   set ::scan_fanout $::env(SCAN_EN_FANOUT)
 }
 set ::scan_sw_region R_SW
+set ::scan_ring_clock clk_ring
+source [file join [file dirname [file dirname [file normalize [info script]]]] constraints scan_ports.tcl]
+set ::scan_ring_chains $scan_ring_chains
 set ::scan_sw_elements {}
 if { [info exists ::env(SW_ELEMENTS)] } {
   set ::scan_sw_elements $::env(SW_ELEMENTS)
@@ -257,29 +260,34 @@ proc scan_in_rows { point } {
   return 0
 }
 
+# Only R_SW is switched; the other regions are always-on fences that the cell may join.
 proc scan_in_region { point } {
-  foreach region [$::scan_block getRegions] {
-    foreach box [$region getBoundaries] {
-      if { [lindex $point 0] >= [$box xMin] && [lindex $point 0] <= [$box xMax] \
-             && [lindex $point 1] >= [$box yMin] && [lindex $point 1] <= [$box yMax] } {
-        return 1
-      }
+  set region [$::scan_block findRegion $::scan_sw_region]
+  if { $region == "NULL" } {
+    return 0
+  }
+  foreach box [$region getBoundaries] {
+    if { [lindex $point 0] >= [$box xMin] && [lindex $point 0] <= [$box xMax] \
+           && [lindex $point 1] >= [$box yMin] && [lindex $point 1] <= [$box yMax] } {
+      return 1
     }
   }
   return 0
 }
 
-# Nearest row point outside every region, for a cell on VDD beside a switched flop
+# Nearest row point outside the switched region, for a cell on VDD beside a switched flop.
+# The floorplan leaves a gap without rows around the region, so nearer steps can miss.
 proc scan_outside_point { point } {
   if { ![scan_in_region $point] } {
     return $point
   }
-  set step [expr { 2 * [$::scan_block getDbUnitsPerMicron] }]
+  set region [$::scan_block findRegion $::scan_sw_region]
+  set x [lindex $point 0]
+  set y [lindex $point 1]
   set best {}
-  foreach region [$::scan_block getRegions] {
+  foreach step_um {2 6 10} {
+    set step [expr { $step_um * [$::scan_block getDbUnitsPerMicron] }]
     foreach box [$region getBoundaries] {
-      set x [lindex $point 0]
-      set y [lindex $point 1]
       foreach candidate [list \
           [list [expr { [$box xMin] - $step }] $y] [list [expr { [$box xMax] + $step }] $y] \
           [list $x [expr { [$box yMin] - $step }]] [list $x [expr { [$box yMax] + $step }]]] {
@@ -290,11 +298,11 @@ proc scan_outside_point { point } {
         }
       }
     }
+    if { $best != {} } {
+      return $best
+    }
   }
-  if { $best == {} } {
-    utl::error FLW 711 "No row outside the switched region near $point."
-  }
-  return $best
+  utl::error FLW 711 "No row outside the switched region near $point."
 }
 
 # Supplies as the reference cell has them, since the switched region's cells
@@ -337,6 +345,40 @@ proc scan_place { inst point } {
   $inst setLocation [expr { [lindex $point 0] - [$master getWidth] / 2 }] \
                     [expr { [lindex $point 1] - [$master getHeight] / 2 }]
   $inst setPlacementStatus PLACED
+}
+
+# A port buffer as the flow's own, at the core's edge beside the port
+proc scan_buffer_port { bterm } {
+  set net [$bterm getNet]
+  if { $net == "NULL" } {
+    return
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] == 0 || ([llength $loads] == 1 && [scan_is_buffer [[lindex $loads 0] getInst]]) } {
+    return
+  }
+  set name   [$bterm getName]
+  set buffer [odb::dbInst_create $::scan_block [$::scan_db findMaster sg13g2_buf_4] "${name}_port_buf"]
+  set inner  [odb::dbNet_create $::scan_block "${name}_port"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $inner
+  set core   [$::scan_block getCoreArea]
+  set margin [expr { 5 * [$::scan_block getDbUnitsPerMicron] }]
+  lassign [scan_port_point $bterm] x y
+  set x [expr { min(max($x, [$core xMin] + $margin), [$core xMax] - $margin) }]
+  set y [expr { min(max($y, [$core yMin] + $margin), [$core yMax] - $margin) }]
+  scan_place $buffer [scan_outside_point [list $x $y]]
+  scan_supply_like $buffer $::scan_aon_reference
+  utl::info FLW 725 "$name drives [llength $loads] pins through ${name}_port_buf."
 }
 
 # =============================================================================
@@ -390,63 +432,103 @@ for { set index 0 } { [set bterm [$::scan_block findBTerm "scan_in\[$index\]"]] 
   lappend scan_out_ports [$::scan_block findBTerm "scan_out\[$index\]"]
 }
 set scan_ports [llength $scan_in_ports]
-
-set scan_needed 0
-set scan_counts [dict create]
-dict for {group flops} $scan_groups {
-  set count [expr { ([llength $flops] + $::scan_max_length - 1) / $::scan_max_length }]
-  dict set scan_counts $group $count
-  incr scan_needed $count
-}
-utl::info FLW 713 "[dict size $scan_groups] scan groups need at least $scan_needed chains of $::scan_max_length flops; the design has $scan_ports."
-dict for {group flops} $scan_groups {
-  utl::info FLW 714 "  [format {%-10s %-24s %7d flops} {*}$group [llength $flops]]"
-}
-if { $scan_needed > $scan_ports } {
-  utl::error FLW 715 "NUM_SCAN must be at least $scan_needed."
+if { $::scan_ring_chains >= $scan_ports } {
+  utl::error FLW 723 "scan_ring_chains ($::scan_ring_chains) leaves no clk_core chain of $scan_ports."
 }
 
-# Spare chains go to the group with the longest chains
-for { set spare [expr { $scan_ports - $scan_needed }] } { $spare > 0 } { incr spare -1 } {
-  set longest {}
-  set longest_length 0
-  dict for {group count} $scan_counts {
-    set length [expr { double([llength [dict get $scan_groups $group]]) / $count }]
-    if { $length > $longest_length && $count < [llength [dict get $scan_groups $group]] } {
-      set longest $group
-      set longest_length $length
+proc scan_needed { flops } {
+  return [expr { ([llength $flops] + $::scan_max_length - 1) / $::scan_max_length }]
+}
+
+# Chains of one clock's groups: as many as each needs, spares to the longest chains
+proc scan_share { groups total } {
+  set counts [dict create]
+  set spare $total
+  dict for {group flops} $groups {
+    dict set counts $group [scan_needed $flops]
+    incr spare [expr { -[scan_needed $flops] }]
+  }
+  for {} { $spare > 0 } { incr spare -1 } {
+    set longest {}
+    set longest_length 0
+    dict for {group count} $counts {
+      set length [expr { double([llength [dict get $groups $group]]) / $count }]
+      if { $length > $longest_length && $count < [llength [dict get $groups $group]] } {
+        set longest $group
+        set longest_length $length
+      }
     }
+    if { $longest == {} } {
+      break
+    }
+    dict incr counts $longest
   }
-  if { $longest == {} } {
-    break
+  return $counts
+}
+
+# The clk_ring groups take the ports below scan_ring_chains, the clk_core groups the rest
+set scan_classes [list \
+  ring [dict filter $scan_groups script {group flops} { expr { [lindex $group 0] eq $::scan_ring_clock } }] \
+       0 [expr { $::scan_ring_chains - 1 }] \
+  core [dict filter $scan_groups script {group flops} { expr { [lindex $group 0] ne $::scan_ring_clock } }] \
+       $::scan_ring_chains [expr { $scan_ports - 1 }]]
+set scan_counts [dict create]
+foreach {class groups first last} $scan_classes {
+  set ports [expr { $last - $first + 1 }]
+  set needed 0
+  dict for {group flops} $groups {
+    incr needed [scan_needed $flops]
   }
-  dict incr scan_counts $longest
+  utl::info FLW 713 "[dict size $groups] $class scan groups need at least $needed chains of $::scan_max_length flops; scan_in\[$first:$last\] gives $ports."
+  dict for {group flops} $groups {
+    utl::info FLW 714 "  [format {%-10s %-24s %7d flops} {*}$group [llength $flops]]"
+  }
+  if { $needed > $ports && $class == "ring" } {
+    utl::error FLW 715 "The $::scan_ring_clock flops need $needed chains: raise scan_ring_chains in constraints/scan_ports.tcl."
+  }
+  if { $needed > $ports } {
+    utl::error FLW 724 "NUM_SCAN must be at least [expr { $needed + $::scan_ring_chains }]."
+  }
+  set scan_counts [dict merge $scan_counts [scan_share $groups $ports]]
 }
 
 # =============================================================================
 # Chains
 # =============================================================================
 
-set scan_chains {}
-dict for {group flops} $scan_groups {
-  foreach part [scan_split $flops [dict get $scan_counts $group]] {
-    lappend scan_chains [list $group [scan_snake $part]]
-  }
-}
-
-# Ports in order along the edge, chains by the height of their first flop
+# Within each clock's ports, ports in order along the edge take chains by the
+# height of their first flop. A port without a chain gets an empty entry.
+set scan_order {}
 set scan_free {}
-for { set index 0 } { $index < $scan_ports } { incr index } {
-  lappend scan_free [list $index {*}[scan_port_point [lindex $scan_in_ports $index]]]
+foreach {class groups first last} $scan_classes {
+  set chains {}
+  dict for {group flops} $groups {
+    foreach part [scan_split $flops [dict get $scan_counts $group]] {
+      set part [scan_snake $part]
+      lappend chains [list [list $group $part] [lindex $part 0 1]]
+    }
+  }
+  set free {}
+  for { set index $first } { $index <= $last } { incr index } {
+    lappend free [list $index {*}[scan_port_point [lindex $scan_in_ports $index]]]
+  }
+  set free   [lsort -integer -index 2 $free]
+  set chains [lsort -integer -index 1 $chains]
+  while { [llength $chains] < [llength $free] } {
+    lappend chains {}
+  }
+  set scan_order [concat $scan_order $chains]
+  set scan_free  [concat $scan_free $free]
 }
-set scan_free  [lsort -integer -index 2 $scan_free]
-set scan_order [lsort -integer -index 1 [lmap chain $scan_chains { list $chain [lindex $chain 1 0 1] }]]
 
 # test mode behind its port buffer
 set scan_test_mode [$::scan_block findBTerm test_mode]
 if { $scan_test_mode == "NULL" || [$scan_test_mode getNet] == "NULL" } {
   utl::error FLW 716 "The design has no connected test_mode port."
 }
+
+# test_mode is held by case analysis in the flow, so the flow's port buffering skips it
+scan_buffer_port $scan_test_mode
 set scan_test_net [scan_port_inner_net $scan_test_mode]
 
 set scan_and [$::scan_db findMaster sg13g2_and2_1]

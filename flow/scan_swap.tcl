@@ -51,6 +51,7 @@ foreach inst [$scan_block getInsts] {
 
   set name        [$inst getName]
   set group       [$inst getGroup]
+  set region      [$inst getRegion]
   set status      [$inst getPlacementStatus]
   set location    [$inst getLocation]
   set orientation [$inst getOrient]
@@ -75,6 +76,9 @@ foreach inst [$scan_block getInsts] {
   }
   if { $group != "NULL" } {
     $group addInst $scan_flop
+  }
+  if { $region != "NULL" } {
+    $region addInst $scan_flop
   }
   if { $status != "NONE" } {
     $scan_flop setOrient $orientation
