@@ -1,0 +1,168 @@
+# -----------------------------------------------------------------------------
+# Makefile  Build, layout, hand-off views and sign-off of dsync
+# -----------------------------------------------------------------------------
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+BUILD        := build/dsync
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])' 2>/dev/null \
+                || ls rtl/*.sv)
+
+# $(call content_stamp,NAME,FILES): a file whose date moves only when the content
+# of FILES changes, so that steps redo on edits and not on dates.
+STAMPS := $(BUILD)/stamps
+content_stamp = $(shell mkdir -p $(STAMPS) \
+  && sha256sum $(2) > $(STAMPS)/$(1).new 2>&1; \
+  cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).sha256 && rm $(STAMPS)/$(1).new || mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sha256; \
+  echo $(STAMPS)/$(1).sha256)
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place cts grt route finish gds views signoff test ci-flow equivalence equivalence-synth early early-synth clean
+.PHONY: check-floorplan check-floorplan-fail scan-shift scan-shift-fail check-clamps check-clamps-fail
+all: route
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+synth: $(SYNTH_NETLIST)
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+
+FLOW_DIR = $(abspath $(BUILD))/flow
+RESULTS  = $(FLOW_DIR)/results/ihp-sg13g2/dsync/base
+
+# The stock flow would rebuild its own synthesis on every call; naming its netlist and
+# constraints as old (-o) makes each call go on from the saved databases.
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_DIR) \
+         DSYNC_BUILD=$(abspath $(BUILD)) $(FLOW_TOOL_VARS) \
+         -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+# Inputs of each stage. A stage whose inputs change loses its first database,
+# so the flow redoes it and everything after it.
+LATE_HOOKS      = flow/scan_stitch.tcl flow/post_cts.tcl flow/reset_tree.tcl flow/final_supplies.tcl
+FLOORPLAN_FILES = flow/config.mk tools/tools.mk $(filter-out $(LATE_HOOKS),$(wildcard flow/*.tcl))
+
+$(RESULTS)/.netlist: $(SYNTH_NETLIST) $(call content_stamp,layout_sdc,constraints/flow.sdc constraints/dsync.sdc constraints/scan_ports.tcl)
+	mkdir -p $(RESULTS)
+	cmp -s $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v || cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
+	echo "source $(abspath constraints/flow.sdc)" > $(RESULTS)/1_2_yosys.sdc
+	rm -f $(RESULTS)/1_synth.odb
+	touch $@
+
+$(RESULTS)/.floorplan: $(call content_stamp,floorplan,$(FLOORPLAN_FILES))
+	rm -f $(RESULTS)/2_1_floorplan.odb
+	mkdir -p $(RESULTS) && touch $@
+
+$(RESULTS)/.place: $(call content_stamp,place,flow/scan_stitch.tcl)
+	rm -f $(RESULTS)/3_1_place_gp_skip_io.odb
+	mkdir -p $(RESULTS) && touch $@
+
+$(RESULTS)/.cts: $(call content_stamp,cts,flow/post_cts.tcl flow/reset_tree.tcl)
+	rm -f $(RESULTS)/4_1_cts.odb
+	mkdir -p $(RESULTS) && touch $@
+
+$(RESULTS)/.finish: $(call content_stamp,finish,flow/final_supplies.tcl)
+	rm -f $(RESULTS)/6_1_fill.odb
+	mkdir -p $(RESULTS) && touch $@
+
+STAGE_INPUTS = $(RESULTS)/.netlist $(RESULTS)/.floorplan $(RESULTS)/.place $(RESULTS)/.cts $(RESULTS)/.finish
+
+floorplan place cts grt route finish: $(STAGE_INPUTS)
+	$(FLOW) $@
+
+# -----------------------------------------------------------------------------
+# Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC
+# -----------------------------------------------------------------------------
+
+VIEWS = $(BUILD)/views
+
+# Each corner's timing view is written in a session of its own; with several
+# corners loaded, every view would take the slow corner's clock-to-output.
+gds: $(STAGE_INPUTS)
+	$(FLOW) finish gds
+	for corner in slow typ fast; do \
+	  $(FLOW) do-generate_abstract CORNERS=$$corner || exit 1; \
+	done
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds   $(VIEWS)/dsync.gds
+	cp $(RESULTS)/dsync.lef     $(VIEWS)/dsync.lef
+	cp $(RESULTS)/dsync_*.lib   $(VIEWS)/
+	cp $(RESULTS)/6_final.v     $(VIEWS)/dsync.v
+	cp $(RESULTS)/6_final.spef  $(VIEWS)/dsync.spef
+	cp $(RESULTS)/6_final.sdc   $(VIEWS)/dsync.sdc
+
+views: gds
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+# Databases pass to other tools as DEF and Verilog written by the router itself.
+equivalence: route
+	$(FLOW) 5_route.odb.v
+	$(call equivalence,$(RESULTS)/5_route.odb.v)
+
+equivalence-synth: $(SYNTH_NETLIST)
+	$(call equivalence,$(SYNTH_NETLIST))
+
+early: place
+	$(FLOW) 3_place.odb.def
+	signoff run signoff/dsync.toml --early $(RESULTS)/3_place.odb.def
+
+early-synth: $(SYNTH_NETLIST)
+	signoff run signoff/dsync.toml --early $(SYNTH_NETLIST)
+
+test:
+	signoff run signoff/dsync.toml --only lock,design,bench
+
+# Floorplan and scan targets on the placed design; the twin must see a cell in the notch.
+DFT_DIR         = $(BUILD)/dft
+FLOORPLAN_ARGS  = --config flow/config.mk --chains $(RESULTS)/scan_chains.txt --upf rtl/dsync.upf
+SCAN_SHIFT_ARGS = --chains $(RESULTS)/scan_chains.txt \
+                  --liberty $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+CLAMP_ARGS      = --def $(RESULTS)/6_final.def --upf rtl/dsync.upf
+
+check-floorplan: place
+	$(FLOW) 3_place.odb.def
+	scripts/check_floorplan --def $(RESULTS)/3_place.odb.def $(FLOORPLAN_ARGS)
+
+check-floorplan-fail: place
+	$(FLOW) 3_place.odb.def
+	mkdir -p $(DFT_DIR)
+	awk -f tests/cases/floorplan_into_notch.awk $(RESULTS)/3_place.odb.def > $(DFT_DIR)/notch.def
+	! scripts/check_floorplan --def $(DFT_DIR)/notch.def $(FLOORPLAN_ARGS)
+
+# Shift through every chain of the final netlist; the twin must see a cut chain.
+scan-shift: finish
+	scripts/scan_shift_sim --netlist $(RESULTS)/6_final.v $(SCAN_SHIFT_ARGS) --work $(DFT_DIR)/scan_shift
+
+scan-shift-fail: finish
+	mkdir -p $(DFT_DIR)
+	sed -f tests/cases/scan_cut_chain.sed $(RESULTS)/6_final.v > $(DFT_DIR)/cut_chain.v
+	! scripts/scan_shift_sim --netlist $(DFT_DIR)/cut_chain.v $(SCAN_SHIFT_ARGS) --work $(DFT_DIR)/scan_cut
+
+# Every output of the switched domain through a clamp on VDD; the twin must see a bypassed clamp.
+check-clamps: finish
+	scripts/check_clamps --netlist $(RESULTS)/6_final.v $(CLAMP_ARGS)
+
+check-clamps-fail: finish
+	mkdir -p $(DFT_DIR)
+	awk -f tests/cases/clamp_bypass.awk $(RESULTS)/6_final.v > $(DFT_DIR)/clamp_bypass.v
+	! scripts/check_clamps --netlist $(DFT_DIR)/clamp_bypass.v $(CLAMP_ARGS)
+
+# CI: the flow through detailed routing, the early sign-off and the floorplan and
+# scan targets on the placed design, and the routed netlist's equivalence with the RTL.
+ci-flow: route early check-floorplan check-floorplan-fail equivalence
+
+signoff: gds
+	signoff run signoff/dsync.toml
+
+clean:
+	rm -rf $(BUILD)

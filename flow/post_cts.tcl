@@ -1,0 +1,19 @@
+# -----------------------------------------------------------------------------
+# post_cts.tcl  Port budgets from the built tree, then timing repair
+# -----------------------------------------------------------------------------
+
+# The constraints place port delays at the registers' mean clock arrival, which
+# exists only once the tree is built, so they are read again before repair.
+set ::clock_tree_built 1
+source $::env(DSYNC_FLOW_SDC)
+estimate_parasitics -placement
+
+# Reset trees
+source [file join [file dirname [info script]] reset_tree.tcl]
+estimate_parasitics -placement
+repair_design
+
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose
