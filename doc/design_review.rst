@@ -2,15 +2,23 @@
 Qomolangma-DSYNC Design Review
 ===============================
 
-The architecture plan was reviewed twice before design work by reviewers who
-had no part in it and who worked concrete cases through it. The first review
-gave findings R1 to R11 and the second review gave cases S1 to S4. Each row
-below gives the failing case, its severity, the fix now in the Qomolangma-DSYNC
-Specification or the reason for none, and the test or run that covers it.
-Runs are testbench runs chosen by ``+test=NAME`` or the project's own scripts.
-A covering item marked open does not exist yet, is listed as a known miss of
-the testbench, or needs a synthesis or layout run that has no run record yet.
-The finding stays open until it has landed and passes.
+The architecture plan was reviewed twice before design work, independently
+of its writing, by working concrete cases through it. The first review gave
+findings R1 to R11 and the second gave cases S1 to S4 (section 1). The changes
+made to the architecture during design and layout were reviewed in the same
+way (section 2).
+
+
+1 Findings of the plan reviews
+==============================
+
+Each row below gives the failing case, its severity, the fix now in the
+Qomolangma-DSYNC Specification or the reason for none, and the test or run
+that covers it. Runs are testbench runs chosen by ``+test=NAME``, the
+project's own scripts, or synthesis and layout runs with a run record. A
+covering item marked open does not exist yet, is listed as a known miss of
+the testbench, or needs a run that has no record yet. The finding stays open
+until it has landed and passes.
 
 The findings are listed in the following table.
 
@@ -32,8 +40,9 @@ The findings are listed in the following table.
        every beat enters 6 cycles after the port on every channel. Words reach
        their bank at the end of cycle 7. Masked partial writes were rejected
        because they keep two banks busy every cycle and starve the reads.
-     - Latency and frame byte count checked on every beat of every run,
-       workload
+     - First-pair latency checked at every start in every run, exactly 19
+       cycles in workload. The latency of each beat to the write port cannot
+       be seen at the ports and is a listed miss of the testbench (open)
    * - R2
      - A 64-frame rate decision in a four-way mix takes 243,712 cycles, so no
        channel sends inside the 50,000-cycle domain run, and the returning
@@ -41,15 +50,14 @@ The findings are listed in the following table.
      - high
      - The rate detector moves to VDD beside the demapper, decides after 4
        frames (1 to 64) and keeps averaging. A preset can force the code.
-     - rates, domain; four-state domain run (open, the script does not
-       exist)
+     - rates, domain; four-state domain run, 17,579 cycles, passes
    * - R3
      - Before a rate is found the buffer fills at 2.4 bytes a cycle and
        overflows at cycle 3,394 on every normal start.
      - medium
      - A stopped channel discards bytes and holds its pointers. Writing starts
-       at a frame start once the rate is valid, and overflow and underflow are
-       armed only once reading starts.
+       at a frame start once the rate is valid. Overflow is armed from the
+       start of writing and underflow once reading runs.
      - Live channels' flags checked clear in every run, workload, mix
    * - R4
      - The throughput figure counted delivered beats over all cycles and left
@@ -66,15 +74,15 @@ The findings are listed in the following table.
      - medium
      - sw_iso is cleared after sw_rst is released, with no wait on status. The
        channel holds valid low until it starts.
-     - domain; four-state domain run (open, the script does not exist)
+     - domain; four-state domain run, 17,579 cycles, passes
    * - R6
      - In shift, sw_rst held every PD_SW flop in reset and sw_iso clamped
        their scan outputs, so a shifted pattern read back as zeros.
      - high
      - While test_mode is 1 the clamp enable is forced to 0 and every internal
        reset follows its pin. Shift needs VDD_SW on.
-     - Scan shift simulation through every chain (open, needs the stitched
-       chains of a layout run)
+     - Scan shift simulation through every chain. The script exists, and
+       the run on the final netlist is open until it has run
    * - R7
      - Clearing chan_en only gated the clock, so ser_valid could stay high and
        a re-enabled channel resumed from a stale residue and stale pointers.
@@ -96,18 +104,20 @@ The findings are listed in the following table.
      - medium
      - The limit allows at most 210,000 cells. 105,000 stays the planned size
        and trial synthesis sets NUM_CHAN.
-     - Trial synthesis at NUM_CHAN = 4, 71,879 cells (Qomolangma-DSYNC
-       Specification, section 14); run record of the synthesis at
-       NUM_CHAN = 5 and sign-off size check (open)
+     - Trial synthesis at NUM_CHAN = 4, 71,879 cells; synthesis at
+       NUM_CHAN = 5 recorded, 92,904 cells without synthesis buffers for the
+       current RTL (run record r02; Qomolangma-DSYNC Specification,
+       section 14)
    * - R10
      - Eight SRAMs in one quadrant keep out 1.09 of 1.27 mm2 with their
        halos, leaving 110% utilization for the cells, and stacked macros face
        each other's backs, which failed routing in this kit.
      - high
      - Channel tiles with two back-to-back pairs of SRAMs, both pin edges
-       facing logic, tiles along both arms and R_SW spanning two tiles.
-     - Floorplan targets check, placement and global route at full size
-       (open, no layout run recorded)
+       facing logic, tiles along both arms and R_SW spanning two tiles. The
+       layout runs changed the floorplan: every SRAM block stands upright,
+       because lying blocks closed north-south routing (run record r03).
+     - Routed at full size with 0 router violations (run record r04, L14)
    * - R11
      - DIN hold at the SRAM is 0.93 to 1.06 ns at the slow corner, so a
        register beside the macro misses hold by 0.36 to 0.55 ns on 1,152
@@ -115,8 +125,9 @@ The findings are listed in the following table.
      - medium
      - The SRAM clock arrives early and delay cells on data and address close
        the rest, about 75 per bank. A_BM is tied high.
-     - Sign-off hold at slow and fast in every mode, run record of the delay
-       cells (open, no layout run recorded)
+     - Hold met by the flow in layout run L14, +0.04 ns at the fast corner
+       (run record r04). Sign-off hold at slow and fast in every mode (open,
+       the sign-off run is pending)
    * - S1
      - After an odd number of writes the ring's request toggle stands at 1. A
        core reset alone clears the core's copy, and on release the core sees
@@ -136,7 +147,9 @@ The findings are listed in the following table.
      - The error uses the expected write count, interpolated from the frame
        pulse, Cm and the time elapsed in the frame, in place of the bytes
        actually written.
-     - mix with bursts that repeat with the frame
+     - mix carries bursts that repeat with the frame. The bench checks each
+       loop update against the gains, but it does not compare the error with
+       the expected count (open, a listed miss of the testbench)
    * - S3
      - A read could be answered from a snapshot taken before a write that was
        already marked done, and the first read after either reset from a
@@ -153,3 +166,12 @@ The findings are listed in the following table.
      - The bound is 1,792 bytes either side of the average rate, which keeps
        the fill between about 512 and 7,680 bytes.
      - overflow, mix at the bound
+
+
+2 Review of the architecture changes
+====================================
+
+This section holds the findings of the review of the architecture changes:
+every SRAM block upright, the demapper region round the notch's inner corner,
+one S4 repeater and one clamp-pass register per channel, and the clustered
+reset trees. The review's findings have not been recorded here yet.

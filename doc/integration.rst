@@ -27,40 +27,41 @@ VDD_SW   The switched channels (3 and 4 at five channels) and their SRAMs, in re
 VSS      Common ground, one net joined in metal across the region boundary
 =======  =======================================================================================
 
-The block routes on Metal1 to Metal5 and TopMetal1. TopMetal2 belongs to the
-chip, which drops VDD at six taps and VDD_SW at four onto the block's
-TopMetal1 straps.
+The block routes its signals on Metal2 to Metal5, and TopMetal1 carries only
+its supply straps. TopMetal2 belongs to the chip, which drops VDD at six taps
+and VDD_SW at four onto the block's TopMetal1 straps.
 
 
 2 TopMetal2 taps
 ================
 
-The block's grid is designed for the tap positions in the following table,
-given in mm from the south-west corner of the L for five channels and a side
-of 2.71 mm. A VSS tap must stand beside each of the ten supply taps, within
-100 um of it. The positions are estimates that follow the floorplan in the
-Qomolangma-DSYNC Specification, section 8.2. They scale with the outline when
-the layout sets its final size.
+The block's grid is built for the tap positions in the following table, given
+in um from the south-west corner of the L for five channels and a side of
+2,842.56 um. Each supply tap has a VSS tap 11.24 um west of it at the same
+height, and every x lies on a TopMetal1 strap of its net. The positions are
+those of the floorplan as built, described in the Qomolangma-DSYNC
+Specification, sections 8.2 and 9.
 
-=====  ======  ======  ======  ====================================================
-Tap    Net     x, mm   y, mm   Area served
-=====  ======  ======  ======  ====================================================
-1      VDD     0.55    2.34    Tile 0
-2      VDD     0.55    1.59    Tile 1
-3      VDD     0.55    0.85    Tile 2
-4      VDD     0.35    0.24    Shared area, ring and register bank
-5      VDD     1.22    1.65    Shared area, demapper and bus repeaters
-6      VDD     1.22    0.20    Clamp strips and serializer output registers
-7      VDD_SW  1.39    0.67    Channel 3, west pair of SRAMs
-8      VDD_SW  1.78    0.67    Channel 3, east pair of SRAMs
-9      VDD_SW  2.13    0.67    Channel 4, west pair of SRAMs
-10     VDD_SW  2.52    0.67    Channel 4, east pair of SRAMs
-=====  ======  ======  ======  ====================================================
+=====  ======  ==========  ==========  ==========  ======================================================
+Tap    Net     x, um       VSS x, um   y, um       Area served
+=====  ======  ==========  ==========  ==========  ======================================================
+1      VDD     423.48      412.24      2,400.0     Tile 0
+2      VDD     423.48      412.24      1,420.0     Tile 1
+3      VDD     423.48      412.24      430.0       Tile 2
+4      VDD     1,120.36    1,109.12    1,500.0     Demapper at the notch's inner corner
+5      VDD     1,030.44    1,019.20    550.0       Shared area between tile 2 and R_SW
+6      VDD     2,109.48    2,098.24    1,270.0     Shared area in the south arm above R_SW
+7      VDD_SW  1,457.56    1,446.32    550.0       Channel 3, west pair of SRAMs
+8      VDD_SW  1,862.20    1,850.96    550.0       Channel 3, east pair of SRAMs
+9      VDD_SW  2,244.36    2,233.12    550.0       Channel 4, west pair of SRAMs
+10     VDD_SW  2,649.00    2,637.76    550.0       Channel 4, east pair of SRAMs
+=====  ======  ==========  ==========  ==========  ======================================================
 
 The block holds its static IR drop to 1.6% per rail at the peak workload's
 power, measured from these taps, which is its limit of 2% at 1.25 times that
-power. The drop in the chip's TopMetal2 network above the taps adds to it and
-must be budgeted at chip level.
+power. No IR drop figure has been run on the routed block yet. The drop in
+the chip's TopMetal2 network above the taps adds to it and must be budgeted at
+chip level.
 
 
 3 Pins
@@ -69,10 +70,13 @@ must be budgeted at chip level.
 The payload pins lie on both inner edges of the notch within 300 um of its
 inner corner, where clk_core and rst_core_n also enter. The serializer pins
 run along the south edge channel by channel, from channel 0 in the west to
-the last channel in the east, 73 pins a channel and 365 at five channels. The ring, clk_ring, rst_ring_n and the scan pins
-are on the west edge. The exact positions are in the LEF view. The payload
-wires from the demultiplexer must reach the notch without crossing the
-block's outline.
+the last channel in the east, 73 pins a channel and 365 at five channels. The
+ring, clk_ring and rst_ring_n pins stand on the west edge at y 867 to 987 um,
+with scan_en and test_mode beside them and the scan pins along the rest of
+that edge. The places are listed in the Qomolangma-DSYNC Specification,
+section 8.3, and the exact positions are in the LEF view. The payload wires
+from the demultiplexer must reach the notch without crossing the block's
+outline.
 
 
 4 Clocks and constraints

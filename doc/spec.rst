@@ -13,18 +13,20 @@ ring on its own clock.
 
 The block is built in IHP SG13G2 as one flat level named ``dsync``, with
 clk_core at 155 MHz. NUM_CHAN is the sizing parameter, 2 to 5. The planned
-size is about 105,000 cells. The trial synthesis at NUM_CHAN = 4 gave 71,879
-cells, so NUM_CHAN is 5, the value that comes nearest the planned size: about
-88,601 cells and twenty 256x64 SRAMs (section 14). The upper half of
+size was about 105,000 cells. The trial synthesis at NUM_CHAN = 4 gave 71,879
+cells, so NUM_CHAN is 5, the value that comes nearest the planned size. The
+synthesis of the current RTL gives 92,904 cells without synthesis buffers,
+23,679 flip-flops and twenty 256x64 SRAMs (section 14). The upper half of
 the channels and their SRAMs are supplied from VDD_SW, which the board can
 remove. The ports, registers and all
 behaviour seen at them are specified in the Qomolangma-DSYNC Interface
 Specification. The limits stand in the block's sign-off limits file.
 
 Cell counts marked as trial figures come from the trial synthesis at
-NUM_CHAN = 4. Every figure for NUM_CHAN = 5 is an estimate until the synthesis
-at five channels has its run record. SRAM timing figures come from the kit's
-abstract and Liberty views and are estimates in the same way.
+NUM_CHAN = 4. Figures for NUM_CHAN = 5 name the run record that made them, and
+the rest are marked as estimates. SRAM timing figures come from the kit's
+abstract and Liberty views and are estimates in the same way. Layout figures
+are the flow's own, and none of them is a sign-off figure.
 
 
 1 Units and pipeline
@@ -50,8 +52,8 @@ dsync_sigma     1      Context per channel (phase, Cm, lane table), 16 lane flag
 dsync_compact   1      Moves a beat's data bytes to the top lanes (0 to 16 bytes)      1,377
                        and drives the broadcast bus
 dsync_rate      N      Rate detector per channel on VDD                                426 each
-dsync (top)     1      S4 bus repeaters, one copy for the channels on VDD and one      803
-                       for the switched channels
+dsync (top)     1      S4 bus repeaters, one copy per channel on VDD (one copy per      803
+                       side in the trial)
 dsync_chan      N      One client, units in the next table                             9,706 to 9,813
                                                                                        each
 dsync_clamp     2      Clamps on the outputs of each switched channel                  269 in all
@@ -393,107 +395,200 @@ Interface Specification, section 9.
 8.1 Outline
 -----------
 
-The outline is an L of width W and height H whose north-east quarter (W/2 by
-H/2) is left to the demultiplexer's SRAM field. The notch holds no rows,
-cells, wires or grid. At NUM_CHAN = 5, with about 1.55 mm2 of synthesized
-cells and 1.86 mm2 of SRAM at 62% utilization, the L is about 5.5 mm2, so
-W = H is about 2.71 mm (section 13.1). These are estimates. The floorplan
-script sizes the outline from the synthesized netlist and sets the final
-figure.
+The outline is an L of side S whose north-east quarter (S/2 by S/2) is left
+to the demultiplexer's SRAM field. The notch holds no rows, cells, wires or
+grid, and a placement blockage keeps cells out of it. The core stands 10.08 um
+inside the outline on the east and west and 11.34 um on the north and south.
+
+The floorplan script sizes the core L from the netlist. It takes the cell area
+without synthesis buffers (1.779 mm2) and the SRAM area (1.864 mm2) at 62%
+utilization, which gives a side of 2,827.6 um. It then rounds the side to the
+nearest multiple of 60.48 um, so that the side and the notch corner fall on
+the row (3.78 um) and site (0.48 um) grid. The side as built is therefore
+2,842.56 um, 47 steps of 60.48 um. The rounding lowers the starting
+utilization to 61.3% over the core L of 5.939 mm2, and the outline covers
+6.060 mm2 (layout runs L10 to L14, run record r04).
 
 8.2 Channel tiles
 -----------------
 
-The L is laid out as channel tiles along its two arms, with the shared logic
-in the south-west corner and along the notch. A tile holds its channel's four
-SRAMs as two back-to-back pairs. The two macros of a pair abut on their
-pinless edges, so both long pin edges face logic. The pairs stand 150 um apart with logic between them. The
-halo is 40 um on the pin edges and 10 um at the ends. With its halos and the
-gap a tile's SRAM block measures 804.5 um by 705.1 um, and a tile is at least
-20 um larger on each side of the block for the DOUT registers and the
-channel's wiring. No macro faces the back of another, because stacked SRAMs
-with 40 um channels were found to fail global routing in this kit. DOUT
-registers sit just outside the halo in line with their pins.
+A tile holds its channel's four SRAMs as two back-to-back pairs. The two
+macros of a pair abut on their pinless edges, so both long pin edges face
+logic. The pairs stand 150 um apart with logic between them. The halo is
+40 um on the pin edges and 10 um at the ends. With its halos and the gap a
+tile's SRAM block measures 705.12 um across and 804.48 um along the macros.
+DOUT registers sit just outside the halo in line with their pins.
 
-At five channels the three tiles on VDD are stacked down the west side of the
-L, each 0.745 mm tall with its macros lying (R0 and MX). The two tiles in
-R_SW stand side by side in the south arm, each 0.745 mm wide with its macros
-upright (R90 and R270), so that R_SW takes no more of the south arm than its
-two SRAM blocks need. The arms are 1.355 mm wide, which holds one SRAM block
-across but not two.
+Every SRAM block stands upright, with the macros at R270 and R90 and their pin
+edges facing west and east. The plan laid the blocks on VDD down (R0 and MX).
+The layout runs showed that a lying block closes about 800 um of Metal2 and
+Metal4 to north-south wires, because over an SRAM only Metal5 is free and it
+runs east-west. With lying blocks in
+R_SW the north-south wires passed only the 30 to 60 um gaps at the block ends,
+and global routing failed (run record r03, sections 2 and 3). An upright
+block closes only its two pair columns, and east-west wires cross it on
+Metal5.
 
-The areas follow the data flow, as the following table shows for NUM_CHAN = 5
-and W = H = 2.71 mm. Coordinates are in mm from the south-west corner. The
-table is an estimate derived in section 13.1, and the floorplan script sets
-the final boxes.
+The areas as built follow in the next paragraphs (run record r04, L14).
+Coordinates are in um from the south-west corner of the outline.
 
-==========  ===============================================  ================================================  =====
-Area        Place                                            Contents                                          mm2
-==========  ===============================================  ================================================  =====
-Tile 0      x 0 to 1.09, y 1.965 to 2.71                     Channel 0                                         0.81
-Tile 1      x 0 to 1.09, y 1.22 to 1.965                     Channel 1                                         0.81
-Tile 2      x 0 to 1.09, y 0.475 to 1.22                     Channel 2                                         0.81
-Shared      x 0 to 1.17, y 0 to 0.475, and a column along    Ring node and register bank at the west edge,     0.99
-            the west edge of the notch, x 1.09 to 1.355,     domain control and the output registers of
-            y 0.475 to 2.71 (to x 1.17 only below y 1.355)   channels 0 to 2 at the south edge; demapper,
-                                                             rate detectors and bus repeaters at the notch's
-                                                             inner corner
-R_SW        x 1.21 to 2.70, y 0.04 to 1.31                   Tiles of channels 3 and 4 side by side, 0.745 mm  1.89
-                                                             wide each, on VDD_SW
-Strips      Along the south, west and north sides of R_SW    Clamp rows, switched channels' output pins below  0.18
-                                                             them, payload pin corridor
-==========  ===============================================  ================================================  =====
+- The three tiles on VDD stand in one column along the west edge: channel 0
+  at the top of the west arm, channel 1 below it and channel 2 at the south
+  edge, next to its serializer pins. Their blocks stand 80.64 um from the
+  west edge of the core and meet end to end across gaps of about 185 um,
+  which carry the east-west wires (ring, scan and the upper channels'
+  serializer outputs).
+- R_SW holds the tiles of channels 3 and 4 side by side across the south arm.
+  It reaches into the junction to x = 1,273.44 um, 148 um west of the
+  notch's west edge, and stops about 300 um below the notch, which leaves a
+  strip for the demapper and the payload bus. R_SW is an exclusive region
+  supplied from VDD_SW.
+- The demapper (dsync_ingress, dsync_jc, dsync_sigma, dsync_compact) stands
+  in the inclusive region R_DEMAP round the notch's inner corner: three
+  squares of 565 um side on the junction, the west arm and the south arm,
+  the two lower ones cut off 3.78 um above R_SW. Other cells may stand in it
+  too, and a cell that the flow places inside it joins it before every
+  legalization (run record r04, section 2).
+- The rest of the L is shared always-on area: the ring node, register bank,
+  domain control, rate detectors, S4 repeaters and the clamps. The clamps stand just outside R_SW, and a
+  clamp that drives a port stands on the edge of R_SW that faces the port.
 
-At these sizes the logic stands at about 60% of the free area in the tiles on
-VDD, about 56% in the shared area and about 41% in R_SW, outside the SRAM
-keep-outs.
+The tiles are not fenced. Fences per tile raised the routing demand (run
+record r03, section 4), so the boxes in the following table only place the
+SRAMs and the pins, and the placer keeps each channel's cells near its SRAMs.
 
-The broadcast bus runs from the demapper west into tiles 2, 1 and 0 and east
-through the north strip into R_SW, past the clamp rows, to channels 3 and 4.
-Its S4 register has one copy for each side at the split. Payload pins lie
-within 300 um of the inner corner on both notch edges, and the payload wires
-reach the demapper through the corridor in the north strip of R_SW.
+==========  ======================  ======================  ====================================
+Area        x, um                   y, um                   SRAM block with halos
+==========  ======================  ======================  ====================================
+Tile 0      10.08 to 912.26         1,915.68 to 2,831.22    x 90.72 to 795.84,
+                                                            y 2,007.84 to 2,812.32
+Tile 1      10.08 to 846.58         926.88 to 1,915.68      x 90.72 to 795.84,
+                                                            y 1,019.04 to 1,823.52
+Tile 2      10.08 to 910.87         11.34 to 926.88         x 90.72 to 795.84,
+                                                            y 30.24 to 834.72
+R_SW        1,273.44 to 2,832.48    52.92 to 1,111.32       Region of tiles 3 and 4
+Tile 3      1,273.44 to 2,052.96    52.92 to 1,111.32       x 1,310.64 to 2,015.76,
+                                                            y 179.88 to 984.36
+Tile 4      2,052.96 to 2,832.48    52.92 to 1,111.32       x 2,090.16 to 2,795.28,
+                                                            y 179.88 to 984.36
+R_DEMAP     846.2 to 1,411.2        1,115.1 to 1,974.94     Junction and west-arm squares
+R_DEMAP     1,411.2 to 1,976.2      1,115.1 to 1,409.94     South-arm square
+==========  ======================  ======================  ====================================
+
+The floorplan script gives every area its cells at one logic density found
+from the whole L, 52.6% outside the SRAM keep-outs. R_SW and the always-on
+area both start at 52.6% and R_DEMAP at 52.2%.
+
+The broadcast bus runs from the demapper at the notch corner west and north
+to the tiles on VDD and south into R_SW. Each channel has its own S4 repeater
+register on VDD, and those of channels 3 and 4 stand outside R_SW. Channels 0
+and 1 reach their serializer pins on the south edge down the west column. In
+layout run L14 these outputs met timing without the extra register stage of
+section 4.1.
+
+The following picture shows the final layout of run L14, drawn from its GDS,
+with the SRAMs in yellow and the pins in red.
+
+.. image:: images/dsync_layout.png
+   :width: 600px
+   :alt: Final layout of run L14: L outline, three tiles in the west column,
+         R_SW in the south arm
 
 8.3 Pins and layers
 -------------------
 
 At NUM_CHAN = 5 and NUM_SCAN = 32 the block has 652 signal pins: 365 on the
-south edge (5 x 73 for ser_valid, ser_data and ser_freq), 183 at the notch and
-104 on the west edge. The pin edges are given in the following table.
+south edge, 183 at the notch and 104 on the west edge. Pins on the south edge
+and on the notch's south edge are Metal2, and pins on the west edge and on the
+notch's west edge are Metal3. The places are given in the following table.
 
-======================================================  =============================================================
-Ports                                                   Edge
-======================================================  =============================================================
-pl_valid, pl_fp, pl_chan, pl_data, pl_jc                Both inner edges of the notch, within 300 um of the inner corner
-clk_core, rst_core_n                                    The notch's inner corner
-ser_valid, ser_data, ser_freq                           South, channel by channel from west (channel 0) to east
-ring_in_*, ring_out_*, clk_ring, rst_ring_n             West
-scan_en, test_mode, scan_in, scan_out                   West
-======================================================  =============================================================
+======================================================  ============================================================
+Ports                                                   Place as built
+======================================================  ============================================================
+clk_core, rst_core_n                                    6 um from the notch's inner corner, on its south and west
+                                                        edges
+pl_data[127:64], pl_jc[47:22]                           Notch's south edge, 12 to 294 um east of the corner
+pl_valid, pl_fp, pl_chan, pl_data[63:0], pl_jc[21:0]    Notch's west edge, 12 to 294 um north of the corner
+ser_valid, ser_data, ser_freq of channels 0 to 2        South edge west of R_SW, 398 um a channel from x = 20,
+                                                        channel 0 in the west
+ser_valid, ser_data, ser_freq of channels 3 and 4       South edge under the channel's own tile, 20 um in from its
+                                                        ends
+ring_in_*, ring_out_*, clk_ring, rst_ring_n             West edge, 120 um centred on the gap between tiles 1 and 2
+                                                        (y 866.9 to 986.9)
+scan_en, test_mode                                      West edge, just north of the ring pins
+scan_in, scan_out                                       West edge, spread below and above the ring pins
+======================================================  ============================================================
 
-Routing uses Metal1 to Metal5 and TopMetal1. TopMetal2 belongs to the chip.
-The SRAMs block Metal1 to Metal4 over their area.
+The notch pins stand 0.21 um back from the notch edge and lie on their
+routing tracks, Metal2 at a 0.48 um pitch and Metal3 at 0.42 um. Off their
+tracks, the router's wires under them ended off the manufacturing grid (run
+record r04, section 5).
+
+Signals route on Metal2 to Metal5. Metal1 carries the cell pins and the supply
+rails. TopMetal1 carries only the supply straps, which stand at a 22.48 um
+pitch to cross the upright SRAMs' supply pins, and TopMetal2 belongs to the
+chip. The plan allowed signals on TopMetal1 as well. The SRAMs block Metal1 to
+Metal4 over their area. Global routing keeps 30% of Metal2, 25% of Metal3 and
+15% of Metal4 and Metal5 in reserve (run record r04, section 1).
 
 
 9 Power grid and IR drop
 ========================
 
-Metal1 rails follow the rows. Metal4 straps run vertically over the logic,
-Metal5 straps run horizontally over everything and cross the SRAMs' Metal4
-supply pins, and TopMetal1 straps run vertically. TopMetal2 is the chip's. At five channels it
-drops VDD at six taps and VDD_SW at four, with VSS beside each of the ten.
-The tap positions are given in the Qomolangma-DSYNC Integration Notes,
-section 2. R_SW has its own VDD_SW straps on every layer, VSS is one net
-joined in metal across the boundary, and no VDD strap passes through R_SW.
-The clamp rows in the strips take VDD from the Metal5 straps of the shared
-area.
+The grid as built is given in the following table. Both domains have the same
+straps on the same tracks.
+
+==========  ==========  ==========  ==========  ======================================================
+Layer       Direction   Width, um   Pitch, um   Use
+==========  ==========  ==========  ==========  ======================================================
+Metal1      horizontal  0.44        row         Rails along the rows
+Metal4      vertical    2.2         75.6        Straps over the logic, cut at the SRAMs
+Metal5      horizontal  2.2         37.8        Straps over everything, SRAMs included
+TopMetal1   vertical    2.2         22.48       Straps that the chip's TopMetal2 taps land on
+==========  ==========  ==========  ==========  ======================================================
+
+The SRAMs' supply pins are Metal4. Once a macro stands upright they run
+east-west, along the Metal5 straps and across the TopMetal1 straps. The SRAMs
+on VDD are joined to the TopMetal1 straps by stacked vias of their own macro
+grid. The grid generator builds no macro grid inside R_SW, so the SRAMs there
+are joined to R_SW's TopMetal1 straps by a script that puts a Metal4 to
+Metal5 and a Metal5 to TopMetal1 via at each crossing. Where a Metal5 strap of the pin's own net
+meets the pin, it puts only the Metal4 to Metal5 via (run record r04,
+section 5).
+
+R_SW has its own VDD_SW straps on every layer, and no VDD strap passes
+through it. VSS is one net: the VSS straps of R_SW are joined to the facing
+straps of the core grid across the region boundary by pieces of the same
+layer. The clamps stand in always-on rows just outside R_SW and take VDD from
+the rails there.
+
+The chip drops VDD at six taps and VDD_SW at four on the block's TopMetal1
+straps, with VSS beside each of the ten. The taps as built are given in the
+following table, with each x on a TopMetal1 strap of its net. The VSS taps
+stand 11.24 um west of them and are listed in the Qomolangma-DSYNC
+Integration Notes, section 2.
+
+=====  ======  ==========  ==========  ======================================================
+Tap    Net     x, um       y, um       Area served
+=====  ======  ==========  ==========  ======================================================
+1      VDD     423.48      2,400.0     Tile 0
+2      VDD     423.48      1,420.0     Tile 1
+3      VDD     423.48      430.0       Tile 2
+4      VDD     1,120.36    1,500.0     Demapper, west-arm square of R_DEMAP
+5      VDD     1,030.44    550.0       Shared area between tile 2 and R_SW
+6      VDD     2,109.48    1,270.0     Shared area in the south arm above R_SW
+7      VDD_SW  1,457.56    550.0       Channel 3, west pair of SRAMs
+8      VDD_SW  1,862.20    550.0       Channel 3, east pair of SRAMs
+9      VDD_SW  2,244.36    550.0       Channel 4, west pair of SRAMs
+10     VDD_SW  2,649.00    550.0       Channel 4, east pair of SRAMs
+=====  ======  ==========  ==========  ======================================================
 
 The limit is 2% per rail at 1.25 times the peak workload's power, so each
 rail is held to 1.6% at the workload's own power (section 13.4). The block is
 one flat level, so its whole limit applies from the TopMetal2 taps down to the
 cells. The drop in the chip's network above the taps is the chip's share and
 adds to it. The power comes from the workload run's activity on the routed
-netlist.
+netlist. No IR drop figure has been run on the routed block yet.
 
 
 10 Scan
@@ -547,10 +642,12 @@ chan_enable    A channel disabled and enabled mid-stream. Checks valid low withi
                restart and the other channels undisturbed.
 =============  =====================================================================================
 
-Every run checks on every beat that its bytes reach the write port 6 cycles
-after the port, that each frame's byte count at the write port equals its Cm,
-that each channel's output stream equals its data bytes, and that the error
-flags of the live channels stay clear after a normal start.
+Every run checks that each channel's output stream equals its data bytes and
+that the error flags of the live channels stay clear after a normal start. At
+every start it checks the latency from the beat that brings the fill to
+TARGET to the first pair, exactly 19 cycles in the workload run and 19 to 23
+cycles in an uneven mix. The latency of each beat to the write port cannot be
+seen at the ports and stands as a listed miss of the testbench.
 
 The project's own scripts cover the rest, as the following table shows. The
 last column says whether the script exists.
@@ -559,8 +656,8 @@ last column says whether the script exists.
 Script                          Checks                                                              Exists
 ==============================  ==================================================================  ==========
 Scan shift simulation           A pattern shifted through every chain, PD_SW chains included        yes
-Four-state reset check          No control output unknown after reset                               no
-Four-state domain run           PD_SW forced unknown while off, then restored, with the lower       no
+Four-state reset check          No control output unknown after reset                               yes
+Four-state domain run           PD_SW forced unknown while off, then restored, with the lower       yes
                                 channels carrying video, under 50,000 cycles. Nothing unknown past
                                 a clamp, no errors on the live channels, the returning channels
                                 resume output.
@@ -574,11 +671,13 @@ IR figures                      Static drop per rail at 1.25 times the workload'
 
 What has been run is as follows. The RTL exists, and the testbench holds the
 ten runs of the first table. The trial synthesis at NUM_CHAN = 4 has been run,
-and its netlist was proven equivalent to the RTL (section 14). The reference
-model's self-test (``python3 model/dsync_model.py --selftest``) passes. No
-synthesis at NUM_CHAN = 5 and no layout run has a run record yet, so the scan
-shift simulation, the clamp check on the final netlist and the floorplan
-targets check have nothing to run on.
+and its netlist was proven equivalent to the RTL (section 14). The synthesis
+at five channels and its resynthesis after the timing fixes have run record
+r02. The layout runs have run records r03 and r04, and run L14 is routed in
+detail with 0 violations. The four-state domain run passes in 17,579 cycles.
+The reference model's self-test (``python3 model/dsync_model.py --selftest``)
+passes. The scan shift simulation and the clamp check have not yet been run
+on the final netlist of L14, and no sign-off run has a record.
 
 
 12 Reference model
@@ -604,31 +703,32 @@ tests/cases/.
 ---------
 
 The area is derived in the following table for NUM_CHAN = 5 from the
-synthesis at five channels (run record r02). The rows below the side of the L
-are estimates that the floorplan replaces.
+resynthesis of the current RTL (run record r02, section 2) and the floorplan
+and routing of layout runs L10 to L14 (run record r04).
 
 ==========================================================  ================
 Item                                                        Value
 ==========================================================  ================
-Cells at N = 5, without synthesis buffers (section 14)      88,601
-Cell area as synthesized, buffers included                  1.76 mm2
-SRAMs, 20 x 0.0932 mm2                                      1.86 mm2
-L at 62% utilization, (1.76 + 1.86) / 0.62                  5.8 mm2
-Side of the L, sqrt(5.8 / 0.75)                             2.79 mm
-Four macros with halos, 2 x (804.5 um x 317.6 um)           0.51 mm2
-Channel cells, 9,750 x 18.7 um2                             0.18 mm2
-Shared cells, 1.55 - 5 x 0.18                               0.65 mm2
-Logic density outside the keep-outs, 1.55 / (5.5 - 2.55)    53%
-Tile at that density, 0.51 + 0.18 / 0.53                    0.85 mm2
-R_SW with two upright tiles, 1.49 mm x 1.27 mm              1.89 mm2
-Tile on VDD after R_SW and the strips, 1.09 mm x 0.745 mm   0.81 mm2
-Cells after scan, tree and repair, 1.55 x 1.28 to 1.36      2.0 to 2.1 mm2
-Utilization over the L after scan, tree and repair          70 to 72%
+Cells without synthesis buffers (section 14)                92,904
+Cell area as synthesized, buffers included                  1.858 mm2
+Cell area read by the floorplan, synthesis buffers removed  1.779 mm2
+SRAMs, 20 x 0.0932 mm2                                      1.864 mm2
+Core L at 62% utilization, (1.779 + 1.864) / 0.62           5.876 mm2
+Side for that core L, with the core margins                 2,827.6 um
+Side rounded to the 60.48 um grid, as built                 2,842.56 um
+Core L as built                                             5.939 mm2
+Outline as built, 0.75 x side squared                       6.060 mm2
+Starting utilization over the core L                        61.3%
+Logic density outside the SRAM keep-outs at the start       52.6%
+Placed and routed area, SRAMs included (L14)                4.328 mm2
+Cells after scan, clock tree, repair and routing (L14)      2.464 mm2
+Utilization over the core L after routing (L14)             72.9%
 ==========================================================  ================
 
-The L is sized on the synthesized cell area, as the floorplan script does.
-Scan flops (+11 to 13%), the clock tree and repair (+15 to 20%) then raise the
-utilization over the L to about 70%.
+The L is sized on the synthesized cell area without synthesis buffers, as the
+floorplan script does. Scan flops, the clock tree, the reset trees and repair
+then raise the cell area by 38%, to 72.9% of the core L. The estimate before
+layout was 70 to 72%.
 
 13.2 SRAM read path
 -------------------
@@ -650,7 +750,11 @@ Margin                                                      0.84 to 1.04
 ==========================================================  ================
 
 At the fast corner clock to DOUT is 1.88 ns, so the read path has no setup
-concern there. Its hold is met by the SRAM's own clock to DOUT.
+concern there. Its hold is met by the SRAM's own clock to DOUT. In layout run
+L14, with the router's extraction, every clk_core end met setup, the worst by
+0.34 ns on a line-buffer SRAM address register (run record r04, section 6).
+These are the flow's figures, and the budget stays an estimate until
+sign-off.
 
 13.3 Hold into the SRAM
 -----------------------
@@ -677,7 +781,9 @@ clock a register beside the macro would miss hold by 0.36 to 0.55 ns at the
 slow corner and by about 0.15 ns at the fast one, on 1,440 pins at five
 channels. The write side can afford the
 early clock, since its setup check keeps more than 4 ns of margin with a delay
-cell in the path.
+cell in the path. Layout run L14 met hold at the fast corner by 0.04 ns with
+the router's extraction (run record r04, section 6). Hold in every mode at
+both corners waits for sign-off.
 
 
 13.4 IR budget
@@ -722,8 +828,8 @@ to back once a frame, and falls behind for the rest of the frame, swings from
 reaches 0 or 8,192 in every frame. The bound is therefore 1,792 bytes.
 
 
-14 Trial synthesis
-==================
+14 Synthesis
+============
 
 The trial synthesis ran on the RTL at NUM_CHAN = 4 and NUM_SCAN = 32 with the
 project's synthesis step (``make synth``) at the slow corner (1.08 V, 125 C).
@@ -737,30 +843,43 @@ The trial gave 71,879 cells, far under the planned 105,000. One more channel
 adds about 9,750 cells, a rate detector of about 430 and the register bank's
 share of a channel, so NUM_CHAN = 5 gives about 83,000 to 84,000 cells, the
 nearest to the planned size in the range 2 to 5. NUM_CHAN is therefore 5, with
-twenty SRAMs. The synthesis at NUM_CHAN = 5 (run record r02) fills the last
-column of the following table.
+twenty SRAMs.
 
-==================================  ===============  ======================  ==========================
-Item                                Plan             Trial, NUM_CHAN = 4     Synthesis, NUM_CHAN = 5
-==================================  ===============  ======================  ==========================
-Shared units, cells                 38,000           32,890                  43,732
-Per channel, cells                  17,300           9,706 to 9,813          8,892 to 9,052
-Total, cells                        105,000          71,879                  88,601
-Flip-flops                                           17,450                  22,318
-Cell area with buffers              1.9 mm2          1.404 mm2               1.760 mm2
-SRAMs                               16               16                      20
-NUM_CHAN                            4                4                       5
-NUM_SCAN                            32               32                      32
-==================================  ===============  ======================  ==========================
+Two synthesis runs at NUM_CHAN = 5 have a run record (r02). The first gave
+88,601 cells without synthesis buffers and carried layout runs L1 to L9. The
+resynthesis of the current RTL (commit e0d6855), which closes the paths found
+after the first clock trees, gives the block's size. Synthesis reported
+101,949 cells, the twenty SRAMs and 9,025 synthesis buffers and ties
+included, and 23,679 registers. It met the 6.451 ns clock by its own layout
+estimate with 11 ps to spare. Without synthesis buffers and ties the count is
+92,904 cells. The figures are compared in the following table.
 
-Of the trial's cell area, flip-flops take 0.856 mm2, other logic 0.486 mm2
-and synthesis buffers 0.062 mm2. The SRAMs add 1.491 mm2. With 22,318
-flip-flops at five channels the chains hold about 700 each, so NUM_SCAN stays
-32.
+==================================  ===============  ======================  ==================  ====================
+Item                                Plan             Trial, NUM_CHAN = 4     First, N = 5        Current RTL, N = 5
+==================================  ===============  ======================  ==================  ====================
+Shared units, cells                 38,000           32,890                  43,732              45,261
+Per channel, cells                  17,300           9,706 to 9,813          8,892 to 9,052      9,529 on average
+Total, cells                        105,000          71,879                  88,601              92,904
+Cells as synthesis counts them      --               78,753                  97,244              101,949
+Flip-flops                          --               17,450                  22,318              23,679
+Cell area with buffers              1.9 mm2          1.404 mm2               1.760 mm2           1.858 mm2
+SRAMs                               16               16                      20                  20
+NUM_CHAN                            4                4                       5                   5
+NUM_SCAN                            32               32                      32                  32
+==================================  ===============  ======================  ==================  ====================
+
+Synthesis counts the SRAMs and its buffers and ties as cells. The shared
+units include the S4 repeaters, which the current RTL holds once
+per channel. Of the trial's cell area, flip-flops take 0.856 mm2, other logic
+0.486 mm2 and synthesis buffers 0.062 mm2. With 23,679 flip-flops the 32
+chains hold about 740 each on average, so NUM_SCAN stays 32.
 
 The trial found paths of 26 to 36 gate levels, beyond the 25 of section 1.2,
 in dsync_loop (error, frequency word sum, integral), in dsync_linebuf (fill
 from the bus Cm and the combining count), in dsync_rate (Cm sum) and in
-dsync_jc (lane table). Each needs a further pipeline stage. Static timing of
-the netlist without wires put the worst clk_core path on the SRAM read path,
-from DOUT to its capture register, at +0.65 ns (section 13.2).
+dsync_jc (lane table). Each got a further pipeline stage before the first
+synthesis at five channels. The first clock trees then found the paths that
+the current RTL closes (run record r03, section 6, and run record r02,
+section 2). Static timing of the trial netlist without wires put the worst
+clk_core path on the SRAM read path, from DOUT to its capture register, at
++0.65 ns (section 13.2).

@@ -84,4 +84,5 @@ were the bus repeater's Cm into every channel's packer (-3.1 ns), the rate
 detector's Cm sum (-2.4 ns), the packer's word pointer into the SRAM address
 and fill (-1.9 ns), the loop's divider and the gearbox (-1.8 ns), the snapshot
 capture (-1.5 ns) and the clamp enable (-0.65 ns). None of the runs reached
-detailed routing.
+detailed routing. Run record r02, section 2 gives the resynthesis that closes
+these paths, and run record r04 continues with layout runs L8 to L14.

@@ -1,0 +1,35 @@
+..
+   -----------------------------------------------------------------------------
+   README.rst  Table of the synthesis, layout and sign-off runs
+   -----------------------------------------------------------------------------
+
+====
+Runs
+====
+
+Each run that decided something has a record in this folder. The table below
+gives the stage it reached and its figures. Timing is at the slow corner for
+setup and at the fast corner for hold. Layout figures up to L14 are the flow's
+own, with the router's estimate or extraction, and not sign-off figures.
+runs/signoff.csv holds the figures of the last whole sign-off run.
+
+===  ======  ==========================  =====  ===============  ========  ================  =====  =========
+Run  Record  Change                      Stage  WNS / TNS, ns    Hold, ns  Overflow          DRC    Area
+===  ======  ==========================  =====  ===============  ========  ================  =====  =========
+S1   r01     trial, NUM_CHAN = 4         synth  estimate met     --        --                --     2.895 mm2
+S2   r02     NUM_CHAN = 5                synth  estimate met     --        --                --     3.624 mm2
+L1   r03     lying SRAMs in R_SW         place  -12.4            --        --                --     --
+L2   r03     no buffers kept by placer   place  -12.4 / -1,614   --        --                --     --
+L3   r03     demapper at the notch       cts    -11.66 / -3,728  +0.10     20,411 / 101,470  --     --
+L4   r03     every SRAM block upright    grt    -11.8 / -8,523   -0.03     10,526 / 40,218   --     --
+L5   r03     fences per tile             grt    --               --        283,051           --     --
+L6   r03     partial blockage            grt    --               --        351,399           --     --
+L7   r03     grid joins in R_SW          grt    -11.8 / -3,083   +0.10     11,316 / 85,809   --     --
+S3   r02     paths after the clock tree  synth  estimate met     --        --                --     3.721 mm2
+L8   r04     reserves, constraints       grt    -0.89 / -114.6   +0.10     79 / 234          --     --
+L9   r04     demapper joins, DOUT kept   grt    +0.156 / 0       +0.10     7 / 4             --     --
+L10  r04     netlist of S3               grt    -2.93 / -405.8   +0.09     23 / 87           --     --
+L11  r04     clustered reset trees       grt    -0.56 / -18.2    +0.10     4 / 8             --     --
+L12  r04     all reset nets rebuilt      route  -1.04 / -28.6    +0.07     5 / 4             2,131  --
+L14  r04     via pairs, pins on tracks   route  +0.356 / 0       +0.10     1 / 8             0      --
+===  ======  ==========================  =====  ===============  ========  ================  =====  =========
