@@ -103,6 +103,23 @@ proc dsync_clamp_port {inst} {
   return {}
 }
 
+# Supply pin onto a net as the block's connection rules would join it: as a
+# special connection, so the final DEF lists it under SPECIALNETS.
+proc dsync_supply {iterm net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[$iterm getNet] ne $net} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  if {![$iterm isSpecial]} {
+    $iterm setSpecial
+    return 1
+  }
+  return 0
+}
+
 proc dsync_switched_buffers {} {
   set block [ord::get_db_block]
   set box   [dsync_region_box]
@@ -234,6 +251,7 @@ proc dsync_switched_buffers {} {
   set vss    [$block findNet VSS]
   set moved_in  0
   set moved_out 0
+  set supplied  0
   foreach inst [$group getInsts] {
     if {[$inst getSourceType] ne "TIMING" || [string match scan_* [$inst getName]]} {
       continue
@@ -245,11 +263,10 @@ proc dsync_switched_buffers {} {
     }
     if {$vdd_sw ne "NULL"} {
       foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] eq "POWER" && [$iterm getNet] ne $vdd_sw} {
-          $iterm disconnect
-          $iterm connect $vdd_sw
-        } elseif {[$iterm getSigType] eq "GROUND" && [$iterm getNet] eq "NULL" && $vss ne "NULL"} {
-          $iterm connect $vss
+        if {[$iterm getSigType] eq "POWER"} {
+          incr supplied [dsync_supply $iterm $vdd_sw]
+        } elseif {[$iterm getSigType] eq "GROUND"} {
+          incr supplied [dsync_supply $iterm [expr {[$iterm getNet] eq "NULL" ? $vss : [$iterm getNet]}]]
         }
       }
     }
@@ -265,16 +282,15 @@ proc dsync_switched_buffers {} {
     }
     if {$vdd ne "NULL"} {
       foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] eq "POWER" && [$iterm getNet] ne $vdd} {
-          $iterm disconnect
-          $iterm connect $vdd
-        } elseif {[$iterm getSigType] eq "GROUND" && [$iterm getNet] eq "NULL" && $vss ne "NULL"} {
-          $iterm connect $vss
+        if {[$iterm getSigType] eq "POWER"} {
+          incr supplied [dsync_supply $iterm $vdd]
+        } elseif {[$iterm getSigType] eq "GROUND"} {
+          incr supplied [dsync_supply $iterm [expr {[$iterm getNet] eq "NULL" ? $vss : [$iterm getNet]}]]
         }
       }
     }
   }
-  utl::info FLW 801 "Switched domain: $joined added cells joined R_SW ($moved_in moved in), [llength $added] stay always-on ($moved_out moved out of R_SW), $clamps_moved clamps moved to its edge."
+  utl::info FLW 801 "Switched domain: $joined added cells joined R_SW ($moved_in moved in), [llength $added] stay always-on ($moved_out moved out of R_SW), $clamps_moved clamps moved to its edge, $supplied supply pins connected."
 }
 
 # The detailed placer keeps every cell outside a group out of all regions,
@@ -315,6 +331,22 @@ proc dsync_demapper_guests {} {
   utl::info FLW 802 "Demapper region: $joined cells placed in or beside R_DEMAP joined it."
 }
 
+# Clamps keep their cell. Pin swapping in the timing repair after the clock
+# tree rebuilt one serializer clamp (sg13g2_and2) as a nor2b of another name,
+# which no longer reads as an isolation cell. Sorting and detailed placement
+# still move them; only repair leaves them alone.
+proc dsync_keep_clamps {} {
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match *clamp* [$inst getName]] && [string match sg13g2_and2_* [[$inst getMaster] getName]]
+        && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  utl::info FLW 803 "Clamps: $kept more cells kept from repair."
+}
+
 # Every detailed placement of the stage sorts the added cells first.
 if {[info commands ::dsync_detailed_placement] eq ""} {
   rename detailed_placement ::dsync_detailed_placement
@@ -326,3 +358,4 @@ if {[info commands ::dsync_detailed_placement] eq ""} {
 }
 dsync_switched_buffers
 dsync_demapper_guests
+dsync_keep_clamps
