@@ -14,6 +14,13 @@ set ::scan_fanout 8
 if { [info exists ::env(SCAN_EN_FANOUT)] } {
   set ::scan_fanout $::env(SCAN_EN_FANOUT)
 }
+# Repeaters on the nets between the chains and their ports, in um: 400 um of
+# wire is about 0.07 pF at the platform's estimate, which sg13g2_buf_2 drives
+# with about 0.3 ns of slew at the slow corner (limits 0.6 pF and 2.5 ns).
+set ::scan_repeater_distance 400
+if { [info exists ::env(SCAN_REPEATER_DISTANCE)] } {
+  set ::scan_repeater_distance $::env(SCAN_REPEATER_DISTANCE)
+}
 set ::scan_sw_region R_SW
 set ::scan_ring_clock clk_ring
 source [file join [file dirname [file dirname [file normalize [info script]]]] constraints scan_ports.tcl]
@@ -348,7 +355,7 @@ proc scan_place { inst point } {
 }
 
 # A port buffer as the flow's own, at the core's edge beside the port
-proc scan_buffer_port { bterm } {
+proc scan_buffer_port { bterm { master sg13g2_buf_4 } } {
   set net [$bterm getNet]
   if { $net == "NULL" } {
     return
@@ -363,7 +370,7 @@ proc scan_buffer_port { bterm } {
     return
   }
   set name   [$bterm getName]
-  set buffer [odb::dbInst_create $::scan_block [$::scan_db findMaster sg13g2_buf_4] "${name}_port_buf"]
+  set buffer [odb::dbInst_create $::scan_block [$::scan_db findMaster $master] "${name}_port_buf"]
   set inner  [odb::dbNet_create $::scan_block "${name}_port"]
   foreach iterm $loads {
     $iterm disconnect
@@ -379,6 +386,215 @@ proc scan_buffer_port { bterm } {
   scan_place $buffer [scan_outside_point [list $x $y]]
   scan_supply_like $buffer $::scan_aon_reference
   utl::info FLW 725 "$name drives [llength $loads] pins through ${name}_port_buf."
+}
+
+# Rows by height, for the points that a cell can take
+proc scan_index_rows {} {
+  set ::scan_rows [dict create]
+  set ::scan_row_base {}
+  foreach row [$::scan_block getRows] {
+    set box [$row getBBox]
+    if { $::scan_row_base == {} || [$box yMin] < $::scan_row_base } {
+      set ::scan_row_base [$box yMin]
+    }
+    set ::scan_row_height [expr { [$box yMax] - [$box yMin] }]
+  }
+  foreach row [$::scan_block getRows] {
+    set box [$row getBBox]
+    dict lappend ::scan_rows [expr { ([$box yMin] - $::scan_row_base) / $::scan_row_height }] \
+      [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+  }
+}
+
+# Nearest point on a row inside the switched region (switched 1) or outside it (0)
+proc scan_free_point { point switched } {
+  set margin [expr { 5 * [$::scan_block getDbUnitsPerMicron] }]
+  set boxes {}
+  set region [$::scan_block findRegion $::scan_sw_region]
+  if { $region != "NULL" } {
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  lassign $point px py
+  set center [expr { int(floor(double($py - $::scan_row_base) / $::scan_row_height)) }]
+  set limit  [expr { abs($center) + [dict size $::scan_rows] }]
+  set best {}
+  set best_distance 0
+  for { set step 0 } { $step <= $limit && ($best == {} || $step * $::scan_row_height <= $best_distance) } \
+      { incr step } {
+    foreach key [lsort -unique [list [expr { $center - $step }] [expr { $center + $step }]]] {
+      if { ![dict exists $::scan_rows $key] } {
+        continue
+      }
+      foreach span [dict get $::scan_rows $key] {
+        lassign $span x1 x2 y1 y2
+        set y [expr { ($y1 + $y2) / 2 }]
+        if { $switched } {
+          set free {}
+          foreach box $boxes {
+            lassign $box bx1 by1 bx2 by2
+            if { $y > $by1 + $margin && $y < $by2 - $margin } {
+              lappend free [list [expr { max($x1, $bx1) + $margin }] [expr { min($x2, $bx2) - $margin }]]
+            }
+          }
+        } else {
+          set free [list [list [expr { $x1 + $margin }] [expr { $x2 - $margin }]]]
+          foreach box $boxes {
+            lassign $box bx1 by1 bx2 by2
+            if { $y < $by1 - $margin || $y > $by2 + $margin } {
+              continue
+            }
+            set cut {}
+            foreach interval $free {
+              lassign $interval low high
+              lappend cut [list $low [expr { min($high, $bx1 - $margin) }]] \
+                          [list [expr { max($low, $bx2 + $margin) }] $high]
+            }
+            set free $cut
+          }
+        }
+        foreach interval $free {
+          lassign $interval low high
+          if { $low > $high } {
+            continue
+          }
+          set x [expr { min(max($px, $low), $high) }]
+          set distance [expr { abs($x - $px) + abs($y - $py) }]
+          if { $best == {} || $distance < $best_distance } {
+            set best [list $x $y]
+            set best_distance $distance
+          }
+        }
+      }
+    }
+  }
+  if { $best == {} } {
+    utl::error FLW 726 "No row [expr { $switched ? {inside} : {outside} }] the switched region near $point."
+  }
+  return $best
+}
+
+# Point on a row beside a port, inside the core
+proc scan_port_side { bterm } {
+  set core   [$::scan_block getCoreArea]
+  set margin [expr { 5 * [$::scan_block getDbUnitsPerMicron] }]
+  lassign [scan_port_point $bterm] x y
+  set x [expr { min(max($x, [$core xMin] + $margin), [$core xMax] - $margin) }]
+  set y [expr { min(max($y, [$core yMin] + $margin), [$core yMax] - $margin) }]
+  return [scan_free_point [list $x $y] 0]
+}
+
+# Whether the straight line from a to b passes through a box
+proc scan_crosses { a b box } {
+  lassign $a ax ay
+  lassign $b bx by
+  lassign $box x1 y1 x2 y2
+  set dx [expr { double($bx - $ax) }]
+  set dy [expr { double($by - $ay) }]
+  set low  0.0
+  set high 1.0
+  foreach {p q} [list [expr { -$dx }] [expr { double($ax - $x1) }] $dx [expr { double($x2 - $ax) }] \
+                      [expr { -$dy }] [expr { double($ay - $y1) }] $dy [expr { double($y2 - $ay) }]] {
+    if { $p == 0 } {
+      if { $q < 0 } {
+        return 0
+      }
+      continue
+    }
+    set ratio [expr { $q / $p }]
+    if { $p < 0 } {
+      set low [expr { max($low, $ratio) }]
+    } else {
+      set high [expr { min($high, $ratio) }]
+    }
+  }
+  return [expr { $low < $high }]
+}
+
+# Corners of the path from a to b round the switched region, which has no
+# always-on rows for the buffers along the wire
+proc scan_route { from to } {
+  set route [list $from]
+  set region [$::scan_block findRegion $::scan_sw_region]
+  if { $region == "NULL" } {
+    return [list $from $to]
+  }
+  set core   [$::scan_block getCoreArea]
+  set margin [expr { 10 * [$::scan_block getDbUnitsPerMicron] }]
+  foreach box [$region getBoundaries] {
+    set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if { ![scan_crosses [lindex $route end] $to $bounds] } {
+      continue
+    }
+    set best {}
+    set best_length 0
+    foreach x [list [expr { [$box xMin] - $margin }] [expr { [$box xMax] + $margin }]] {
+      foreach y [list [expr { [$box yMin] - $margin }] [expr { [$box yMax] + $margin }]] {
+        if { $x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax] } {
+          continue
+        }
+        set corner [list $x $y]
+        set length [expr { hypot($x - [lindex $route end 0], $y - [lindex $route end 1]) \
+                         + hypot($x - [lindex $to 0], $y - [lindex $to 1]) }]
+        if { $best == {} || $length < $best_length } {
+          set best $corner
+          set best_length $length
+        }
+      }
+    }
+    if { $best != {} } {
+      lappend route $best
+    }
+  }
+  lappend route $to
+  return $route
+}
+
+# Point at a distance along a route
+proc scan_route_point { route along } {
+  set last [expr { [llength $route] - 2 }]
+  for { set index 0 } { $index <= $last } { incr index } {
+    set a [lindex $route $index]
+    set b [lindex $route [expr { $index + 1 }]]
+    set piece [scan_distance $a $b]
+    if { $along <= $piece || $index == $last } {
+      set share [expr { $piece > 0 ? min(1.0, double($along) / $piece) : 0.0 }]
+      return [list [expr { round([lindex $a 0] + $share * ([lindex $b 0] - [lindex $a 0])) }] \
+                   [expr { round([lindex $a 1] + $share * ([lindex $b 1] - [lindex $a 1])) }]]
+    }
+    set along [expr { $along - $piece }]
+  }
+  return [lindex $route end]
+}
+
+# Buffers at most scan_repeater_distance apart along a route from the net's
+# driver, the first beside the driver when lead is set; returns the net at the
+# route's end. Switched buffers join the region of the reference cell, whose
+# supplies they take.
+proc scan_repeat { net route name reference switched lead } {
+  set spacing [expr { $::scan_repeater_distance * [$::scan_block getDbUnitsPerMicron] }]
+  set length 0
+  for { set index 1 } { $index < [llength $route] } { incr index } {
+    incr length [scan_distance [lindex $route [expr { $index - 1 }]] [lindex $route $index]]
+  }
+  set count [expr { max(0, int(ceil(double($length) / $spacing)) - 1) }]
+  set first [expr { $lead ? 0 : 1 }]
+  for { set number $first } { $number <= $count } { incr number } {
+    set point  [scan_route_point $route [expr { double($length) * $number / ($count + 1) }]]
+    set buffer [odb::dbInst_create $::scan_block $::scan_repeater "${name}_$number"]
+    set next   [odb::dbNet_create $::scan_block "${name}_$number"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $next
+    scan_place $buffer [scan_free_point $point $switched]
+    scan_supply_like $buffer $reference
+    if { $switched && [$reference getGroup] != "NULL" } {
+      [$reference getGroup] addInst $buffer
+    }
+    set net $next
+    incr ::scan_repeaters
+  }
+  return $net
 }
 
 # =============================================================================
@@ -532,6 +748,9 @@ scan_buffer_port $scan_test_mode
 set scan_test_net [scan_port_inner_net $scan_test_mode]
 
 set scan_and [$::scan_db findMaster sg13g2_and2_1]
+set ::scan_repeater [$::scan_db findMaster sg13g2_buf_2]
+set ::scan_repeaters 0
+scan_index_rows
 set scan_report {}
 set scan_longest 0
 foreach entry $scan_order port $scan_free {
@@ -561,12 +780,29 @@ foreach entry $scan_order port $scan_free {
                       [list [lindex $flops $position]]]
   }
 
-  # scan in
-  set in_net [scan_port_inner_net [lindex $scan_in_ports $index]]
+  # scan in, through a buffer beside the port and repeaters to the first flop
+  set in_port [lindex $scan_in_ports $index]
+  set in_net  [scan_port_inner_net $in_port]
   if { $in_net == "NULL" } {
     set in_net [odb::dbNet_create $::scan_block "scan_in_$index"]
-    [lindex $scan_in_ports $index] connect $in_net
+    $in_port connect $in_net
   }
+  set in_side [scan_port_side $in_port]
+  if { $in_net == [$in_port getNet] } {
+    set buffer [odb::dbInst_create $::scan_block $::scan_repeater "scan_in_${index}_port_buf"]
+    set inner  [odb::dbNet_create $::scan_block "scan_in_${index}_port"]
+    [$buffer findITerm A] connect $in_net
+    [$buffer findITerm X] connect $inner
+    scan_place $buffer $in_side
+    scan_supply_like $buffer $::scan_aon_reference
+    set in_net $inner
+  }
+  set first_point [scan_center [lindex $flops 0 2]]
+  set in_route [scan_route $in_side [scan_free_point $first_point 0]]
+  if { [scan_in_region $first_point] } {
+    lappend in_route $first_point
+  }
+  set in_net [scan_repeat $in_net $in_route "scan_in_${index}_rep" $::scan_aon_reference 0 0]
 
   # shift path
   set previous $in_net
@@ -642,26 +878,42 @@ foreach entry $scan_order port $scan_free {
   }
 
   # A switched chain leaves through a clamp on VDD beside the region, enabled
-  # like the design's own clamps. Every chain then passes a gate on test_mode.
+  # like the design's own clamps; repeaters ahead of the clamp stay switched.
   set last_inst [lindex $flops end 2]
-  set out_point [scan_center $last_inst]
+  set end_point [scan_center $last_inst]
   set shift_net [[$last_inst findITerm Q] getNet]
+  set clamp NULL
   if { [string match PD_SW* $domain] } {
-    set out_point [scan_outside_point $out_point]
+    set clamp_point [scan_outside_point $end_point]
+    set shift_net [scan_repeat $shift_net [list $end_point $clamp_point] "scan_out_${index}_sw" $last_inst 1 1]
     set clamp [odb::dbInst_create $::scan_block $scan_and "scan_clamp_$index"]
-    scan_place $clamp $out_point
+    scan_place $clamp $clamp_point
     scan_supply_like $clamp $::scan_aon_reference
     [$clamp findITerm A] connect $shift_net
-    [$clamp findITerm B] connect [scan_clamp_pass $out_point]
+    [$clamp findITerm B] connect [scan_clamp_pass $clamp_point]
     set shift_net [odb::dbNet_create $::scan_block "scan_clamped_$index"]
     [$clamp findITerm X] connect $shift_net
+    set end_point $clamp_point
   }
+
+  # Every chain then passes a gate on test_mode and a buffer beside its port.
+  # test_mode holds the gate in the flow, so the flow's repair never sees the
+  # wire to the port: the repeaters stand ahead of the gate.
+  set out_side  [scan_port_side $out_port]
+  set shift_net [scan_repeat $shift_net [scan_route $end_point $out_side] "scan_out_${index}_rep" \
+                   $::scan_aon_reference 0 [expr { $clamp == "NULL" }]]
   set gate [odb::dbInst_create $::scan_block $scan_and "scan_gate_$index"]
-  scan_place $gate $out_point
+  scan_place $gate $out_side
   scan_supply_like $gate $::scan_aon_reference
   [$gate findITerm A] connect $shift_net
   [$gate findITerm B] connect $scan_test_net
-  [$gate findITerm X] connect $out_net
+  set gated [odb::dbNet_create $::scan_block "scan_gated_$index"]
+  [$gate findITerm X] connect $gated
+  set buffer [odb::dbInst_create $::scan_block $::scan_repeater "scan_out_${index}_port_buf"]
+  scan_place $buffer $out_side
+  scan_supply_like $buffer $::scan_aon_reference
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm X] connect $out_net
 
   lappend scan_report [list $index $clock $domain [lmap flop $flops { scan_plain_name [lindex $flop 2] }]]
   set scan_longest [expr { max($scan_longest, [llength $flops]) }]
@@ -726,12 +978,12 @@ set scan_buffer_node [$::scan_db findMaster sg13g2_buf_4]
 set scan_buffers 0
 set scan_levels 0
 
-proc scan_tree_level { items master level group } {
+proc scan_tree_level { items master level group prefix } {
   set parts [scan_split $items [expr { ([llength $items] + $::scan_fanout - 1) / $::scan_fanout }]]
   set next {}
   set number 0
   foreach part $parts {
-    set name "scan_en_${level}_${number}_$::scan_buffer_serial"
+    set name "${prefix}_${level}_${number}_$::scan_buffer_serial"
     incr ::scan_buffer_serial
     incr number
     set buffer [odb::dbInst_create $::scan_block $master "${name}_buf"]
@@ -768,12 +1020,12 @@ dict for {key items} $scan_by_domain {
     set group [$group getGroup]
   }
   if { [llength $items] > $::scan_fanout } {
-    set items [scan_tree_level $items $scan_buffer_leaf 0 $group]
+    set items [scan_tree_level $items $scan_buffer_leaf 0 $group scan_en]
   }
   set scan_tops [concat $scan_tops $items]
 }
 for { set level 1 } { [llength $scan_tops] > $::scan_fanout } { incr level } {
-  set scan_tops [scan_tree_level $scan_tops $scan_buffer_node $level NULL]
+  set scan_tops [scan_tree_level $scan_tops $scan_buffer_node $level NULL scan_en]
   set scan_levels $level
 }
 foreach item $scan_tops {
@@ -781,6 +1033,33 @@ foreach item $scan_tops {
   [lindex $item 2] connect $scan_en_root
 }
 utl::info FLW 718 "scan_en drives [llength $scan_sinks] pins through $::scan_buffer_serial buffers in [expr { $scan_levels + 1 }] levels."
+
+# The tops spread over the die, a load for a strong buffer beside the port
+scan_buffer_port $scan_en_port sg13g2_buf_8
+
+# =============================================================================
+# test_mode to the gates beside the ports
+# =============================================================================
+
+# The gates line the whole west edge: leaves of scan_fanout gates behind a
+# buffer of their own, apart from the design's test_mode loads
+set scan_test_items {}
+foreach iterm [$scan_test_net getITerms] {
+  if { [$iterm isInputSignal] && [string match scan_gate_* [[$iterm getInst] getName]] } {
+    lappend scan_test_items [list {*}[scan_center [$iterm getInst]] $iterm]
+  }
+}
+set scan_test_buffer [odb::dbInst_create $::scan_block $scan_buffer_node scan_test_buf]
+set scan_test_gates  [odb::dbNet_create $::scan_block scan_test]
+[$scan_test_buffer findITerm A] connect $scan_test_net
+[$scan_test_buffer findITerm X] connect $scan_test_gates
+scan_place $scan_test_buffer [scan_port_side $scan_test_mode]
+scan_supply_like $scan_test_buffer $::scan_aon_reference
+set ::scan_buffer_serial 0
+foreach item [scan_tree_level $scan_test_items $scan_buffer_leaf 0 NULL scan_test] {
+  [lindex $item 2] connect $scan_test_gates
+}
+utl::info FLW 728 "test_mode reaches [llength $scan_test_items] scan gates through scan_test_buf and $::scan_buffer_serial leaves."
 
 # =============================================================================
 # Chain list for the shift simulation
@@ -797,4 +1076,5 @@ foreach chain [lsort -integer -index 0 $scan_report] {
   }
 }
 close $stream
+utl::info FLW 727 "$::scan_repeaters repeaters on the nets between the chains and their ports."
 utl::info FLW 719 "Stitched $scan_ports chains, the longest $scan_longest flops, listed in $scan_chain_file."
