@@ -306,18 +306,28 @@ update is in progress is skipped.
 
 W is the number of bytes that have entered the write port and R the number of
 bytes counted as read (section 4.3) since filling began, so W - R = F. At each
-frame pulse of the channel the loop notes W as W_fp, and T is the number of
-clk_core cycles between the last two pulses. With D the cycles since the last
-pulse and Cm the Cm of the current frame, the expected count is ::
+frame pulse of the channel the loop notes W as W_fp. The frame pulses are
+numbered from 1, the pulse at which filling began. The loop takes the mean
+frame period ::
+
+    T = min(floor(S / n), 65,535)
+
+at pulses 2, 3, 5 and 9 over the n = 1, 2, 4 and 8 frames since pulse 1, and
+then at every eighth pulse, 17, 25 and so on, over the n = 8 frames since the
+previous one. S is the number of clk_core cycles over those n frames. T is
+kept until it is taken again. With D the cycles since the last pulse and Cm
+the Cm of the current frame, the expected count is ::
 
     W_exp = W_fp + floor(Cm x D / T)
 
 D is 0 in the cycle in which the frame pulse's bytes are in the combining
-register. D
-and T are counted in 16 bits and saturate at 65,535, and so does
-floor(Cm x D / T). D is not limited to T, so a late frame pulse extends the
-count at the same rate. Until two frame pulses have been seen since filling began, W_exp = W. The
-sample and the update are ::
+register, and a T taken at a pulse applies from that cycle. D is counted in
+16 bits and saturates at 65,535, and so does floor(Cm x D / T). D is not
+limited to T, so a late frame pulse extends the count at the same rate.
+Until pulse 2, W_exp = W, so the samples of the first frame after filling
+began see the fill alone. During the second frame T is that first frame's
+period, and from pulse 9 it is always a mean of 8 frames. T is cleared when
+the channel stops. The sample and the update are ::
 
     e  = W_exp - R - TARGET
     I  = I + e x 2^ki      (40 bits, signed, saturating)
@@ -333,6 +343,30 @@ lock-lost flag. I is kept across a change of gains.
 Because W_exp follows the average arrival rate and the sample is taken at the
 same point of every line, the OTN frame structure and the line blanking do not
 reach FW.
+
+The frame periods may vary from frame to frame. Let the frame pulses fall at
+t_k = t_0 + k x T_m + d_k, where T_m is the long-run frame period, and let
+Delta be the peak-to-peak spread of d_k and a = Cm / T_m the average arrival
+rate in bytes per cycle. The variation reaches e in two ways.
+
+- W_fp differs from the average arrival by -a x d_k. This is part of the
+  arrival deviation of section 3.4, so a x d_k must stay within the arrival
+  bound either way.
+- From pulse 9, T differs from T_m by (d_j - d_(j-8)) / 8 less a fraction of
+  a cycle, where j is the pulse at which T was taken. Up to D = T this moves
+  W_exp by between -a x Delta / 8 and a x (Delta / 8 + 1) bytes, and the floor
+  of the quotient adds up to 1 byte. Before pulse 9 the mean over n = 1, 2 or
+  4 frames moves W_exp by up to a x Delta / n either way.
+
+From pulse 9 the samples of a settled loop therefore spread by at most
+1.25 x a x Delta + a + 1 bytes peak to peak. The integral brings the mean of e
+to 0, so ``|e|`` stays within that spread. The loop locks whenever the spread
+is at most lock_win and stays locked while it is at most unlock_win. At 3G-SDI
+with five channels, a = 11,401 / 4,760 = 2.395 bytes per cycle, so the default
+windows of 256 and 1,024 bytes take Delta up to 84 and 340 cycles. Periods
+that alternate between T_m - p and T_m + p have Delta = p. Every mean from
+pulse 3 on holds as many of each, so T = T_m and e spreads by a x p + 1 bytes
+only, 240 bytes for p = 100 cycles.
 
 
 5 Register ring

@@ -214,9 +214,9 @@ measures the line length in pairs.
 
 At each EAV the loop compares the expected fill with TARGET. The expected fill
 uses the count of bytes that should have been written by then, interpolated
-from the last frame pulse, the frame's Cm and the time elapsed in the frame,
-in place of the bytes actually written. The equations are given in the
-Interface Specification, section 4.4.
+from the last frame pulse, the frame's Cm, the time elapsed in the frame and
+the mean frame period of up to 8 frames, in place of the bytes actually
+written. The equations are given in the Interface Specification, section 4.4.
 
 The expected count is needed because EAVs fall at a different point of the OTN
 frame on every line. A 3G-SDI line lasts 2,296.3 cycles, and at the nominal
@@ -227,6 +227,25 @@ place in each frame, is then sampled at a changing phase and appears in the
 frequency word as wander. With the expected count the sample sees only the
 average arrival, and the actual arrival pattern stays in the buffer, where
 the arrival bound keeps it.
+
+The interpolation divides by the mean period of 8 frames and not by the last
+period, because frame periods can vary from frame to frame. With the last
+period, a frame longer or shorter than the one before tilts W_exp for the
+whole frame, by Cm x (1 - T_current / T_last) at its end. Frames that last
+4,660 and 4,860 cycles in turn, with arrival within 120 bytes of the average,
+then swing e by about 3 x 100 cycles x 2.395 bytes per cycle = 720 bytes
+peak to peak at 3G-SDI, more than twice lock_win, so the loop never locks and
+FW swings by several thousand ppm. The mean of an even number of such frames
+is the long-run period, and e spreads by the 240 bytes of the arrival at the
+frame pulses only. Section 4.4 of the Interface Specification derives the
+frame-period variation the loop accepts: a spread of the pulses of Delta
+cycles about a uniform grid spreads e by at most 1.25 x a x Delta + a + 1
+bytes, with a the average arrival rate in bytes per cycle, so at 3G-SDI the
+default windows take Delta up to 84 cycles for lock and 340 cycles once
+locked. The mean is counted over blocks rather than over a sliding window so
+that it needs one 19-bit counter in place of eight stored periods. The first
+block also gives the mean after 1, 2 and 4 frames, so the expected count
+starts at the second frame pulse after filling began.
 
 The gains are shifts. One unit of FW changes the bytes read in a 3G-SDI line
 by 2.673e-6, so the loop constants per line are as the following table shows.
@@ -243,7 +262,12 @@ Track        10          7           0.00274          1.34e-6          1.18     
 The acquire gains hold until the error stays inside lock_win for 8 EAVs, then
 the track gains apply. A sample beyond unlock_win returns the loop to acquire.
 The loop arithmetic is pipelined over several cycles, including a serial
-divider for the interpolation, with no multicycle exception.
+divider for the interpolation, with no multicycle exception. The mean comes
+from a cycle counter that restarts at each block and saturates at 2^19 - 1.
+At the frame pulse its bits from 0, 1, 2 or 3 up are the mean over 1, 2, 4 or
+8 frames, with those over fewer than 8 frames saturated at 16 bits. The mean
+is taken beside the counter of cycles since the pulse and adds no step to the
+update.
 
 
 5 Rate detection
@@ -689,9 +713,10 @@ data positions of the sigma-delta rule, JC encode and decode
 with both CRCs, compaction and packing into 64-bit words, an SDI-like stream
 generator (lines of 1,100 pairs with EAV and SAV, scrambled and NRZI-coded),
 TRS detection on the descrambled stream, the mean Cm at the nominal server
-rate and the window defaults for any NUM_CHAN, the rate decision, one loop
-sample and the nominal frequency words. Its self-test checks its own
-consistency and the window defaults at five channels.
+rate and the window defaults for any NUM_CHAN, the rate decision, the mean
+frame period of the loop, one loop sample and the nominal frequency words.
+Its self-test checks its own consistency and the window defaults at five
+channels.
 It can write the JC vectors and a short stream used by the testbench into
 tests/cases/.
 

@@ -48,6 +48,7 @@ DEFAULT_LOCK_WIN = 256
 DEFAULT_UNLOCK_WIN = 1024
 DEFAULT_TARGET = 4096
 LOCK_COUNT = 8
+MEAN_FRAMES = 8
 ARRIVAL_BOUND = 1792
 OVERFLOW_LIMIT = 8128
 
@@ -373,6 +374,22 @@ def fw_nominal(code):
     return round(PAIR_RATE[code] / CORE_HZ * 2 ** 32)
 
 
+def mean_periods(pulse_cycles):
+    """Mean frame period after each pulse: None at pulse 1, taken at pulses 2, 3, 5, 9, 17, 25 ..."""
+    means = []
+    mean = None
+    start = 0
+    for number, cycle in enumerate(pulse_cycles, start=1):
+        frames = number - 1 - start
+        if frames in (1, 2, 4) and start == 0 or frames == MEAN_FRAMES:
+            span = cycle - pulse_cycles[start]
+            mean = min(span // frames, 65535)
+        if frames == MEAN_FRAMES:
+            start = number - 1
+        means.append(mean)
+    return means
+
+
 def expected_count(written_at_pulse, cm, cycles_since_pulse, frame_cycles):
     return written_at_pulse + (cm * cycles_since_pulse) // frame_cycles
 
@@ -560,6 +577,15 @@ def selftest():
     # expected count and loop
     check(expected_count(1000, 11401, 4760, 4760) == 1000 + 11401, "expected count at the next pulse")
     check(expected_count(1000, 11401, 9520, 4760) == 1000 + 2 * 11401, "expected count goes on past a late pulse")
+    pulses = [0]
+    for frame in range(16):
+        pulses.append(pulses[-1] + (4660 if frame % 2 == 0 else 4860))
+    means = mean_periods(pulses)
+    check(means == [None, 4660] + [4760] * 15, "mean period of alternating frames from pulse 3")
+    means = mean_periods([0, 4000, 8100, 12000, 16100, 20000, 24100, 28000, 32005] + [32005 + 3000 * k for k in range(1, 9)])
+    check(means == [None, 4000, 4050, 4050, 4025, 4025, 4025, 4025, 4000] + [4000] * 7 + [3000],
+          "mean period taken at pulses 2, 3, 5 and 9, then every 8 pulses, rounded down")
+    check(mean_periods([0, 70000, 140000])[1:] == [65535, 65535], "mean period saturates")
     loop = Loop(0)
     check(loop.sample(0) == FW_NOMINAL[0], "zero error keeps FW_nom")
     loop = Loop(0)

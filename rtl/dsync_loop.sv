@@ -49,12 +49,21 @@ module dsync_loop (
     logic [4:0]   count;
 
     logic [15:0]  elapsed;
-    logic [15:0]  period;
-    logic [1:0]   pulses;
+    logic [18:0]  span;
+    logic [2:0]   frames;
+    logic         started;
+    logic         settled;
+    logic         averaged;
+    logic [15:0]  average;
     logic [13:0]  cm_current;
+    logic         early;
+    logic         block_end;
+    logic         take;
+    logic [15:0]  span_mean;
     logic [15:0]  elapsed_now;
-    logic [15:0]  period_now;
-    logic [1:0]   pulses_now;
+    logic [2:0]   frames_now;
+    logic         averaged_now;
+    logic [15:0]  average_now;
     logic [13:0]  cm_now;
 
     logic [31:0]  nominal;
@@ -106,27 +115,60 @@ module dsync_loop (
 
     // Frame timing
     assign elapsed_now = frame_pulse ? 16'd0 : elapsed;
-    assign period_now  = frame_pulse ? elapsed : period;
-    assign pulses_now  = (frame_pulse && pulses != 2'd2) ? pulses + 2'd1 : pulses;
     assign cm_now      = frame_pulse ? frame_cm : cm_current;
+
+    // Mean frame period over blocks of 8 frames
+    // The first block also gives the mean after 1, 2 and 4 frames, so the loop can start after one frame.
+    assign early        = ~settled & (frames == 3'd0 || frames == 3'd1 || frames == 3'd3);
+    assign block_end    = frame_pulse & started & (frames == 3'd7);
+    assign take         = block_end | (frame_pulse & started & early);
+    assign frames_now   = (frame_pulse & started) ? frames + 3'd1 : frames;
+    assign averaged_now = averaged | take;
+    assign average_now  = take ? span_mean : average;
+
+    // Span over 1, 2, 4 or 8 frames, saturating at 16 bits
+    always_comb begin
+        case (frames)
+            3'd0:    span_mean = (span[18:16] != 3'd0) ? 16'hFFFF : span[15:0];
+            3'd1:    span_mean = (span[18:17] != 2'd0) ? 16'hFFFF : span[16:1];
+            3'd3:    span_mean = span[18] ? 16'hFFFF : span[17:2];
+            default: span_mean = span[18:3];
+        endcase
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             elapsed    <= 16'd0;
-            period     <= 16'd0;
-            pulses     <= 2'd0;
+            span       <= 19'd0;
+            frames     <= 3'd0;
+            started    <= 1'b0;
+            settled    <= 1'b0;
+            averaged   <= 1'b0;
+            average    <= 16'd0;
             cm_current <= 14'd0;
         end else if (!writing) begin
             elapsed    <= 16'd0;
-            period     <= 16'd0;
-            pulses     <= 2'd0;
+            span       <= 19'd0;
+            frames     <= 3'd0;
+            started    <= 1'b0;
+            settled    <= 1'b0;
+            averaged   <= 1'b0;
+            average    <= 16'd0;
             cm_current <= 14'd0;
         end else begin
-            period     <= period_now;
-            pulses     <= pulses_now;
+            started    <= started | frame_pulse;
+            settled    <= settled | block_end;
+            frames     <= frames_now;
+            averaged   <= averaged_now;
+            average    <= average_now;
             cm_current <= cm_now;
             if (elapsed_now != 16'hFFFF) begin
                 elapsed <= elapsed_now + 16'd1;
+            end
+            if (frame_pulse & (~started | block_end)) begin
+                span <= 19'd1;
+            end else if (span != 19'h7FFFF) begin
+                span <= span + 19'd1;
             end
         end
     end
@@ -217,13 +259,13 @@ module dsync_loop (
                         kp            <= locked ? cfg_gain[11:8] : cfg_gain[3:0];
                         ki            <= locked ? cfg_gain[15:12] : cfg_gain[7:4];
                         multiplicand  <= elapsed_now;
-                        divisor       <= period_now;
+                        divisor       <= average_now;
                         work          <= {16'd0, cm_now};
                         partial_carry <= 16'd0;
                         saturated     <= 1'b0;
-                        divided       <= pulses_now == 2'd2;
+                        divided       <= averaged_now;
                         count         <= 5'd0;
-                        step          <= (pulses_now == 2'd2) ? MULTIPLY : QUOTIENT;
+                        step          <= averaged_now ? MULTIPLY : QUOTIENT;
                     end
                 end
 
@@ -253,7 +295,7 @@ module dsync_loop (
                     step      <= DIVIDE;
                 end
 
-                // Divided by the previous frame's cycles, one quotient bit a cycle
+                // Divided by the mean frame period, one quotient bit a cycle
                 DIVIDE: begin
                     remainder <= difference[16:0];
                     work      <= {work[28:0], ~difference[17]};
