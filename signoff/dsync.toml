@@ -8,10 +8,14 @@ design  = "design.json"
 # A flat block of about 100,000 cells with twenty SRAMs takes several times the default time.
 patience = 4
 
+# The build folder; another one is judged with -D build=FOLDER.
+[vars]
+build = "build/dsync"
+
 [files]
-synth = "build/dsync/synth/dsync.v"
-def   = "build/dsync/flow/results/ihp-sg13g2/dsync/base/6_final.def"
-gds   = "build/dsync/flow/results/ihp-sg13g2/dsync/base/6_final.gds"
+synth = "$build/synth/dsync.v"
+def   = "$build/flow/results/ihp-sg13g2/dsync/base/6_final.def"
+gds   = "$build/flow/results/ihp-sg13g2/dsync/base/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -45,6 +49,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chained by location after placement; the ports stand in the RTL with scan_out tied low"
+
+# -----------------------------------------------------------------------------
+# Further benches
+# -----------------------------------------------------------------------------
+
+# Loop lock and frequency word under frame periods that alternate from frame to frame
+[[extra_bench]]
+top      = "dsync_jitter_tb"
+files    = ["tb/dsync_tb_rand.sv", "tb/dsync_tb_client.sv", "tb/dsync_tb_gmp.sv", "tb/dsync_tb_score.sv",
+            "tb/dsync_tb_ring.sv", "tb/dsync_jitter_tb.sv"]
+plusargs = ["+test=jitter"]
 
 # -----------------------------------------------------------------------------
 # Structure and crossings
