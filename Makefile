@@ -85,8 +85,11 @@ VIEWS = $(BUILD)/views
 
 # Each corner's timing view is written in a session of its own; with several
 # corners loaded, every view would take the slow corner's clock-to-output.
+# The flow writes the port driving cells with the slow library's name, which a
+# session with another corner alone cannot find, so they are named by cell only.
 gds: $(STAGE_INPUTS)
 	$(FLOW) finish gds
+	sed -i 's/^set_driving_cell -library [^ ]* /set_driving_cell /' $(RESULTS)/6_final.sdc
 	for corner in slow typ fast; do \
 	  $(FLOW) do-generate_abstract CORNERS=$$corner || exit 1; \
 	done
@@ -119,8 +122,9 @@ early: place
 early-synth: $(SYNTH_NETLIST)
 	signoff run signoff/dsync.toml --early $(SYNTH_NETLIST)
 
+# The README's test command: specification lock, design, bench, coverage and mutants.
 test:
-	signoff run signoff/dsync.toml --only lock,design,bench
+	signoff run signoff/dsync.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 # Floorplan and scan targets on the placed design; the twin must see a cell in the notch.
 DFT_DIR         = $(BUILD)/dft

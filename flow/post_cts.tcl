@@ -11,7 +11,7 @@ estimate_parasitics -placement
 # Reset trees
 source [file join [file dirname [info script]] reset_tree.tcl]
 estimate_parasitics -placement
-repair_design
+repair_design_helper
 
 repair_timing_helper
 

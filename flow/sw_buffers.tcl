@@ -347,15 +347,23 @@ proc dsync_keep_clamps {} {
   utl::info FLW 803 "Clamps: $kept more cells kept from repair."
 }
 
-# Every detailed placement of the stage sorts the added cells first.
+source [file join [file dirname [info script]] dout_registers.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
+
+# Every detailed placement of the stage buffers bare ports, places the SRAM
+# capture registers again and sorts the added cells first.
 if {[info commands ::dsync_detailed_placement] eq ""} {
   rename detailed_placement ::dsync_detailed_placement
   proc detailed_placement {args} {
+    dsync_port_buffers
+    dsync_dout_registers
     dsync_switched_buffers
     dsync_demapper_guests
     ::dsync_detailed_placement {*}$args
   }
 }
+dsync_port_buffers
+dsync_dout_registers
 dsync_switched_buffers
 dsync_demapper_guests
 dsync_keep_clamps
