@@ -21,7 +21,7 @@ content_stamp = $(shell mkdir -p $(STAMPS) \
 include tools/tools.mk
 
 .PHONY: all synth floorplan place cts grt route finish gds views signoff test ci-flow equivalence equivalence-synth early early-synth clean
-.PHONY: check-floorplan check-floorplan-fail scan-shift scan-shift-fail check-clamps check-clamps-fail
+.PHONY: check-floorplan check-floorplan-fail scan-shift scan-shift-fail check-clamps check-clamps-fail ci-layout four-state
 all: route
 
 # -----------------------------------------------------------------------------
@@ -162,11 +162,22 @@ check-clamps-fail: finish
 	! scripts/check_clamps --netlist $(DFT_DIR)/clamp_bypass.v $(CLAMP_ARGS)
 
 # CI: the flow through detailed routing, the early sign-off and the floorplan and
-# scan targets on the placed design, and the routed netlist's equivalence with the RTL.
-ci-flow: route early check-floorplan check-floorplan-fail equivalence
+# scan targets on the placed design, the routed netlist's equivalence with the RTL,
+# and the sign-off's router and slack checks on the finished layout, which fail on a
+# router violation or negative slack that signoff/pending does not list.
+ci-flow: route early check-floorplan check-floorplan-fail equivalence ci-layout
 
-signoff: gds
-	signoff run signoff/dsync.toml
+ci-layout: finish
+	signoff run signoff/dsync.toml --only routing,slack -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff_ci
+
+# Four-state runs: the domain off and on, and no unknown control output after reset.
+four-state:
+	bash tools/sim_domain_x.sh
+	bash tools/sim_reset_x.sh
+
+# The whole sign-off with the project's own checks; its figures go to runs/signoff.csv.
+signoff: gds scan-shift check-clamps check-floorplan four-state
+	signoff run signoff/dsync.toml --record -D build=$(BUILD)
 
 clean:
 	rm -rf $(BUILD)

@@ -171,7 +171,56 @@ The findings are listed in the following table.
 2 Review of the architecture changes
 ====================================
 
-This section holds the findings of the review of the architecture changes:
-every SRAM block upright, the demapper region round the notch's inner corner,
-one S4 repeater and one clamp-pass register per channel, and the clustered
-reset trees. The review's findings have not been recorded here yet.
+The changes made after the plan reviews were reviewed in the same way: five
+channels in place of four, every SRAM block upright, three always-on tiles in
+a west column and R_SW across the south arm, the demapper region round the
+notch's inner corner, one S4 repeater and one clamp-pass register per channel,
+the clustered reset trees, the scan port and shift-mode constraints, the
+power-grid joins in R_SW and the decisions on the second review's cases. The
+review ran static timing in shift mode on the final database of layout L14 and
+a model of the loop written from the Interface Specification, section 4.4. Its
+findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - N1
+     - The expected count interpolated with the last frame's period. Frames
+       of one channel alternating 4,660 and 4,860 cycles apart, with arrival
+       7% of the bound, swung the error by 363 bytes, so the loop never locked
+       and the frequency word moved 5,800 ppm.
+     - high
+     - The period is the mean of 1, 2, 4 and then 8 frames. The same traffic
+       locks by sample 11 and holds 140 ppm. The Interface Specification,
+       section 4.4, derives the frame-period variation the windows accept.
+     - jitter (second bench), fails on the old rule and passes on the new
+   * - N2
+     - With test_mode held at 0 in the flow, the scan_out gates were constant
+       drivers that repair never buffered. In shift mode scan_gate_9 drove
+       0.68 pF over 3.4 mm against a limit of 0.60 pF.
+     - medium
+     - Each gate stands beside its port, with repeaters from the chain end
+       and buffers at scan_in, scan_en and test_mode.
+     - Sign-off electrical check in shift mode, layout L16
+   * - N3
+     - The requirements name channels 2 and 3 as switched at four channels. At
+       five, the upper half by the plan's rule (index 5 - 2 = 3 and above) is
+       channels 3 and 4, so a two-port card keeps channel 2 powered.
+     - low
+     - None. The plan's rule, the upper floor(N/2) channels, is kept and the
+       specification states it. Three switched tiles would not fit the south
+       arm with upright SRAM blocks.
+     - Clamp check against the UPF element list
+   * - N4
+     - The specification's floorplan, repeater and cell-count figures lagged
+       the layout and the netlist.
+     - low
+     - Sections 1.1, 8, 13.1 and 14 follow the floorplan as built and the
+       synthesis of the laid-out netlist.
+     - Floorplan targets check

@@ -17,8 +17,9 @@ size was about 105,000 cells. The trial synthesis at NUM_CHAN = 4 gave 71,879
 cells, so NUM_CHAN is 5, the value that comes nearest the planned size. The
 synthesis of the current RTL gives 92,904 cells without synthesis buffers,
 23,679 flip-flops and twenty 256x64 SRAMs (section 14). The upper half of
-the channels and their SRAMs are supplied from VDD_SW, which the board can
-remove. The ports, registers and all
+the channels and their SRAMs, the floor(N/2) channels of index N - floor(N/2)
+and above (channels 3 and 4 at five channels), are supplied from VDD_SW, which
+the board can remove. The ports, registers and all
 behaviour seen at them are specified in the Qomolangma-DSYNC Interface
 Specification. The limits stand in the block's sign-off limits file.
 

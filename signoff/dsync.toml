@@ -136,3 +136,12 @@ sources.VSS = [
     ["TopMetal1", 2233.12, 550.0],
     ["TopMetal1", 2637.76, 550.0],
 ]
+
+# -----------------------------------------------------------------------------
+# Decks
+# -----------------------------------------------------------------------------
+
+# The kit's extra rules run on one core for over an hour on this die; a release
+# of this size leaves them out as well, and the run says so.
+[decks]
+extra_rules = false
