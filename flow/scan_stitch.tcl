@@ -583,7 +583,7 @@ proc scan_repeat { net route name reference switched lead } {
   for { set number $first } { $number <= $count } { incr number } {
     set point  [scan_route_point $route [expr { double($length) * $number / ($count + 1) }]]
     set buffer [odb::dbInst_create $::scan_block $::scan_repeater "${name}_$number"]
-    set next   [odb::dbNet_create $::scan_block "${name}_$number"]
+    set next   [odb::dbNet_create $::scan_block "${name}_${number}_net"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $next
     scan_place $buffer [scan_free_point $point $switched]
