@@ -64,11 +64,14 @@ proc dsync_port_buffers {} {
     }
 
     # The port moves to a net of its own behind the new buffer, so no pin of a
-    # kept cell (the clamps that drive ports) is disconnected.
+    # kept cell (the clamps that drive ports) is disconnected. The old net is
+    # renamed first: the written netlist names a port's net after the port, and
+    # an inner net left with that name would join both drivers.
     set name   [regsub -all {[^A-Za-z0-9_]+} [$bterm getName] _]
     set name   [string trimright $name _]
     set buffer [odb::dbInst_create $block $master "${name}_port_buffer"]
-    set outer  [odb::dbNet_create $block "${name}_at_port"]
+    $net rename "${name}_inner"
+    set outer  [odb::dbNet_create $block [$bterm getName]]
     $bterm disconnect
     $bterm connect $outer
     if {[$bterm getIoType] eq "INPUT"} {
