@@ -9,8 +9,9 @@ Runs
 
 Each run that decided something has a record in this folder. The table below
 gives the stage it reached and its figures. Timing is at the slow corner for
-setup and at the fast corner for hold. Layout figures up to L14 are the flow's
-own, with the router's estimate or extraction, and not sign-off figures.
+setup and at the fast corner for hold. Layout figures up to L16 are the flow's
+own, with the router's estimate or extraction, and not sign-off figures; those
+of L17 and L18 are the sign-off command's.
 runs/signoff.csv holds the figures of the last whole sign-off run.
 
 ===  ======  ==========================  =====  ===============  ========  ================  =====  =========
@@ -32,4 +33,9 @@ L10  r04     netlist of S3               grt    -2.93 / -405.8   +0.09     23 / 
 L11  r04     clustered reset trees       grt    -0.56 / -18.2    +0.10     4 / 8             --     --
 L12  r04     all reset nets rebuilt      route  -1.04 / -28.6    +0.07     5 / 4             2,131  --
 L14  r04     via pairs, pins on tracks   route  +0.356 / 0       +0.10     1 / 8             0      --
+L15  r04     supplies of late cells      route  +0.175 / 0       +0.04     1                 0      --
+S4   r04     loop period mean (N1)       synth  estimate met     --        --                --     3.736 mm2
+L16  r05     DOUT registers, margins     route  +0.148 / 0       +0.056    4                 0      72.4% of L
+L17  r05     scan repeater net names     route  -0.011 / -0.01   met       4                 0      72.4% of L
+L18  r05     port nets keep port names   route  -0.011 / -0.01   met       4                 0      72.4% of L
 ===  ======  ==========================  =====  ===============  ========  ================  =====  =========
