@@ -47,7 +47,7 @@ define equivalence
 	$(GATESYN) ref --top dsync $(addprefix --lib ,$(EQ_LIBS)) \
 	  --remove-port scan_out --threads $(THREADS) \
 	  -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
-	perl -0pe 's/,\s*scan_out\s*\)/)/; s/output\s+(\[\d+:0\]\s*)?scan_out;/wire $$1scan_out;/' $(1) > $(EQ_DIR)/in/net.v
+	perl -0pe 's/,\s*scan_out(?=\s*[,)])//; s/\(\s*scan_out\s*,/(/; s/output\s+(\[\d+:0\]\s*)?scan_out;/wire $$1scan_out;/' $(1) > $(EQ_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	sed -e "s|@LIBS@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|" -e 's|,\]|]|' \
 	    -e 's|@THREADS@|$(THREADS)|' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
