@@ -54,7 +54,9 @@ Open, each with its figure in signoff/pending: one setup endpoint at -0.011 ns,
 one port register 0.3 ns beyond the skew limit, the IR drop of VDD and VSS,
 the mutant score, the floorplan check's utilization and R_SW density
 (72.4% and 75.4% against the project's own 72% and 75%), and the weak points
-of the bench. No ECO stage has been written yet.
+of the bench, and the proof of the routed netlist by the equivalence tool,
+which ended inconclusive (CI proves the synthesized netlist). No ECO stage has
+been written yet.
 
 RTL freeze is declared at commit b7daf53. Later RTL changes need a reason from
 a report, a review or a failing test.
