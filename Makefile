@@ -46,7 +46,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Inputs of each stage. A stage whose inputs change loses its first database,
 # so the flow redoes it and everything after it.
-LATE_HOOKS      = flow/scan_stitch.tcl flow/post_cts.tcl flow/reset_tree.tcl flow/final_supplies.tcl
+LATE_HOOKS      = flow/scan_stitch.tcl flow/post_cts.tcl flow/clock_drivers.tcl flow/reset_tree.tcl flow/final_supplies.tcl
 FLOORPLAN_FILES = flow/config.mk tools/tools.mk $(filter-out $(LATE_HOOKS),$(wildcard flow/*.tcl))
 
 $(RESULTS)/.netlist: $(SYNTH_NETLIST) $(call content_stamp,layout_sdc,constraints/flow.sdc constraints/dsync.sdc constraints/scan_ports.tcl)
@@ -64,7 +64,7 @@ $(RESULTS)/.place: $(call content_stamp,place,flow/scan_stitch.tcl)
 	rm -f $(RESULTS)/3_1_place_gp_skip_io.odb
 	mkdir -p $(RESULTS) && touch $@
 
-$(RESULTS)/.cts: $(call content_stamp,cts,flow/post_cts.tcl flow/reset_tree.tcl)
+$(RESULTS)/.cts: $(call content_stamp,cts,flow/post_cts.tcl flow/clock_drivers.tcl flow/reset_tree.tcl)
 	rm -f $(RESULTS)/4_1_cts.odb
 	mkdir -p $(RESULTS) && touch $@
 
@@ -107,10 +107,9 @@ views: gds
 # Checks
 # -----------------------------------------------------------------------------
 
-# Databases pass to other tools as DEF and Verilog written by the router itself.
-equivalence: route
-	$(FLOW) 5_route.odb.v
-	$(call equivalence,$(RESULTS)/5_route.odb.v)
+# The finished layout's netlist, the last of the flow, against the RTL.
+equivalence: finish
+	$(call equivalence,$(RESULTS)/6_final.v)
 
 equivalence-synth: $(SYNTH_NETLIST)
 	$(call equivalence,$(SYNTH_NETLIST))
@@ -162,11 +161,10 @@ check-clamps-fail: finish
 	! scripts/check_clamps --netlist $(DFT_DIR)/clamp_bypass.v $(CLAMP_ARGS)
 
 # CI: the flow through detailed routing, the early sign-off and the floorplan and
-# scan targets on the placed design, the synthesized netlist's equivalence with the
-# RTL (the routed netlist's proof is open, see signoff/pending),
-# and the sign-off's router and slack checks on the finished layout, which fail on a
-# router violation or negative slack that signoff/pending does not list.
-ci-flow: route early check-floorplan check-floorplan-fail equivalence-synth ci-layout
+# scan targets on the placed design, the finished layout's equivalence with the
+# RTL, and the sign-off's router and slack checks on the finished layout, which
+# fail on a router violation or negative slack that signoff/pending does not list.
+ci-flow: route early check-floorplan check-floorplan-fail equivalence ci-layout
 
 ci-layout: finish
 	signoff run signoff/dsync.toml --only routing,slack -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff_ci
