@@ -45,9 +45,9 @@ Specification, sections 8.2 and 9.
 =====  ======  ==========  ==========  ==========  ======================================================
 Tap    Net     x, um       VSS x, um   y, um       Area served
 =====  ======  ==========  ==========  ==========  ======================================================
-1      VDD     423.48      412.24      2,400.0     Tile 0
-2      VDD     423.48      412.24      1,420.0     Tile 1
-3      VDD     423.48      412.24      430.0       Tile 2
+1      VDD     423.48      412.24      2,400.0     Tiles 0 and 1
+2      VDD     2,042.04    2,030.80    30.0        Always-on strip south of R_SW (clamps, output stage)
+3      VDD     423.48      412.24      430.0       Tiles 1 and 2
 4      VDD     1,120.36    1,109.12    1,500.0     Demapper at the notch's inner corner
 5      VDD     1,030.44    1,019.20    550.0       Shared area between tile 2 and R_SW
 6      VDD     2,109.48    2,098.24    1,270.0     Shared area in the south arm above R_SW

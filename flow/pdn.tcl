@@ -89,12 +89,19 @@ set_voltage_domain -region R_SW -power VDD_SW -ground VSS
 # supply pins are Metal4; Metal5 runs over them at a pitch that crosses every
 # lying macro at least twice per net. TopMetal1 carries no signals, so its
 # straps stand close enough to cross each upright macro's pins four times.
+#
+# Each VDD tap feeds about 24 mA. With 2.2 um straps on every layer the drop
+# spread out from the taps reached 17 mV on average, so TopMetal1 is widened
+# to 6 um (53% of the layer, below its 70% density limit) and Metal5 to 4.4 um,
+# which also gives each crossing 25 TopVia1 cuts instead of 4. Clusters of
+# clock buffers at the region edges drew their current over 37 um of Metal1
+# rail, so Metal4 stands at half its former pitch.
 set rail_width     0.44
 set metal4_width   2.2
-set metal4_pitch   75.6
-set metal5_width   2.2
+set metal4_pitch   37.8
+set metal5_width   4.4
 set metal5_pitch   37.8
-set top_width      2.2
+set top_width      6.0
 set top_pitch      22.48
 
 # Straps of R_SW continue those of the core grid, on the same tracks, so that

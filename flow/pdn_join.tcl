@@ -87,8 +87,28 @@ if {$joined(Metal4) + $joined(Metal5) + $joined(TopMetal1) == 0} {
 # here, by the via pair that the generator gives the core's upright SRAMs
 # (Metal4 to Metal5, Metal5 to TopMetal1), wherever a strap of the same net
 # crosses a whole stub and no Metal5 shape of another net is in the way.
-set via_low  [$block findVia via4_5_2200_2810_6_4_480_480]
-set via_high [$block findVia via5_6_2200_2810_2_2_840_840]
+
+# The generator names a via by its layers and size. The pair needed stands
+# where a whole TopMetal1 strap of R_SW crosses a stub 2.81 um tall.
+set strap_width 0
+foreach swire [[$block findNet VDD_SW] getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"} {
+      set strap_width [expr {[$box xMax] - [$box xMin]}]
+      break
+    }
+  }
+}
+set via_low  NULL
+set via_high NULL
+foreach via [$block getVias] {
+  if {[string match via4_5_${strap_width}_2810_* [$via getName]]} {
+    set via_low $via
+  }
+  if {[string match via5_6_${strap_width}_2810_* [$via getName]]} {
+    set via_high $via
+  }
+}
 if {$via_low eq "NULL" || $via_high eq "NULL"} {
   utl::error FLW 503 "The core's SRAM via pair is missing, so R_SW's SRAMs cannot be joined."
 }

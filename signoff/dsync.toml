@@ -112,7 +112,7 @@ workload = "test=workload"
 
 sources.VDD = [
     ["TopMetal1",  423.48, 2400.0],
-    ["TopMetal1",  423.48, 1420.0],
+    ["TopMetal1", 2042.04,   30.0],
     ["TopMetal1",  423.48,  430.0],
     ["TopMetal1", 1120.36, 1500.0],
     ["TopMetal1", 1030.44,  550.0],
@@ -126,7 +126,7 @@ sources.VDD_SW = [
 ]
 sources.VSS = [
     ["TopMetal1",  412.24, 2400.0],
-    ["TopMetal1",  412.24, 1420.0],
+    ["TopMetal1", 2030.80,   30.0],
     ["TopMetal1",  412.24,  430.0],
     ["TopMetal1", 1109.12, 1500.0],
     ["TopMetal1", 1019.20,  550.0],
