@@ -46,7 +46,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Inputs of each stage. A stage whose inputs change loses its first database,
 # so the flow redoes it and everything after it.
-LATE_HOOKS      = flow/scan_stitch.tcl flow/post_cts.tcl flow/clock_drivers.tcl flow/reset_tree.tcl flow/final_supplies.tcl
+LATE_HOOKS      = flow/scan_stitch.tcl flow/post_cts.tcl flow/clock_drivers.tcl flow/reset_tree.tcl flow/eco.tcl flow/final_supplies.tcl
 FLOORPLAN_FILES = flow/config.mk tools/tools.mk $(filter-out $(LATE_HOOKS),$(wildcard flow/*.tcl))
 
 $(RESULTS)/.netlist: $(SYNTH_NETLIST) $(call content_stamp,layout_sdc,constraints/flow.sdc constraints/dsync.sdc constraints/scan_ports.tcl)
@@ -68,11 +68,15 @@ $(RESULTS)/.cts: $(call content_stamp,cts,flow/post_cts.tcl flow/clock_drivers.t
 	rm -f $(RESULTS)/4_1_cts.odb
 	mkdir -p $(RESULTS) && touch $@
 
+$(RESULTS)/.route: $(call content_stamp,route,flow/eco.tcl)
+	rm -f $(RESULTS)/5_2_route.odb
+	mkdir -p $(RESULTS) && touch $@
+
 $(RESULTS)/.finish: $(call content_stamp,finish,flow/final_supplies.tcl)
 	rm -f $(RESULTS)/6_1_fill.odb
 	mkdir -p $(RESULTS) && touch $@
 
-STAGE_INPUTS = $(RESULTS)/.netlist $(RESULTS)/.floorplan $(RESULTS)/.place $(RESULTS)/.cts $(RESULTS)/.finish
+STAGE_INPUTS = $(RESULTS)/.netlist $(RESULTS)/.floorplan $(RESULTS)/.place $(RESULTS)/.cts $(RESULTS)/.route $(RESULTS)/.finish
 
 floorplan place cts grt route finish: $(STAGE_INPUTS)
 	$(FLOW) $@

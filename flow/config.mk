@@ -120,6 +120,9 @@ export SLEW_MARGIN = 40
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# Setup ECO on the routed wires, by sizing only
+export POST_DETAIL_ROUTE_TCL = $(DSYNC_ROOT)/flow/eco.tcl
+
 # -----------------------------------------------------------------------------
 # Finishing
 # -----------------------------------------------------------------------------

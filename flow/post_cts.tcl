@@ -2,6 +2,9 @@
 # post_cts.tcl  Port budgets from the built tree, then timing repair
 # -----------------------------------------------------------------------------
 
+# Long clock wires
+source [file join [file dirname [info script]] clock_drivers.tcl]
+
 # The constraints place port delays at the registers' mean clock arrival, which
 # exists only once the tree is built, so they are read again before repair.
 set ::clock_tree_built 1
