@@ -22,6 +22,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan place cts grt route finish gds views signoff test ci-flow equivalence equivalence-synth early early-synth clean
 .PHONY: check-floorplan check-floorplan-fail scan-shift scan-shift-fail check-clamps check-clamps-fail ci-layout four-state
+.PHONY: port-clocks port-clocks-fail ir-scaled ir-scaled-fail
 all: route
 
 # -----------------------------------------------------------------------------
@@ -173,14 +174,56 @@ ci-flow: route early check-floorplan check-floorplan-fail equivalence ci-layout
 ci-layout: finish
 	signoff run signoff/dsync.toml --only routing,slack -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff_ci
 
+# Skew at the port registers of the finished layout in func, against the mean of
+# the port registers; the twin must see a late ring register.
+PORT_CLOCK_DIR  = $(BUILD)/port_clocks
+PORT_CLOCK_ARGS = --def $(RESULTS)/6_final.def --sdc constraints/func.sdc --reference port \
+                  --limit clk_core=0.5 --limit clk_ring=1.2 --threads $(THREADS)
+
+port-clocks: finish
+	scripts/port_clocks --spef $(RESULTS)/6_final.spef $(PORT_CLOCK_ARGS) --work $(PORT_CLOCK_DIR)
+
+port-clocks-fail: finish
+	mkdir -p $(PORT_CLOCK_DIR)
+	awk -f tests/cases/clock_leaf_resistance.awk $(RESULTS)/6_final.spef > $(PORT_CLOCK_DIR)/late_leaf.spef
+	! scripts/port_clocks --spef $(PORT_CLOCK_DIR)/late_leaf.spef $(PORT_CLOCK_ARGS) --work $(PORT_CLOCK_DIR)/late_leaf
+
+# Static IR drop at 1.25 times the workload's power, from the whole sign-off's
+# drop figures; the twin must see a raised VDD_SW drop.
+SIGNOFF_OUT    ?= $(BUILD)/signoff_full
+IR_SCALED_DIR   = $(BUILD)/ir_scaled
+IR_SCALED_ARGS  = --factor 1.25 --limit 2.0
+
+ir-scaled:
+	scripts/ir_scaled --signoff $(SIGNOFF_OUT) $(IR_SCALED_ARGS)
+
+ir-scaled-fail:
+	mkdir -p $(IR_SCALED_DIR)
+	awk -f tests/cases/ir_switched_drop.awk $(SIGNOFF_OUT)/report.json > $(IR_SCALED_DIR)/report.json
+	ln -sfn $(abspath $(SIGNOFF_OUT))/ir $(IR_SCALED_DIR)/ir
+	! scripts/ir_scaled --signoff $(IR_SCALED_DIR) $(IR_SCALED_ARGS)
+
 # Four-state runs: the domain off and on, and no unknown control output after reset.
 four-state:
 	bash tools/sim_domain_x.sh
 	bash tools/sim_reset_x.sh
 
-# The whole sign-off with the project's own checks; its figures go to runs/signoff.csv.
-signoff: gds scan-shift check-clamps check-floorplan four-state
-	signoff run signoff/dsync.toml --record -D build=$(BUILD)
+# The whole sign-off with the project's own checks; its figures go to
+# runs/signoff.csv. Every check runs even when one before it fails, and the
+# target fails when any of them did.
+OWN_CHECKS = scan-shift scan-shift-fail check-clamps check-clamps-fail check-floorplan check-floorplan-fail \
+             port-clocks port-clocks-fail four-state
+
+signoff: gds
+	failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	signoff run signoff/dsync.toml --record -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	for check in ir-scaled ir-scaled-fail; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)
