@@ -67,6 +67,7 @@
       "+test=workload",
       "+test=mix +seed=1",
       "+test=mix +seed=2",
+      "+test=periods",
       "+test=jc_errors",
       "+test=rates",
       "+test=reset_core",
