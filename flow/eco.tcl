@@ -2,13 +2,16 @@
 # eco.tcl  Setup ECO on the routed database
 # -----------------------------------------------------------------------------
 
-# Sign-off's extraction read setup slack up to 0.16 ns below the flow's own in
-# layouts L17 and L18, where one endpoint missed by 0.011 ns. Once routed,
-# paths within 0.2 ns of zero are repaired by sizing and swapping cells alone.
-# The nets of every changed or moved cell lose their wires and are routed
-# again; the rest of the layout stays as routed.
-set block      [ord::get_db_block]
-set eco_margin 0.2
+# Sign-off extracts 12% more capacitance at the slow corner than the flow. It
+# read setup slack 0.16 ns below the flow's own in layouts L17 and L18, and
+# 0.34 ns below on a path of weak gates with long wires in L19, where one
+# driver also exceeded its capacitance limit. Once routed, nets are repaired
+# for slew and capacitance with 20% in hand, and paths within 0.45 ns of zero
+# by sizing and swapping cells. The nets of every new, changed or moved cell
+# lose their wires and are routed again; the rest stays as routed.
+set block       [ord::get_db_block]
+set eco_margin  0.45
+set load_margin 20
 
 set spef [file join $::env(RESULTS_DIR) eco.spef]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -24,7 +27,9 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+repair_design -cap_margin $load_margin -slew_margin $load_margin
 repair_timing -setup -setup_margin $eco_margin -sequence {size swap} -skip_buffering -skip_gate_cloning
+source [file join [file dirname [info script]] sw_buffers.tcl]
 detailed_placement
 
 # Changed cells and their nets
@@ -51,7 +56,7 @@ dict for {name net} $nets {
   }
 }
 global_route -end_incremental
-utl::info FLW 801 "ECO: $changed cells sized or moved, [dict size $nets] nets routed again"
+utl::info FLW 811 "ECO: $changed cells sized or moved, [dict size $nets] nets routed again"
 
 if {$changed > 0} {
   detailed_route {*}$::all_args
@@ -60,5 +65,5 @@ if {$changed > 0} {
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 read_spef $spef
-utl::info FLW 802 [format "ECO: worst setup slack %.3f ns before, %.3f ns after; worst hold slack %.3f ns before, %.3f ns after" \
+utl::info FLW 812 [format "ECO: worst setup slack %.3f ns before, %.3f ns after; worst hold slack %.3f ns before, %.3f ns after" \
   $before_setup [expr {[sta::worst_slack_cmd max] * 1e9}] $before_hold [expr {[sta::worst_slack_cmd min] * 1e9}]]

@@ -11,6 +11,11 @@ set ::clock_tree_built 1
 source $::env(DSYNC_FLOW_SDC)
 estimate_parasitics -placement
 
+# Late port registers, then the port budgets again from the new mean
+source [file join [file dirname [info script]] port_latency.tcl]
+source $::env(DSYNC_FLOW_SDC)
+estimate_parasitics -placement
+
 # Reset trees
 source [file join [file dirname [info script]] reset_tree.tcl]
 estimate_parasitics -placement
