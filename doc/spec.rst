@@ -567,9 +567,9 @@ straps on the same tracks.
 Layer       Direction   Width, um   Pitch, um   Use
 ==========  ==========  ==========  ==========  ======================================================
 Metal1      horizontal  0.44        row         Rails along the rows
-Metal4      vertical    2.2         75.6        Straps over the logic, cut at the SRAMs
-Metal5      horizontal  2.2         37.8        Straps over everything, SRAMs included
-TopMetal1   vertical    2.2         22.48       Straps that the chip's TopMetal2 taps land on
+Metal4      vertical    2.2         37.8        Straps over the logic, cut at the SRAMs
+Metal5      horizontal  4.4         37.8        Straps over everything, SRAMs included
+TopMetal1   vertical    6.0         22.48       Straps that the chip's TopMetal2 taps land on
 ==========  ==========  ==========  ==========  ======================================================
 
 The SRAMs' supply pins are Metal4. Once a macro stands upright they run
@@ -580,6 +580,15 @@ are joined to R_SW's TopMetal1 straps by a script that puts a Metal4 to
 Metal5 and a Metal5 to TopMetal1 via at each crossing. Where a Metal5 strap of the pin's own net
 meets the pin, it puts only the Metal4 to Metal5 via (run record r04,
 section 5).
+
+Each VDD tap feeds about 24 mA at the workload's power. With 2.2 um straps on
+every layer and a Metal4 pitch of 75.6 um (layouts up to L18), the drop
+spread out from the taps came to 17 mV on average, and it was worst at the
+east end of the always-on strip south of R_SW, which took VDD only from its
+west end. The widths and pitches in the table above, and a tap of its own for
+that strip, were chosen with a trial analysis of the L18 placement at the
+sign-off's powers of L17 (run record r06). TopMetal1 covers 53% of its layer,
+within the kit's density limits of 25% and 70%.
 
 R_SW has its own VDD_SW straps on every layer, and no VDD strap passes
 through it. VSS is one net: the VSS straps of R_SW are joined to the facing
@@ -596,9 +605,9 @@ Integration Notes, section 2.
 =====  ======  ==========  ==========  ======================================================
 Tap    Net     x, um       y, um       Area served
 =====  ======  ==========  ==========  ======================================================
-1      VDD     423.48      2,400.0     Tile 0
-2      VDD     423.48      1,420.0     Tile 1
-3      VDD     423.48      430.0       Tile 2
+1      VDD     423.48      2,400.0     Tiles 0 and 1
+2      VDD     2,042.04    30.0        Always-on strip south of R_SW (clamps, output stage)
+3      VDD     423.48      430.0       Tiles 1 and 2
 4      VDD     1,120.36    1,500.0     Demapper, west-arm square of R_DEMAP
 5      VDD     1,030.44    550.0       Shared area between tile 2 and R_SW
 6      VDD     2,109.48    1,270.0     Shared area in the south arm above R_SW
@@ -649,6 +658,10 @@ workload       Every channel at 3G-SDI with maximum-toggle payload and one beat 
                second is the slowest channel's rate over the same window.
 mix            Channels at different rates and in an uneven interleave that keeps to the arrival
                bound, with bursts that repeat with the frame. Checks data, lock and a steady FW.
+               Run with two seeds.
+periods        Channels 0 to 2 at 3G-SDI with frame periods alternating by 2, 3 and 4% about the
+               mean, Cm unchanged. Checks the loop error against the expected count at every EAV
+               up to the twentieth frame pulse.
 jc_errors      Corrupted CRC-8 and CRC-5, II and DI steps, out-of-range Cm. Checks Cm, counters and
                flags against the model.
 rates          All four rate codes, the preset and a change of window. Checks rate code, FW_nom
@@ -668,7 +681,11 @@ chan_enable    A channel disabled and enabled mid-stream. Checks valid low withi
 =============  =====================================================================================
 
 Every run checks that each channel's output stream equals its data bytes and
-that the error flags of the live channels stay clear after a normal start. At
+that the error flags of the live channels stay clear after a normal start.
+From the second frame pulse on, the loop error found from FW at each EAV is
+held against the expected count less the bytes read and TARGET, as computed
+from the frame pulses, bytes and pairs at the ports, within 48 bytes for the
+words fetched ahead. At
 every start it checks the latency from the beat that brings the fill to
 TARGET to the first pair, exactly 19 cycles in the workload run and 19 to 23
 cycles in an uneven mix. The latency of each beat to the write port cannot be
@@ -690,19 +707,12 @@ Clamp check                     Every PD_SW output passes a clamp on the always-
                                 final netlist
 Floorplan targets check         Utilization over the L and per area, keep-outs, halos, macro        yes
                                 orientation, pin sides, routing layers, chains
-Port timing check               Port-register skew and insertion delay                              no
-IR figures                      Static drop per rail at 1.25 times the workload's power             no
+Port timing check               Port-register skew and insertion delay                              yes
+IR figures                      Static drop per rail at 1.25 times the workload's power             yes
 ==============================  ==================================================================  ==========
 
-What has been run is as follows. The RTL exists, and the testbench holds the
-ten runs of the first table. The trial synthesis at NUM_CHAN = 4 has been run,
-and its netlist was proven equivalent to the RTL (section 14). The synthesis
-at five channels and its resynthesis after the timing fixes have run record
-r02. The layout runs have run records r03 and r04, and run L14 is routed in
-detail with 0 violations. The four-state domain run passes in 17,579 cycles.
-The reference model's self-test (``python3 model/dsync_model.py --selftest``)
-passes. The scan shift simulation and the clamp check have not yet been run
-on the final netlist of L14, and no sign-off run has a record.
+What has been run is given in the run records (runs/) and in the README's
+table of targets, with the run that made each figure.
 
 
 12 Reference model
