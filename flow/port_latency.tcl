@@ -1,16 +1,17 @@
 # -----------------------------------------------------------------------------
-# port_latency.tcl  Late port registers taken off their last buffer
+# port_latency.tcl  Stronger clock drivers for late port registers
 # -----------------------------------------------------------------------------
 
 # Each port register must be clocked within 0.5 ns of the mean of all port
 # registers. In layout L19 the tree hung the ingress registers behind a
 # heavily loaded buffer, 0.65 ns after the mean by sign-off's extraction,
 # while most port registers are the serializer registers of the gated channel
-# clocks. A leaf buffer that clocks a port register more than 0.25 ns after
-# the mean is driven from the input of the buffer that drove it, one level up
-# the tree, where that buffer does not invert. Three rounds are made.
+# clocks. For a port register clocked more than 0.25 ns after the mean, the
+# last three buffers or inverters of its clock path are each set one strength
+# higher, up to 16x; the tree's shape and fanout stay. Three rounds are made.
 set block       [ord::get_db_block]
 set late_margin 0.25
+set path_levels 3
 
 proc port_latency_driver {net} {
   foreach iterm [$net getITerms] {
@@ -19,6 +20,16 @@ proc port_latency_driver {net} {
     }
   }
   return NULL
+}
+
+proc port_latency_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
 }
 
 proc port_latency_input {inst} {
@@ -64,30 +75,24 @@ for {set round 1} {$round <= 4} {incr round} {
     if {$arrival <= $mean + $late_margin} {
       continue
     }
-    set clock_net [[$register findITerm CLK] getNet]
-    set leaf_out  [port_latency_driver $clock_net]
-    if {$leaf_out eq "NULL"} {
-      continue
+    set node_in [$register findITerm CLK]
+    for {set level 0} {$level < $path_levels} {incr level} {
+      set driver_out [port_latency_driver [$node_in getNet]]
+      if {$driver_out eq "NULL"} {
+        break
+      }
+      set driver [$driver_out getInst]
+      if {![regexp {^sg13g2_(buf|inv)_([0-9]+)$} [[$driver getMaster] getName] -> kind strength]} {
+        break
+      }
+      if {[lsearch -exact $moved [$driver getName]] < 0 && $strength < 16} {
+        $driver swapMaster [[ord::get_db] findMaster sg13g2_${kind}_[expr {2 * $strength}]]
+        lappend moved [$driver getName]
+      }
+      set node_in [port_latency_input $driver]
     }
-    set leaf [$leaf_out getInst]
-    if {[lsearch -exact $moved [$leaf getName]] >= 0} {
-      continue
-    }
-    set leaf_in [port_latency_input $leaf]
-    set parent_out [port_latency_driver [$leaf_in getNet]]
-    if {$parent_out eq "NULL"} {
-      continue
-    }
-    set parent [$parent_out getInst]
-    if {![string match sg13g2_buf_* [[$parent getMaster] getName]]} {
-      continue
-    }
-    set upper_net [[port_latency_input $parent] getNet]
-    $leaf_in disconnect
-    $leaf_in connect $upper_net
-    lappend moved [$leaf getName]
   }
   estimate_parasitics -placement
-  utl::info FLW 711 [format "Port latency, round %d: %d port registers, clock arrival mean %.3f ns, latest %.3f ns, %d leaf buffers moved up one level" \
+  utl::info FLW 711 [format "Port latency, round %d: %d port registers, clock arrival mean %.3f ns, latest %.3f ns, %d clock drivers set one strength higher" \
     $round [dict size $arrivals] $mean $latest [llength $moved]]
 }
