@@ -59,7 +59,9 @@ Tap    Net     x, um       VSS x, um   y, um       Area served
 
 The block holds its static IR drop to 1.6% per rail at the peak workload's
 power, measured from these taps, which is its limit of 2% at 1.25 times that
-power. No IR drop figure has been run on the routed block yet. The drop in
+power. The whole sign-off of layout L23 gives VDD 0.93%, VSS 0.82% and VDD_SW
+0.16% at the workload's power, that is 1.16%, 1.03% and 0.20% at 1.25 times
+it (run record r06). The drop in
 the chip's TopMetal2 network above the taps adds to it and must be budgeted at
 chip level.
 

@@ -622,7 +622,8 @@ rail is held to 1.6% at the workload's own power (section 13.4). The block is
 one flat level, so its whole limit applies from the TopMetal2 taps down to the
 cells. The drop in the chip's network above the taps is the chip's share and
 adds to it. The power comes from the workload run's activity on the routed
-netlist. No IR drop figure has been run on the routed block yet.
+netlist. The whole sign-off of layout L23 measured VDD 0.93%, VSS 0.82% and
+VDD_SW 0.16% (run record r06).
 
 
 10 Scan

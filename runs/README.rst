@@ -11,8 +11,9 @@ Each run that decided something has a record in this folder. The table below
 gives the stage it reached and its figures. Timing is at the slow corner for
 setup and at the fast corner for hold. Layout figures up to L16 are the flow's
 own, with the router's estimate or extraction, and not sign-off figures; those
-of L17 and L18 are the sign-off command's.
-runs/signoff.csv holds the figures of the last whole sign-off run.
+of L17 to L19, L22 and L23 are the sign-off command's.
+runs/signoff.csv holds the figures of the last whole sign-off run (L23), and
+runs/signoff_summary.txt its summary with the project's own checks.
 
 ===  ======  ==========================  =====  ===============  ========  ================  =====  =========
 Run  Record  Change                      Stage  WNS / TNS, ns    Hold, ns  Overflow          DRC    Area
@@ -38,4 +39,9 @@ S4   r04     loop period mean (N1)       synth  estimate met     --        --   
 L16  r05     DOUT registers, margins     route  +0.148 / 0       +0.056    4                 0      72.4% of L
 L17  r05     scan repeater net names     route  -0.011 / -0.01   met       4                 0      72.4% of L
 L18  r05     port nets keep port names   route  -0.011 / -0.01   met       4                 0      72.4% of L
+L19  r06     grid, clock drivers, ECO    route  -0.121 / -0.12   met       9                 0      --
+L20  r06     L19 with a router setting   route  as L19           --        9                 0      --
+L21  r06     sign-off aim of the router  place  --               --        --                --     --
+L22  r06     port latency, ECO margins   route  met              --        --                0      --
+L23  r06     stronger port-clock drivers route  +0.007 / 0       +0.057    --                0      72.3% of L
 ===  ======  ==========================  =====  ===============  ========  ================  =====  =========

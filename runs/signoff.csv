@@ -2,16 +2,16 @@ name,figure,value
 dsync,bench_cycles,18379
 dsync,bench_pair_rate_mps,74.252
 dsync,bench_payload_words_per_cycle,1
-dsync,cell_area_um2,2.52229e+06
+dsync,cell_area_um2,2.51649e+06
 dsync,core_area_um2,7.95883e+06
 dsync,die_area_um2,8.08015e+06
 dsync,excepted_endpoints,44115
 dsync,exceptions,13
-dsync,hold_slack_ns,0.052828
+dsync,hold_slack_ns,0.056617
 dsync,max_delays_ns,6.4
 dsync,period_ns,6.451
-dsync,power_mw,210.326
-dsync,setup_slack_ns,-0.01094
+dsync,power_mw,222.869
+dsync,setup_slack_ns,0.007001
 dsync,synth_cells,103030
 dsync,timed_endpoints,219532
-dsync,wire_length_um,1.03156e+07
+dsync,wire_length_um,1.02224e+07

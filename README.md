@@ -10,64 +10,86 @@ jitter filter. Configuration and status ride a register ring on clk_ring.
 Channels 3 and 4 and their SRAMs are on the switched supply VDD_SW. The block
 is built in IHP SG13G2 at 155 MHz as one flat level.
 
-![Layout of dsync, layout L17](doc/images/dsync_layout.png)
+![Layout of dsync, layout L23](doc/images/dsync_layout.png)
 
 ## Targets and results
 
-The block is **not signed off**. The figures below come from the whole
-sign-off run of layout L17 (runs/r05_signoff.rst), built from commit 511a911,
-unless the source column names another run. Layout L18 (commit bbf97bb) corrects a naming fault
-of L17's port buffers; the checks that fault touched were run again on L18.
-Every miss stands in signoff/pending with its figure.
+The block is **not signed off**: the whole sign-off of layout L23 passes every
+check but one, the mutant score. The figures below come from that run, made by
+`make signoff` from a clean checkout (layout built from commit 5a69faa, sign-off
+configuration at commit f678d81; runs/r06_closure.rst, runs/signoff_summary.txt
+and runs/signoff.csv), unless the source column names another run.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| clk_core setup, slow corner, OCV | 155 MHz (6.451 ns) | WNS -0.011 ns on 1 of 49,098 endpoints | sign-off slack, L17 |
-| Hold, fast corner | 0 ns | met | sign-off slack, L17 |
-| clk_ring and shift mode | 25 MHz | met | sign-off slack, L17 |
-| Port-register skew | 0.5 ns of the mean | 0.799 ns on 1 of 565 registers | sign-off clocks, L17 |
-| Slew, capacitance, fanout, port buffers | kit and SDC limits | met | sign-off electrical, L17 |
+| clk_core setup, slow corner, OCV | 155 MHz (6.451 ns) | met, +0.007 ns | sign-off slack, L23 |
+| Hold, fast and slow corners | 0 ns | met, +0.057 ns | sign-off slack, L23 |
+| clk_ring and shift mode | 25 MHz | met | sign-off slack, L23 |
+| Port-register skew, slow corner | 0.5 ns of the mean | 0.312 ns (clk_core), 0.074 ns (clk_ring) | sign-off clocks, L23 |
+| Port-register skew and insertion delay, own script | 0.5 ns of the mean | clk_core mean 2.500 ns, 2.311 to 2.781 ns, 0.281 ns; clk_ring 0.024 ns (flow parasitics) | scripts/port_clocks, L23 |
+| Clock slew, typical corner | 150 ps | 149.1 ps | sign-off clocks, L23 |
+| Slew, capacitance, fanout, port buffers | kit and SDC limits | met | sign-off electrical, L23 |
 | Payload words per cycle | at least 1.0 | 1.0000 | bench, workload |
 | Pair rate, slowest channel | at least 74.2 M/s | 74.252 M/s | bench, workload |
 | Payload port to write port | at most 8 cycles, equal on every channel | 6 cycles by design; first pair 19 cycles after the fill's beat on every channel | bench |
 | Cells without synthesis buffers | planned 105,000, at most 210,000 | 92,904 at NUM_CHAN = 5 | runs/r02 |
-| Starting utilization over the L | 62% | 61.3% (side rounded to the track grid) | doc/spec.rst, section 8 |
-| Static IR drop per rail at the workload's power | 1.6% (2% at 1.25 times) | VDD 3.24%, VSS 1.69%, VDD_SW 0.38% | sign-off ir |
-| Router violations, opens, shorts | 0 | 0 | sign-off routing |
-| DRC and LVS on both rails | clean | both clean; DRC without the kit's extra rules | sign-off drc, lvs |
-| Equivalence, final netlist with RTL | proved | proved on L18 | sign-off equiv, L18 |
-| Four-state domain off and on | under 50,000 cycles, nothing unknown past a clamp | 17,579 cycles, pass | tools/sim_domain_x.sh |
-| Every PD_SW output clamped on VDD | all | 254 of 254 | scripts/check_clamps, L17 and L18 |
-| Scan shift through every chain | all | 32 chains, 23,794 flops, pass | scripts/scan_shift_sim, L17 |
-| Coverage, lines and branches | 90% | met | sign-off coverage |
-| Mutants | 26 of 30 and 14 of 20 | 24 of 30 and control met | sign-off mutants |
+| Starting utilization over the L | 62% | 61.6% (side rounded to the track grid) | floorplan, L23 |
+| Utilization over the L, own check | 72% (specification 13.1) | 69.5% placed, 72.3% finished (open) | scripts/check_floorplan, L23 |
+| Static IR drop per rail at the workload's power | 1.6% | VDD 0.93%, VSS 0.82%, VDD_SW 0.16% | sign-off ir, L23 |
+| Static IR drop at 1.25 times the power | 2% | VDD 1.16%, VSS 1.03%, VDD_SW 0.20% | scripts/ir_scaled, L23 |
+| Router violations, opens, shorts | 0 | 0 | sign-off routing, L23 |
+| DRC and LVS on both rails | clean | both clean; DRC without the kit's extra rules and density | sign-off drc, lvs, L23 |
+| Equivalence, final netlist with RTL | proved | proved (sign-off equiv and rtl); the project's own proof of the finished netlist passes on L19 and runs in CI | sign-off, L23; tools/README.rst |
+| Four-state domain off and on | under 50,000 cycles, nothing unknown past a clamp | 18,788 cycles, pass | tools/sim_domain_x.sh, L23 run |
+| No control output unknown after reset | none | pass | tools/sim_reset_x.sh, L23 run |
+| Every PD_SW output clamped on VDD | all | pass | scripts/check_clamps, L23 |
+| Scan shift through every chain | all | 32 chains, 23,794 flops, pass | scripts/scan_shift_sim, L23 |
+| Coverage, lines and branches | 90% | 98.7% and 94.8% | sign-off coverage, L23 |
+| Mutants | 26 of 30 and 14 of 20 | 25 of 30 (fail) and 18 of 20; 26 of 30 in runs where the sign-off sets aside the unobservable DOUT-capture mutant | sign-off mutants, L23 and L19 |
+
+Each own script has a twin that runs it on a corrupted copy (a cut chain, a
+bypassed clamp, a cell in the notch, a resistive clock wire, a raised drop) and
+must fail; all five failed as they should in the L23 run. The block is one
+flat level, so there is no flat-timing script across a hierarchy.
 
 ## What is closed and open
 
-Closed: the RTL of every unit at full size, the bench and a second bench for
-frame-period jitter, the workload figures, four-state reset and domain runs,
-coverage, equivalence of the synthesized and final netlists with the RTL,
-constraints in three modes with their crossings, a routed full-size layout
-with no router violation, LVS, the clamp check and the scan shift simulation.
+Closed: the RTL of every unit at full size (RTL freeze at commit b7daf53), the
+bench with twelve runs and a frame-jitter bench, the workload figures,
+four-state reset and domain runs, coverage, equivalence of the synthesized and
+finished netlists with the RTL (in CI), constraints in three modes with their
+crossings, and a routed full-size layout that meets setup, hold, port skew,
+electrical limits and IR drop in every mode and corner, with no router
+violation, DRC and LVS clean. The power grid, the clock-driver and port-latency
+scripts and the routed ECO stage are described in runs/r06_closure.rst.
 
-Open, each with its figure in signoff/pending: one setup endpoint at -0.011 ns,
-one port register 0.3 ns beyond the skew limit, the IR drop of VDD and VSS,
-the mutant score, the floorplan check's utilization and R_SW density
-(72.4% and 75.4% against the project's own 72% and 75%), and the weak points
-of the bench, and the proof of the routed netlist by the equivalence tool,
-which ended inconclusive (CI proves the synthesized netlist). No ECO stage has
-been written yet.
+Open:
 
-RTL freeze is declared at commit b7daf53. Later RTL changes need a reason from
-a report, a review or a failing test.
+- Mutants: 25 of 30 in the whole sign-off of L23 against 26. The survivor that
+  made the difference removes the reset of channel 1's SRAM output capture
+  registers, which no port can show; the sign-off sets it aside only when its
+  analysis finishes, which it did in the sign-off of L19 and in a mutant run
+  alone. The other four survivors change nothing at the ports or cannot be
+  reached by a stimulus within the specification (tb: rows of signoff/pending).
+- The floorplan check's utilization over the finished L, 72.3% against the
+  project's 72% (signoff/pending).
+- The bench's weak points, each a tb: row of signoff/pending.
+- Margins: setup +0.007 ns and clock slew 149.1 ps against 150 ps leave no
+  room, and the kit's extra DRC rules and density rules were not run.
 
 ## Build and test
 
 The test command is `make test`: the sign-off command's lock, design, bench,
 coverage and mutant checks. `make route` builds the layout from synthesis,
 `make gds` adds the hand-off views (GDS, LEF, Liberty per corner, netlist,
-SPEF, SDC), and `make signoff` runs the project's own checks and the whole
-sign-off, with its figures recorded in runs/signoff.csv. CI is `.ci/run`.
+SPEF, SDC), and `make signoff` builds all of it from a clean checkout, runs
+the project's own checks with their twins (scan shift, clamps, floorplan, port
+clocks, four-state runs), the whole sign-off with `--record` (figures in
+runs/signoff.csv) and the IR drop at 1.25 times the power. It takes about
+100 minutes at 8 threads. CI is `.ci/run`: `make test`, then the flow through
+routing, the early sign-off, the floorplan check and its twin, the proof of
+the finished netlist against the RTL, and the sign-off's routing and slack
+checks on the finished layout.
 
 Tools needed: the sign-off command `signoff`, OpenROAD-flow-scripts with the
 IHP SG13G2 platform, Verilator, Yosys, KLayout and Python 3. The synthesis,
@@ -85,7 +107,7 @@ to a cache folder.
 | constraints/ | SDC by mode |
 | flow/ | flow settings and layout scripts |
 | tools/ | tool-specific make include, scripts and notes |
-| scripts/ | floorplan, clamp and scan checks, cell count, layout picture |
+| scripts/ | floorplan, clamp, scan, port-clock and scaled IR checks, cell count, layout picture |
 | signoff/ | sign-off configuration, limits and open items |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | run table and records |
