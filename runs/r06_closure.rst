@@ -161,9 +161,9 @@ capture registers of channel 1 (``dsync_linebuf``, ``dout_capture``). These
 registers load the SRAM output in every cycle and are read only in the cycle
 that a read of the same bank is due, so no port can show the change. The
 sign-off sets such a mutant aside when its analysis of RAM reads finishes,
-which it did in the sign-off of L19 and in a mutant run alone (26 of 30),
-but not in this run with the other checks beside it. It stays a survivor
-here and is listed as a weakness of the bench. The other survivors change
+which it did in the sign-off of L19 and in one earlier mutant run (26 of 30),
+but not in this run nor in a later run of ``make test`` alone. It stays a
+survivor, and the mutant check stands in signoff/pending with this figure. The other survivors change
 nothing at the ports either (sigma-delta bank quotient never reset, an
 unused byte of compaction slot 15, a frame pulse while the channel is not
 writing) or cannot be reached by a stimulus within the specification (a

@@ -45,7 +45,7 @@ and runs/signoff.csv), unless the source column names another run.
 | Every PD_SW output clamped on VDD | all | pass | scripts/check_clamps, L23 |
 | Scan shift through every chain | all | 32 chains, 23,794 flops, pass | scripts/scan_shift_sim, L23 |
 | Coverage, lines and branches | 90% | 98.7% and 94.8% | sign-off coverage, L23 |
-| Mutants | 26 of 30 and 14 of 20 | 25 of 30 (fail) and 18 of 20; 26 of 30 in runs where the sign-off sets aside the unobservable DOUT-capture mutant | sign-off mutants, L23 and L19 |
+| Mutants | 26 of 30 and 14 of 20 | 25 of 30 (open) and 18 of 20; 26 of 30 in runs where the sign-off sets aside the unobservable DOUT-capture mutant | sign-off mutants, L23 and L19 |
 
 Each own script has a twin that runs it on a corrupted copy (a cut chain, a
 bypassed clamp, a cell in the notch, a resistive clock wire, a raised drop) and
@@ -68,9 +68,10 @@ Open:
 - Mutants: 25 of 30 in the whole sign-off of L23 against 26. The survivor that
   made the difference removes the reset of channel 1's SRAM output capture
   registers, which no port can show; the sign-off sets it aside only when its
-  analysis finishes, which it did in the sign-off of L19 and in a mutant run
-  alone. The other four survivors change nothing at the ports or cannot be
-  reached by a stimulus within the specification (tb: rows of signoff/pending).
+  analysis finishes, which it did in the sign-off of L19 and in one earlier
+  mutant run, but not in the last two. The other four survivors change nothing
+  at the ports or cannot be reached by a stimulus within the specification.
+  The check stands in signoff/pending with this figure.
 - The floorplan check's utilization over the finished L, 72.3% against the
   project's 72% (signoff/pending).
 - The bench's weak points, each a tb: row of signoff/pending.
