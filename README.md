@@ -39,7 +39,7 @@ and runs/signoff.csv), unless the source column names another run.
 | Static IR drop at 1.25 times the power | 2% | VDD 1.16%, VSS 1.03%, VDD_SW 0.20% | scripts/ir_scaled, L23 |
 | Router violations, opens, shorts | 0 | 0 | sign-off routing, L23 |
 | DRC and LVS on both rails | clean | both clean; DRC without the kit's extra rules and density | sign-off drc, lvs, L23 |
-| Equivalence, final netlist with RTL | proved | proved (sign-off equiv and rtl); the project's own proof of the finished netlist passes on L19 and runs in CI | sign-off, L23; tools/README.rst |
+| Equivalence, final netlist with RTL | proved | proved (sign-off equiv and rtl); the project's own proof of the finished netlist passes on L19 and L23 and runs in CI | sign-off, L23; make equivalence, L23 |
 | Four-state domain off and on | under 50,000 cycles, nothing unknown past a clamp | 18,788 cycles, pass | tools/sim_domain_x.sh, L23 run |
 | No control output unknown after reset | none | pass | tools/sim_reset_x.sh, L23 run |
 | Every PD_SW output clamped on VDD | all | pass | scripts/check_clamps, L23 |
