@@ -47,7 +47,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Inputs of each stage. A stage whose inputs change loses its first database,
 # so the flow redoes it and everything after it.
-LATE_HOOKS      = flow/scan_stitch.tcl flow/post_cts.tcl flow/clock_drivers.tcl flow/port_latency.tcl flow/reset_tree.tcl flow/eco.tcl flow/final_supplies.tcl
+LATE_HOOKS      = flow/set_rc.tcl flow/repair_setup.tcl flow/scan_stitch.tcl flow/post_cts.tcl flow/clock_drivers.tcl flow/port_latency.tcl flow/reset_tree.tcl flow/eco.tcl flow/final_supplies.tcl
 FLOORPLAN_FILES = flow/config.mk tools/tools.mk $(filter-out $(LATE_HOOKS),$(wildcard flow/*.tcl))
 
 $(RESULTS)/.netlist: $(SYNTH_NETLIST) $(call content_stamp,layout_sdc,constraints/flow.sdc constraints/dsync.sdc constraints/scan_ports.tcl)
@@ -61,7 +61,7 @@ $(RESULTS)/.floorplan: $(call content_stamp,floorplan,$(FLOORPLAN_FILES))
 	rm -f $(RESULTS)/2_1_floorplan.odb
 	mkdir -p $(RESULTS) && touch $@
 
-$(RESULTS)/.place: $(call content_stamp,place,flow/scan_stitch.tcl)
+$(RESULTS)/.place: $(call content_stamp,place,flow/scan_stitch.tcl flow/set_rc.tcl flow/repair_setup.tcl)
 	rm -f $(RESULTS)/3_1_place_gp_skip_io.odb
 	mkdir -p $(RESULTS) && touch $@
 
@@ -69,7 +69,7 @@ $(RESULTS)/.cts: $(call content_stamp,cts,flow/post_cts.tcl flow/clock_drivers.t
 	rm -f $(RESULTS)/4_1_cts.odb
 	mkdir -p $(RESULTS) && touch $@
 
-$(RESULTS)/.route: $(call content_stamp,route,flow/eco.tcl)
+$(RESULTS)/.route: $(call content_stamp,route,flow/eco.tcl flow/set_rc.tcl)
 	rm -f $(RESULTS)/5_2_route.odb
 	mkdir -p $(RESULTS) && touch $@
 

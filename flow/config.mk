@@ -78,11 +78,12 @@ export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(DSYNC_ROOT)/flow/scan_stitch.tcl
 
 # Cells that repair and the clock tree add are sorted into their power domain
-# before every detailed placement of these stages.
-export PRE_RESIZE_TCL       = $(DSYNC_ROOT)/flow/sw_buffers.tcl
+# before every detailed placement of these stages. Stages that repair also set
+# the wire capacitance of each corner as sign-off extracts it.
+export PRE_RESIZE_TCL       = $(DSYNC_ROOT)/flow/repair_setup.tcl
 export PRE_DETAIL_PLACE_TCL = $(DSYNC_ROOT)/flow/sw_buffers.tcl
-export PRE_CTS_TCL          = $(DSYNC_ROOT)/flow/sw_buffers.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(DSYNC_ROOT)/flow/sw_buffers.tcl
+export PRE_CTS_TCL          = $(DSYNC_ROOT)/flow/repair_setup.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(DSYNC_ROOT)/flow/repair_setup.tcl
 
 # -----------------------------------------------------------------------------
 # Clock tree and repair

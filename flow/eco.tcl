@@ -2,13 +2,12 @@
 # eco.tcl  Setup ECO on the routed database
 # -----------------------------------------------------------------------------
 
-# Sign-off extracts 12% more capacitance at the slow corner than the flow. It
-# read setup slack 0.16 ns below the flow's own in layouts L17 and L18, and
-# 0.34 ns below on a path of weak gates with long wires in L19, where one
-# driver also exceeded its capacitance limit. Once routed, nets are repaired
-# for slew and capacitance with 20% in hand, and paths within 0.45 ns of zero
-# by sizing and swapping cells. The nets of every new, changed or moved cell
+# The routed wires are extracted and read at each corner with sign-off's
+# capacitance scaling. Nets are repaired for slew and capacitance with 20% in
+# hand, and paths within 0.45 ns of zero by sizing and swapping cells. The nets of every new, changed or moved cell
 # lose their wires and are routed again; the rest stays as routed.
+source [file join [file dirname [info script]] set_rc.tcl]
+
 set block       [ord::get_db_block]
 set eco_margin  0.45
 set load_margin 20
@@ -16,7 +15,7 @@ set load_margin 20
 set spef [file join $::env(RESULTS_DIR) eco.spef]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
-read_spef $spef
+dsync_read_corner_spef $spef
 set before_setup [expr {[sta::worst_slack_cmd max] * 1e9}]
 set before_hold  [expr {[sta::worst_slack_cmd min] * 1e9}]
 
@@ -64,6 +63,6 @@ if {$changed > 0} {
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
-read_spef $spef
+dsync_read_corner_spef $spef
 utl::info FLW 812 [format "ECO: worst setup slack %.3f ns before, %.3f ns after; worst hold slack %.3f ns before, %.3f ns after" \
   $before_setup [expr {[sta::worst_slack_cmd max] * 1e9}] $before_hold [expr {[sta::worst_slack_cmd min] * 1e9}]]

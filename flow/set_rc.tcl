@@ -1,0 +1,57 @@
+# -----------------------------------------------------------------------------
+# set_rc.tcl  Wire capacitance of each corner as sign-off extracts
+# -----------------------------------------------------------------------------
+
+# Sign-off times the slow corner with 1.12 times the extracted nominal
+# capacitance and the fast corner with 0.88 times it, resistance unchanged. The
+# platform's layer and wire values are nominal, so each of its commands is
+# given again for both corners with the capacitance scaled. Repair then sees
+# the delays that sign-off will see.
+set ::dsync_cap_scale {slow 1.12 fast 0.88}
+
+set rc_file [open [file join $::env(PLATFORM_DIR) setRC.tcl]]
+set rc_lines [split [read $rc_file] \n]
+close $rc_file
+
+set rc_commands 0
+foreach line $rc_lines {
+  if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*\S)\s*$} $line -> command arguments]} {
+    continue
+  }
+  dict for {corner scale} $::dsync_cap_scale {
+    set scaled {}
+    set next_is_cap 0
+    foreach word $arguments {
+      if {$next_is_cap} {
+        set word [expr {$word * $scale}]
+      }
+      set next_is_cap [expr {$word eq "-capacitance"}]
+      lappend scaled $word
+    }
+    $command {*}$scaled -corner $corner
+  }
+  incr rc_commands
+}
+
+# A platform file that no longer reads as expected must stop the flow
+if {$rc_commands < 8} {
+  utl::error FLW 921 "set_rc: only $rc_commands layer and wire commands found in the platform's RC settings"
+}
+utl::info FLW 922 "set_rc: $rc_commands layer and wire commands set for corners [dict keys $::dsync_cap_scale]"
+
+# Extracted SPEF at each corner
+proc dsync_read_corner_spef {spef} {
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  dict for {corner scale} $::dsync_cap_scale {
+    if {[regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n" scaled] != 1} {
+      utl::error FLW 923 "set_rc: no '*C_UNIT 1 PF' line in $spef"
+    }
+    set corner_spef "[file rootname $spef]_$corner.spef"
+    set file [open $corner_spef w]
+    puts -nonewline $file $scaled
+    close $file
+    read_spef -corner $corner $corner_spef
+  }
+}
