@@ -47,7 +47,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Inputs of each stage. A stage whose inputs change loses its first database,
 # so the flow redoes it and everything after it.
-LATE_HOOKS      = flow/scan_stitch.tcl flow/post_cts.tcl flow/clock_drivers.tcl flow/port_latency.tcl flow/reset_tree.tcl flow/eco.tcl flow/final_supplies.tcl
+LATE_HOOKS      = flow/scan_stitch.tcl flow/clock_trunk.tcl flow/post_cts.tcl flow/clock_drivers.tcl flow/port_latency.tcl flow/reset_tree.tcl flow/eco.tcl flow/final_supplies.tcl
 FLOORPLAN_FILES = flow/config.mk tools/tools.mk $(filter-out $(LATE_HOOKS),$(wildcard flow/*.tcl))
 
 $(RESULTS)/.netlist: $(SYNTH_NETLIST) $(call content_stamp,layout_sdc,constraints/flow.sdc constraints/dsync.sdc constraints/scan_ports.tcl)
