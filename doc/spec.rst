@@ -304,6 +304,40 @@ clk_core   6.451 ns (155 MHz), 40 ns in shift          Payload, demapper, channe
 clk_ring   40 ns (25 MHz), 40 ns in shift              Ring node and the ring side of the crossings
 =========  ==========================================  ==================================================
 
+The clk_core tree is held to the targets in the following table. They are
+derived from the port budgets and the die in the paragraphs after it, and
+they are targets for the flow's own estimate at global route, with the margin
+that the sign-off's extraction took on layout L23 (run record r06).
+
+=================================================  ==============  ===============================
+Item                                               Limit           Target at global route
+=================================================  ==============  ===============================
+Port register from the port registers' mean        0.5 ns          0.3 ns, every corner
+Clock-pin slew, typical corner                     150 ps          130 ps
+Mean insertion delay, slow corner                  none            2.0 ns
+=================================================  ==============  ===============================
+
+Port budgets count from the mean clock arrival at the registers, so a port
+register clocked late by d loses d from an output path (3.2 ns of 6.451 ns
+outside) and gains it on an input path, and the reverse when early. The limit
+of 0.5 ns is the specification's. The flow read 0.293 ns on layout L22 where
+the sign-off read 0.324 ns, so 0.3 ns at global route leaves 0.2 ns for
+extraction and the routed ECO.
+
+The sign-off reads clock-pin slew at the typical corner with its own
+extraction. On layout L23 it read 149.1 ps where the global-route estimate of
+the same tree read 139.5 ps, so 130 ps at global route meets 140 ps at
+sign-off.
+
+The registers farthest from clk_core, at the outer corners of both arms, lie
+about 2.8 mm from the notch's inner corner along the routing, and a buffered
+Metal5 wire costs a few picoseconds per 500 um segment against about 0.1 ns
+per buffer at the slow corner, so distance alone sets no floor near the
+period. The bound comes from the 5% derates, which make a setup check pay
+about 10% of the clock path that launch and capture do not share. At a mean
+insertion of 2.0 ns that is 0.2 ns, as much as the setup uncertainty. Layout
+L23 had 2.59 ns at global route, as did its repeat L24 (run record r07).
+
 6.2 Crossings
 -------------
 
