@@ -11,7 +11,8 @@ Each run that decided something has a record in this folder. The table below
 gives the stage it reached and its figures. Timing is at the slow corner for
 setup and at the fast corner for hold. Layout figures up to L16 are the flow's
 own, with the router's estimate or extraction, and not sign-off figures; those
-of L17 to L19, L22 and L23 are the sign-off command's.
+of L17 to L19, L22 and L23 are the sign-off command's. L24 to L26 are the
+flow's timer on the stage databases (run record r07).
 runs/signoff.csv holds the figures of the last whole sign-off run (L23), and
 runs/signoff_summary.txt its summary with the project's own checks.
 
@@ -44,4 +45,7 @@ L20  r06     L19 with a router setting   route  as L19           --        9    
 L21  r06     sign-off aim of the router  place  --               --        --                --     --
 L22  r06     port latency, ECO margins   route  met              --        --                0      --
 L23  r06     stronger port-clock drivers route  +0.007 / 0       +0.057    --                0      72.3% of L
+L24  r07     L23 at 4 threads            grt    +0.280 / 0       +0.094    8                 --     --
+L25  r07     designed clk_core trunk     grt    -0.755 / -129.8  -0.016    14                --     --
+L26  r07     trunk, taps evened out      cts    -1.607 / -51.8   +0.100    --                --     --
 ===  ======  ==========================  =====  ===============  ========  ================  =====  =========
