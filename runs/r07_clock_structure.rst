@@ -116,7 +116,9 @@ The present tree stays. The designed trunk is kept in ``flow/clock_trunk.tcl``
 but is not sourced by the flow, and the driver raising of clock_drivers.tcl
 and port_latency.tcl stays, since only the trunk made it redundant. The
 Makefile counts the script among the late hooks, so that it is no input of
-the floorplan.
+the floorplan. The script is committed in the form of L26, with the fix of
+section 5. L25 is the same without the skew bound and without the evening
+out, which a hook after the tree calls as clock_trunk_balance.
 
 A trunk would pay only with trees that are balanced across the taps: the
 taps' subtrees built to one insertion delay, shallower under the gated taps
