@@ -309,3 +309,10 @@ puts [format "Floorplan: demapper region R_DEMAP, squares of %.0f um at the notc
 set aon_free [expr {$core_l_area - ($sw_x2 - $sw_x1) * ($sw_y2 - $sw_y1) - $num_aon * $tile_keepout}]
 puts [format "Floorplan: shared cells %.3f mm2, always-on logic density %.1f %%" \
   [expr {$shared_cells / 1e6}] [expr {100.0 * ($cell_area - $sw_cells) / $aon_free}]]
+
+# -----------------------------------------------------------------------------
+# SRAM ties
+# -----------------------------------------------------------------------------
+
+# The outline above counts one tie cell for each constant pin, as tie repair left them
+source [file join [file dirname [info script]] ties.tcl]
