@@ -22,7 +22,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan place cts grt route finish gds views signoff test ci-flow equivalence equivalence-synth early early-synth clean
 .PHONY: check-floorplan check-floorplan-fail scan-shift scan-shift-fail check-clamps check-clamps-fail ci-layout four-state
-.PHONY: port-clocks port-clocks-fail ir-scaled ir-scaled-fail
+.PHONY: port-clocks port-clocks-fail ir-scaled ir-scaled-fail area
 all: route
 
 # -----------------------------------------------------------------------------
@@ -47,7 +47,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Inputs of each stage. A stage whose inputs change loses its first database,
 # so the flow redoes it and everything after it.
-LATE_HOOKS      = flow/set_rc.tcl flow/repair_setup.tcl flow/scan_stitch.tcl flow/clock_trunk.tcl flow/post_cts.tcl flow/clock_drivers.tcl flow/port_latency.tcl flow/reset_tree.tcl flow/eco.tcl flow/final_supplies.tcl
+LATE_HOOKS      = flow/set_rc.tcl flow/repair_setup.tcl flow/scan_stitch.tcl flow/clock_trunk.tcl flow/post_cts.tcl flow/clock_drivers.tcl flow/clock_slew.tcl flow/port_latency.tcl flow/reset_tree.tcl flow/eco.tcl flow/final_supplies.tcl
 FLOORPLAN_FILES = flow/config.mk tools/tools.mk $(filter-out $(LATE_HOOKS),$(wildcard flow/*.tcl))
 
 $(RESULTS)/.netlist: $(SYNTH_NETLIST) $(call content_stamp,layout_sdc,constraints/flow.sdc constraints/dsync.sdc constraints/scan_ports.tcl)
@@ -65,11 +65,11 @@ $(RESULTS)/.place: $(call content_stamp,place,flow/scan_stitch.tcl flow/set_rc.t
 	rm -f $(RESULTS)/3_1_place_gp_skip_io.odb
 	mkdir -p $(RESULTS) && touch $@
 
-$(RESULTS)/.cts: $(call content_stamp,cts,flow/post_cts.tcl flow/clock_drivers.tcl flow/port_latency.tcl flow/reset_tree.tcl)
+$(RESULTS)/.cts: $(call content_stamp,cts,flow/post_cts.tcl flow/clock_drivers.tcl flow/clock_slew.tcl flow/port_latency.tcl flow/reset_tree.tcl)
 	rm -f $(RESULTS)/4_1_cts.odb
 	mkdir -p $(RESULTS) && touch $@
 
-$(RESULTS)/.route: $(call content_stamp,route,flow/eco.tcl flow/set_rc.tcl)
+$(RESULTS)/.route: $(call content_stamp,route,flow/eco.tcl flow/set_rc.tcl flow/clock_slew.tcl)
 	rm -f $(RESULTS)/5_2_route.odb
 	mkdir -p $(RESULTS) && touch $@
 
@@ -202,6 +202,10 @@ ir-scaled-fail:
 	awk -f tests/cases/ir_switched_drop.awk $(SIGNOFF_OUT)/report.json > $(IR_SCALED_DIR)/report.json
 	ln -sfn $(abspath $(SIGNOFF_OUT))/ir $(IR_SCALED_DIR)/ir
 	! scripts/ir_scaled --signoff $(IR_SCALED_DIR) $(IR_SCALED_ARGS)
+
+# Cell area by class of cell, from synthesis to the finished layout
+area: finish
+	scripts/area_by_class --synth $(SYNTH_NETLIST) --def $(RESULTS)/6_final.def
 
 # Four-state runs: the domain off and on, and no unknown control output after reset.
 four-state:
