@@ -105,10 +105,14 @@ reason = "the snapshot, held in clk_core from its capture until the next request
 # -----------------------------------------------------------------------------
 
 # Six VDD and four VDD_SW taps, with VSS dropped beside each, as the integration
-# notes give them (section 2); x lies on a strap of the net, in um.
+# notes give them (section 2); x lies on a strap of the net, in um. Power is
+# taken over the workload's measurement window alone, where every channel
+# carries 3G-SDI at the peak rate.
 [power]
 mode     = "func"
 workload = "test=workload"
+from_ns  = "window_start_ns"
+to_ns    = "window_end_ns"
 
 sources.VDD = [
     ["TopMetal1",  423.48, 2400.0],
