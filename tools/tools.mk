@@ -31,6 +31,9 @@ $(SYNTH_NETLIST): $(call content_stamp,synth,$(SYNTH_INPUTS))
 # laypnr takes OpenROAD's command line, Tcl and variables, so the stock flow runs on it.
 FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
 
+# A Tcl script on the flow's databases, which only laypnr reads
+LAYOUT_TCL = $(LAYPNR) -no_init -threads $(THREADS) -exit
+
 # -----------------------------------------------------------------------------
 # Equivalence (eqcheck)
 # -----------------------------------------------------------------------------
