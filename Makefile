@@ -22,7 +22,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan place cts grt route finish gds views signoff test ci-flow equivalence equivalence-synth early early-synth clean
 .PHONY: check-floorplan check-floorplan-fail scan-shift scan-shift-fail check-clamps check-clamps-fail ci-layout four-state
-.PHONY: port-clocks port-clocks-fail ir-scaled ir-scaled-fail
+.PHONY: port-clocks port-clocks-fail ir-scaled ir-scaled-fail pictures
 all: route
 
 # -----------------------------------------------------------------------------
@@ -107,6 +107,27 @@ gds: $(STAGE_INPUTS)
 	cp $(RESULTS)/6_final.sdc   $(VIEWS)/dsync.sdc
 
 views: gds
+
+# -----------------------------------------------------------------------------
+# Pictures
+# -----------------------------------------------------------------------------
+
+# The specification's pictures of the finished layout: placed cells by unit and
+# by supply from its DEF, and the track usage per gcell that the router stored
+# at the end of global routing.
+PYTHON       ?= $(or $(PYTHON_EXE),python3)
+PICTURE_DIR   = $(BUILD)/pictures
+PICTURE_LEFS  = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
+pictures: finish
+	mkdir -p $(PICTURE_DIR)
+	$(PYTHON) scripts/layout_cells.py --def $(RESULTS)/6_final.def $(addprefix --lef ,$(PICTURE_LEFS)) \
+	  --out doc/images/dsync_cells.png
+	DB=$(RESULTS)/5_1_grt.odb GCELLS=$(PICTURE_DIR)/gcells.csv MACROS=$(PICTURE_DIR)/macros.csv \
+	  $(LAYOUT_TCL) scripts/route_congestion.tcl > $(PICTURE_DIR)/route_congestion.log 2>&1 \
+	  || { tail -20 $(PICTURE_DIR)/route_congestion.log; exit 1; }
+	$(PYTHON) scripts/congestion_picture.py --gcells $(PICTURE_DIR)/gcells.csv \
+	  --macros $(PICTURE_DIR)/macros.csv --out doc/images/dsync_congestion.png
 
 # -----------------------------------------------------------------------------
 # Checks
