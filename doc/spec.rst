@@ -511,13 +511,37 @@ and 1 reach their serializer pins on the south edge down the west column. In
 layout run L14 these outputs met timing without the extra register stage of
 section 4.1.
 
-The following picture shows the final layout of run L14, drawn from its GDS,
+The following picture shows the final layout of run L23, drawn from its GDS,
 with the SRAMs in yellow and the pins in red.
 
 .. image:: images/dsync_layout.png
    :width: 600px
-   :alt: Final layout of run L14: L outline, three tiles in the west column,
+   :alt: Final layout of run L23: L outline, three tiles in the west column,
          R_SW in the south arm
+
+The next picture shows the placed cells of the same layout without the supply
+grid, by unit on the left and by supply on the right, drawn from its DEF by
+``make pictures``. Cells that repair, the clock tree, the reset tree and scan
+insertion add carry no unit's name and are grey. The clamps are drawn larger
+than they are. Fill cells are left out.
+
+.. image:: images/dsync_cells.png
+   :width: 600px
+   :alt: Placed cells of run L23 by unit and by supply, R_SW outlined
+
+The last picture, also made by ``make pictures``, shows the global route of
+run L23 as the router stored it in its database at the end of global routing.
+For each gcell of 7.2 um and each routing layer it gives the used tracks
+against the tracks there. Blockages, the supply grid and the reserves of
+section 8.3 count as used, so an empty gcell on Metal2 stands at about a third
+and the gcells over the SRAMs are full on Metal2 to Metal4. Nine tracks stand
+over capacity. Eight of them lie in the junction, within 150 um of the
+north-west corner of R_SW, and one lies on Metal5 at the south edge below the
+SRAMs of tile 2.
+
+.. image:: images/dsync_congestion.png
+   :width: 600px
+   :alt: Global-route usage of run L23 per gcell on Metal2 to Metal5
 
 8.3 Pins and layers
 -------------------

@@ -108,7 +108,7 @@ to a cache folder.
 | constraints/ | SDC by mode |
 | flow/ | flow settings and layout scripts |
 | tools/ | tool-specific make include, scripts and notes |
-| scripts/ | floorplan, clamp, scan, port-clock and scaled IR checks, cell count, layout picture |
+| scripts/ | floorplan, clamp, scan, port-clock and scaled IR checks, cell count, layout pictures |
 | signoff/ | sign-off configuration, limits and open items |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | run table and records |
