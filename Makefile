@@ -142,10 +142,10 @@ equivalence-synth: $(SYNTH_NETLIST)
 
 early: place
 	$(FLOW) 3_place.odb.def
-	signoff run signoff/dsync.toml --early $(RESULTS)/3_place.odb.def
+	signoff run signoff/dsync.toml --early $(RESULTS)/3_place.odb.def -j $(THREADS)
 
 early-synth: $(SYNTH_NETLIST)
-	signoff run signoff/dsync.toml --early $(SYNTH_NETLIST)
+	signoff run signoff/dsync.toml --early $(SYNTH_NETLIST) -j $(THREADS)
 
 # The README's test command: specification lock, design, bench, coverage and mutants.
 test:
