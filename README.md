@@ -87,10 +87,12 @@ SPEF, SDC), and `make signoff` builds all of it from a clean checkout, runs
 the project's own checks with their twins (scan shift, clamps, floorplan, port
 clocks, four-state runs), the whole sign-off with `--record` (figures in
 runs/signoff.csv) and the IR drop at 1.25 times the power. It takes about
-100 minutes at 8 threads. CI is `.ci/run`: `make test`, then the flow through
-routing, the early sign-off, the floorplan check and its twin, the proof of
-the finished netlist against the RTL, and the sign-off's routing and slack
-checks on the finished layout.
+100 minutes at 8 threads. CI is `.ci/run`: `make test` at 4 threads and,
+beside it, `make ci-flow` at 8, which runs the flow through routing, the early
+sign-off, the floorplan check and its twin, the proof of the finished netlist
+against the RTL, and the sign-off's routing and slack checks on the finished
+layout. Each writes its log to build/ci/, printed when it ends, and CI fails
+when either fails.
 
 Tools needed: the sign-off command `signoff`, OpenROAD-flow-scripts with the
 IHP SG13G2 platform, Verilator, Yosys, KLayout and Python 3. The synthesis,
