@@ -39,11 +39,15 @@ FLOW_DIR = $(abspath $(BUILD))/flow
 RESULTS  = $(FLOW_DIR)/results/ihp-sg13g2/dsync/base
 
 # The stock flow would rebuild its own synthesis on every call; naming its netlist and
-# constraints as old (-o) makes each call go on from the saved databases.
+# constraints as old (-o) makes each call go on from the saved databases. The
+# floorplan scripts that the stock flow lists as prerequisites are named old too:
+# a checkout gives them a new date, and the floorplan stamp below already
+# follows their content.
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_DIR) \
          DSYNC_BUILD=$(abspath $(BUILD)) $(FLOW_TOOL_VARS) \
-         -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+         -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc \
+         $(addprefix -o $(abspath flow)/,pins.tcl macros.tcl pdn.tcl)
 
 # Inputs of each stage. A stage whose inputs change loses its first database,
 # so the flow redoes it and everything after it.
