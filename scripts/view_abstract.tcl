@@ -1,0 +1,10 @@
+# -----------------------------------------------------------------------------
+# view_abstract.tcl  Pins of the block's LEF abstract
+# -----------------------------------------------------------------------------
+
+# The obstructions written here are replaced by lef_abstract, which follows
+# the outline; the pins, with their antenna figures, are kept.
+foreach file $::env(VIEW_LEF) { read_lef $file }
+read_def $::env(VIEW_DEF)
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT)
+puts "SCRIPT FINISHED"
