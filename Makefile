@@ -19,10 +19,12 @@ content_stamp = $(shell mkdir -p $(STAMPS) \
   echo $(STAMPS)/$(1).sha256)
 
 include tools/tools.mk
+include tools/views.mk
 
 .PHONY: all synth floorplan place cts grt route finish gds views signoff test ci-flow equivalence equivalence-synth early early-synth clean
 .PHONY: check-floorplan check-floorplan-fail scan-shift scan-shift-fail check-clamps check-clamps-fail ci-layout four-state
 .PHONY: port-clocks port-clocks-fail ir-scaled ir-scaled-fail
+.PHONY: check-views-source check-views-source-fail check-lef check-lef-fail check-liberty check-liberty-fail
 all: route
 
 # -----------------------------------------------------------------------------
@@ -87,30 +89,179 @@ floorplan place cts grt route finish: $(STAGE_INPUTS)
 	$(FLOW) $@
 
 # -----------------------------------------------------------------------------
-# Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC
+# Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC, UPF and IR reports
 # -----------------------------------------------------------------------------
 
-VIEWS = $(BUILD)/views
-
-# Each corner's timing view is written in a session of its own; with several
-# corners loaded, every view would take the slow corner's clock-to-output.
-# The flow writes the port driving cells with the slow library's name, which a
-# session with another corner alone cannot find, so they are named by cell only.
+# The finished layout merged with the cells' and SRAMs' layouts, the file
+# that drc and lvs judge. The stock flow merges the GDS afresh on every call,
+# which writes a new date into it, so the views call the flow only when the
+# inputs of a stage have changed.
 gds: $(STAGE_INPUTS)
 	$(FLOW) finish gds
-	sed -i 's/^set_driving_cell -library [^ ]* /set_driving_cell /' $(RESULTS)/6_final.sdc
-	for corner in slow typ fast; do \
-	  $(FLOW) do-generate_abstract CORNERS=$$corner || exit 1; \
-	done
-	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds   $(VIEWS)/dsync.gds
-	cp $(RESULTS)/dsync.lef     $(VIEWS)/dsync.lef
-	cp $(RESULTS)/dsync_*.lib   $(VIEWS)/
-	cp $(RESULTS)/6_final.v     $(VIEWS)/dsync.v
-	cp $(RESULTS)/6_final.spef  $(VIEWS)/dsync.spef
-	cp $(RESULTS)/6_final.sdc   $(VIEWS)/dsync.sdc
 
-views: gds
+$(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds &: $(STAGE_INPUTS)
+	$(FLOW) finish gds
+
+# Each view is written from the finished layout's DEF in a session of its own.
+# The IR reports and the Liberty check rest on a sign-off run of that layout
+# in SIGNOFF_OUT. The netlist is the flow's final one, which 'make equivalence'
+# proves equal to the RTL; the views do not run that proof again.
+SIGNOFF_OUT  ?= $(BUILD)/signoff_full
+VIEWS         = $(BUILD)/views
+VIEW_WORK     = $(BUILD)/views_work
+FINAL         = $(RESULTS)/6_final
+VIEW_MODES    = func func_off shift
+VIEW_CORNERS  = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+SRAM          = RM_IHPSG13_1P_256x64_c2_bm_bist
+VIEW_LEF      = $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef $(SRAM).lef)
+VIEW_BLOCKED  = Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1
+
+# $(call corner_liberty,CORNER): cell and SRAM Liberty of a corner. The SRAM's
+# fast view is characterized at -55 C.
+corner_liberty = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(PLATFORM_DIR)/lib/$(SRAM)_$(subst m40C,m55C,$(1)).lib
+
+# The kit's extraction rules are nominal; the sign-off takes 1.12 and 0.88
+# times their capacitance for the slow and fast corners.
+CAP_SCALE_slow_1p08V_125C = 1.12
+CAP_SCALE_typ_1p20V_25C   = 1
+CAP_SCALE_fast_1p32V_m40C = 0.88
+
+VIEW_FILES = $(addprefix $(VIEWS)/,dsync.gds dsync.lef dsync.v dsync_pg.v dsync.upf) \
+             $(foreach corner,$(VIEW_CORNERS),$(addprefix $(VIEWS)/dsync_,$(corner).spef func_$(corner).lib shift_$(corner).lib)) \
+             $(foreach mode,$(VIEW_MODES),$(VIEWS)/dsync_$(mode).sdc) \
+             $(VIEWS)/ir/dsync_ir_VDD.rpt $(VIEWS)/ir/dsync_ir_VDD_SW.rpt
+VIEW_CHECKS = check-views-source check-views-source-fail check-lef check-lef-fail check-liberty check-liberty-fail
+
+views: $(VIEW_FILES) $(VIEW_CHECKS)
+	cd $(VIEWS) && sha256sum $(patsubst $(VIEWS)/%,%,$(VIEW_FILES)) > SHA256SUMS
+
+.SECONDARY: $(VIEW_WORK)/model_func.sdc $(VIEW_WORK)/model_shift.sdc
+
+# $(call view_session,SCRIPT,LOG): runs a view script, which reads VIEW_* from the environment.
+view_session = $(VIEW_TOOL) $(1) > $(2) 2>&1 && grep -q 'SCRIPT FINISHED' $(2) || { tail -20 $(2); exit 1; }
+
+# copies
+$(VIEWS)/dsync.gds: $(FINAL).gds
+	mkdir -p $(@D) && cp $< $@
+
+$(VIEWS)/dsync.v: $(FINAL).v
+	mkdir -p $(@D) && cp $< $@
+
+$(VIEWS)/dsync.upf: rtl/dsync.upf
+	mkdir -p $(@D) && cp $< $@
+
+# Nominal parasitics by the open extractor, which gives the sign-off's own
+# parasitics, and the netlist with supply pins, which must hold the same cells
+# as the flow's final netlist.
+$(VIEW_WORK)/nominal.spef $(VIEWS)/dsync_pg.v &: $(FINAL).def $(FINAL).v scripts/view_parasitics.tcl
+	mkdir -p $(VIEW_WORK) $(VIEWS)
+	VIEW_LEF="$(VIEW_LEF)" VIEW_DEF=$(FINAL).def VIEW_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules \
+	VIEW_SPEF=$(VIEW_WORK)/nominal.spef VIEW_NETLIST=$(VIEWS)/dsync_pg.v \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/view_parasitics.tcl > $(VIEW_WORK)/parasitics.log 2>&1 \
+	  || { tail -20 $(VIEW_WORK)/parasitics.log; exit 1; }
+	grep -q 'SCRIPT FINISHED' $(VIEW_WORK)/parasitics.log
+	test "$$(grep -cE '^ (sg13g2|RM_IHP)' $(VIEWS)/dsync_pg.v)" = "$$(grep -cE '^ (sg13g2|RM_IHP)' $(FINAL).v)"
+
+$(VIEWS)/dsync_%.spef: $(VIEW_WORK)/nominal.spef
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $(CAP_SCALE_$*) PF/' $< > $@.part
+	head -20 $@.part | grep -q '^\*C_UNIT $(CAP_SCALE_$*) PF$$'
+	mv $@.part $@
+
+# Each mode's constraints, with the port budgets' reference register named, so
+# that the file needs neither the project's scripts nor the sign-off's. The
+# drivers are named by cell, so that a session of any corner finds them.
+$(VIEWS)/dsync_%.sdc: constraints/%.sdc constraints/dsync.sdc constraints/scan_ports.tcl scripts/view_constraints.tcl \
+                      $(FINAL).def $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dsync_$(corner).spef)
+	VIEW_LEF="$(VIEW_LEF)" VIEW_DEF=$(FINAL).def VIEW_SDC=$< VIEW_OUT=$(VIEW_WORK)/$*.sdc \
+	VIEW_LIBERTY="$(foreach corner,$(VIEW_CORNERS),$(corner) {$(call corner_liberty,$(corner))})" \
+	VIEW_SPEF="$(foreach corner,$(VIEW_CORNERS),$(corner) $(VIEWS)/dsync_$(corner).spef)" \
+	  $(call view_session,scripts/view_constraints.tcl,$(VIEW_WORK)/constraints_$*.log)
+	{ echo "# dsync_$*.sdc: mode $* of block dsync, from $< on the finished layout"; \
+	  grep -v -e '^# generated-by' -e '^# libraries' $(VIEW_WORK)/$*.sdc \
+	  | sed 's/^set_driving_cell -library [^ ]* /set_driving_cell /'; } > $@.part
+	! grep -n -e '^ *source' -e '/opt/' $@.part
+	mv $@.part $@
+
+# Timing views: one session for each mode and corner, from the mode's SDC view
+# without its port drivers.
+$(VIEW_WORK)/model_%.sdc: $(VIEWS)/dsync_%.sdc
+	grep -v '^set_driving_cell' $< > $@
+
+# $(call timing_view,MODE,CORNER)
+define timing_view
+	VIEW_LEF="$(VIEW_LEF)" VIEW_DEF=$(FINAL).def VIEW_LIBERTY="$(call corner_liberty,$(2))" \
+	VIEW_SPEF=$(VIEWS)/dsync_$(2).spef VIEW_SDC=$(VIEW_WORK)/model_$(1).sdc \
+	VIEW_LIBRARY=dsync_$(1)_$(2) VIEW_OUT=$@ \
+	  $(call view_session,scripts/view_timing.tcl,$(VIEW_WORK)/timing_$(1)_$(2).log)
+endef
+
+$(VIEWS)/dsync_func_%.lib: $(VIEWS)/dsync_%.spef $(VIEW_WORK)/model_func.sdc scripts/view_timing.tcl
+	$(call timing_view,func,$*)
+
+$(VIEWS)/dsync_shift_%.lib: $(VIEWS)/dsync_%.spef $(VIEW_WORK)/model_shift.sdc scripts/view_timing.tcl
+	$(call timing_view,shift,$*)
+
+# Abstract: the pins as written, the outline and blockages by lef_abstract.
+# Pins are cut out with 0.6 um beside them, the widest spacing of Metal2 and Metal3.
+$(VIEWS)/dsync.lef: $(FINAL).def scripts/view_abstract.tcl scripts/lef_abstract
+	mkdir -p $(VIEW_WORK) $(VIEWS)
+	VIEW_LEF="$(VIEW_LEF)" VIEW_DEF=$(FINAL).def VIEW_OUT=$(VIEW_WORK)/abstract.lef \
+	  $(call view_session,scripts/view_abstract.tcl,$(VIEW_WORK)/abstract.log)
+	scripts/lef_abstract --lef $(VIEW_WORK)/abstract.lef --def $(FINAL).def --block "$(VIEW_BLOCKED)" \
+	  --clearance 0.6 --out $@
+
+# A layout without a sign-off run gets the groups that the views rest on.
+$(SIGNOFF_OUT)/report.json: | $(FINAL).def $(FINAL).gds
+	signoff run signoff/dsync.toml --only slack,power,ir -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)
+
+# IR reports of VDD and VDD_SW, each with VSS, at the workload's power and at
+# 1.25 times it, from the sign-off run's own analysis.
+$(VIEWS)/ir/dsync_ir_VDD.rpt $(VIEWS)/ir/dsync_ir_VDD_SW.rpt &: $(SIGNOFF_OUT)/report.json scripts/ir_views
+	scripts/ir_views --signoff $(SIGNOFF_OUT) --factor 1.25 --rail VDD --rail VDD_SW --out $(VIEWS)/ir
+
+# The layout that the views come from is the one that the sign-off run judged,
+# and the SPEF views are its parasitics; the twin must see another layout.
+VIEW_SOURCE_ARGS = --layout $(FINAL).def --layout $(FINAL).gds
+
+check-views-source: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dsync_$(corner).spef)
+	scripts/check_views_source --signoff $(SIGNOFF_OUT) $(VIEW_SOURCE_ARGS) \
+	  $(foreach corner,$(VIEW_CORNERS),--spef $(corner)=$(VIEWS)/dsync_$(corner).spef)
+
+check-views-source-fail:
+	mkdir -p $(VIEW_WORK)/other_run
+	awk -f tests/cases/report_other_layout.awk $(SIGNOFF_OUT)/report.json > $(VIEW_WORK)/other_run/report.json
+	! scripts/check_views_source --signoff $(VIEW_WORK)/other_run $(VIEW_SOURCE_ARGS)
+
+# LEF abstract against the DEF; the twin must see a blockage in the notch and a moved pin.
+LEF_CHECK_ARGS = --def $(FINAL).def --block "$(VIEW_BLOCKED)"
+
+check-lef: $(VIEWS)/dsync.lef
+	scripts/check_lef --lef $< $(LEF_CHECK_ARGS)
+
+check-lef-fail: $(VIEWS)/dsync.lef
+	mkdir -p $(VIEW_WORK)
+	awk -f tests/cases/lef_notch_obstruction.awk $< > $(VIEW_WORK)/notch.lef
+	! scripts/check_lef --lef $(VIEW_WORK)/notch.lef $(LEF_CHECK_ARGS)
+
+# Liberty views against the sign-off's port timing at every corner; the
+# integration notes give the reason for the tolerance. The twin must see an
+# optimistic setup arc and an output without arcs.
+LIBERTY_CHECK_ARGS = --signoff $(SIGNOFF_OUT) $(addprefix --mode ,$(VIEW_MODES)) --tolerance 0.075 --config signoff/dsync.toml \
+                     --cell-liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_CORNER.lib
+TIMING_VIEWS       = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dsync_func_$(corner).lib $(VIEWS)/dsync_shift_$(corner).lib) \
+                     $(foreach mode,$(VIEW_MODES),$(VIEWS)/dsync_$(mode).sdc)
+
+check-liberty: $(TIMING_VIEWS)
+	scripts/check_liberty --views $(VIEWS) $(addprefix --corner ,$(VIEW_CORNERS)) $(LIBERTY_CHECK_ARGS) \
+	  --work $(VIEW_WORK)/liberty_check
+
+check-liberty-fail: $(TIMING_VIEWS)
+	mkdir -p $(VIEW_WORK)/liberty_twin
+	cp $(VIEWS)/dsync_*.sdc $(VIEWS)/dsync_shift_slow_1p08V_125C.lib $(VIEW_WORK)/liberty_twin/
+	awk -f tests/cases/liberty_port_arcs.awk $(VIEWS)/dsync_func_slow_1p08V_125C.lib \
+	  > $(VIEW_WORK)/liberty_twin/dsync_func_slow_1p08V_125C.lib
+	! scripts/check_liberty --views $(VIEW_WORK)/liberty_twin --corner slow_1p08V_125C $(LIBERTY_CHECK_ARGS) \
+	  --work $(VIEW_WORK)/liberty_twin/check
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -194,7 +345,6 @@ port-clocks-fail: finish
 
 # Static IR drop at 1.25 times the workload's power, from the whole sign-off's
 # drop figures; the twin must see a raised VDD_SW drop.
-SIGNOFF_OUT    ?= $(BUILD)/signoff_full
 IR_SCALED_DIR   = $(BUILD)/ir_scaled
 IR_SCALED_ARGS  = --factor 1.25 --limit 2.0
 
