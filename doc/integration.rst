@@ -6,14 +6,219 @@ Qomolangma-DSYNC is delivered as one hard block for the chip's client side. It
 sits in an L-shaped outline whose north-east quarter is left to the ODU
 demultiplexer's SRAM field, takes the demultiplexer's payload at the notch,
 drives the serializers on the south edge and joins the register ring on the
-west edge. These notes give what the chip needs to place, supply, clock and
-sequence it. Ports and registers are specified in the Qomolangma-DSYNC
-Interface Specification, and the floorplan and its sizes in the
-Qomolangma-DSYNC Specification.
+west edge. These notes give what the chip needs to place, supply, clock,
+time and sequence it. Ports and registers are specified in the
+Qomolangma-DSYNC Interface Specification, and the floorplan and its sizes in
+the Qomolangma-DSYNC Specification.
+
+Figures marked L23 come from the whole sign-off of layout L23 (run record
+r06) or from the views built from that layout. They are the ones to refresh
+from the release run, whose sign-off output folder the views are then built
+from.
 
 
-1 Supplies
-==========
+1 Hand-off views
+================
+
+1.1 Views and corners
+---------------------
+
+``make views`` writes the views in the following table into
+``build/dsync/views``, from the finished layout and from a sign-off run of it
+(``SIGNOFF_OUT``, by default ``build/dsync/signoff_full``). A layout that has
+no sign-off run yet gets the run's slack, power and ir checks first.
+``SHA256SUMS`` beside the views lists every file.
+
+========================================  ===================================================================
+File                                      Contents
+========================================  ===================================================================
+dsync.gds                                 The finished layout merged with the cells' and SRAMs' layouts,
+                                          the file that the sign-off's drc and lvs judged
+dsync.lef                                 Abstract: the L outline, pins, blockages and supply pins
+                                          (section 2)
+dsync_func_CORNER.lib                     Timing view for func and func_off, one for each corner
+dsync_shift_CORNER.lib                    Timing view for scan shift, one for each corner
+dsync.v                                   Final netlist, the one that the equivalence job proves equal
+                                          to the RTL
+dsync_pg.v                                The same netlist with the supply pins VDD, VDD_SW and VSS
+dsync_CORNER.spef                         Parasitics with coupling, one file for each corner
+dsync_func.sdc, dsync_func_off.sdc,       Constraints of each mode, which need no other file
+dsync_shift.sdc
+dsync.upf                                 Power intent (section 4)
+ir/dsync_ir_VDD.rpt,                      Static IR drop of each rail with VSS, with feed points and
+ir/dsync_ir_VDD_SW.rpt                    currents (section 10)
+========================================  ===================================================================
+
+The corners are the following three, with the SRAM's own view at each.
+
+================  ===========  ==========  ==========================  ============================
+Corner            Supply       Junction    SRAM view                   SPEF capacitance
+================  ===========  ==========  ==========================  ============================
+slow_1p08V_125C   1.08 V       125 C       slow_1p08V_125C             1.12 times nominal
+typ_1p20V_25C     1.20 V       25 C        typ_1p20V_25C               nominal
+fast_1p32V_m40C   1.32 V       -40 C       fast_1p32V_m55C             0.88 times nominal
+================  ===========  ==========  ==========================  ============================
+
+The kit's extraction rules hold one nominal model, so the three SPEF files
+are one extraction whose capacitance unit is scaled, as in the sign-off. On
+L23 each equals the sign-off's parasitics of its corner line by line, apart
+from the date.
+
+1.2 Constraints
+---------------
+
+Each SDC view is the project's constraints of one mode, written out on the
+finished layout with all three corners loaded. The port budgets count from
+the mean clock arrival at the registers. The written files express that as a
+reference register, the one nearest the mean at every corner
+(gen_chan[2].u_chan.trs.descrambled[21] for clk_core and
+u_ring.copy_bank[2982] for clk_ring on L23). In the sign-off's timing of L23
+that register's arrival lies within 1 ps of the mean at every corner for
+clk_core, and within 6 ps for clk_ring. The port drivers (sg13g2_buf_8 on the
+clocks, sg13g2_buf_2 on the other inputs) are named by cell, so that a
+session of any corner reads the file.
+
+1.3 Timing views
+----------------
+
+Each timing view is written in a session of its own with one corner loaded,
+from the mode's SDC view without its set_driving_cell lines, so that no
+driver's delay enters the arcs. The func views serve func and func_off, and
+the shift views scan shift. The views hold the clock tree, so the clocks
+enter them as ideal edges. Their cell and wire delays carry no OCV derate,
+and the chip applies its own, as the block's sign-off applied 5% early and
+late. Their setup and hold arcs include the derates. The views carry no
+exception between clk_core and clk_ring, which the chip times as
+asynchronous (section 5).
+
+Every port has arcs in the func or the shift views but test_mode and
+scan_en, which every mode holds at a constant, and the nine reserved JC bits
+that the block does not read (pl_jc[0], [1], [2], [8], [9], [10], [16], [17]
+and [18]). scan_out has arcs in the shift views only, since test_mode holds
+it at 0 in the functional modes. rst_core_n and rst_ring_n have setup arcs
+to both clocks, through the reset synchronizers of either side.
+
+The views see the clock pin's load as one lumped capacitance, where the flat
+timing of the sign-off sees it spread over the port's wire. A driver at the
+clock pin is therefore up to about 0.045 ns later in the views at the slow
+corner, which makes input setup that much more optimistic and input hold
+that much more pessimistic, and the reverse at the outputs. The Liberty
+check of section 1.4 allows 0.075 ns for this and the tables' interpolation.
+
+1.4 Checks
+----------
+
+Each view is checked as the following table gives, by ``make views`` unless
+stated otherwise. Each check of the project's own has a twin that runs it on a
+corrupted input, and every twin failed as it should on L23.
+
+============  ==================================================================  ==========================================
+View          Check and what it compares                                           Result on L23
+============  ==================================================================  ==========================================
+GDS, SPEF     scripts/check_views_source: the DEF and GDS have the SHA-256 that    pass; twin (report of another DEF) fails
+              the sign-off run recorded for its inputs, and each SPEF equals
+              the run's parasitics of its corner apart from the date
+LEF           scripts/check_lef against the DEF: size and the OVERLAP outline      pass; 655 pins, signal pins on the
+              equal to the DIEAREA polygon, every pin with its direction, use      south (365), west (104) and notch
+              and shapes, signal pins within 0.5 um of the outline, every layer    (91 south, 92 west) edges; twin
+              from Metal1 to TopMetal1 blocked over the whole L except within      (obstruction in the notch, pin moved
+              1 um of its pins, nothing outside the L, nothing on TopMetal2        1 um) fails with 3 findings
+Liberty       scripts/check_liberty against the sign-off's port timing at each     pass at every corner and mode; twin
+              corner and mode: arcs for every port (section 1.3); each view        (pl_data[0] setup 0.3 ns optimistic,
+              timed as one cell under the SDC view, with the sign-off's            ser_valid[0] without arcs) fails with
+              reference arrivals; every output's setup and hold slack within       8 findings
+              0.075 ns of the sign-off's, no input's above it by more, and the
+              worst input of each clock within 0.075 ns
+Netlist       make equivalence proves dsync.v equal to the RTL; CI runs it on      proved on L23 (README); not run by
+              every landing. dsync_pg.v must hold the same cells as dsync.v        make views. Same cell count: pass
+SDC           the build stops on a file that sources another file or names a       pass; the timing views and the Liberty
+              path under /opt                                                      check read them alone
+UPF           none beyond the sign-off's LVS on both rails and the clamp check     --
+IR reports    the feed currents of each rail add up to its power over the          pass (VDD -0.26%, VDD_SW +0.13%,
+              supply within 2%                                                     VSS -0.06%)
+============  ==================================================================  ==========================================
+
+The Liberty check's figures on L23 are given in the following table, as the
+view's slack less the sign-off's. The 16 figures that fall outside the
+tolerance at each corner are setup figures of ring inputs, lower in the view.
+The sign-off keeps the worst path of each register, and the worst paths of
+those inputs end at registers that another ring input reaches later, so the
+sign-off lists a better path for them. The worst ring input agrees within
+0.005 ns.
+
+=========  ================  =======  ===============  =====================  =====================
+Mode       Corner            Figures  Within 0.075 ns  Setup, ns (L23)        Hold, ns (L23)
+=========  ================  =======  ===============  =====================  =====================
+func       slow_1p08V_125C   1,210    1,194            -13.300 to +0.043      -0.048 to +0.044
+func_off   slow_1p08V_125C   918      902              -13.300 to +0.043      -0.048 to +0.044
+shift      slow_1p08V_125C   1,274    1,258            -13.300 to +0.043      -0.048 to +0.056
+func       typ_1p20V_25C     1,210    1,194            -7.586 to +0.029       -0.032 to +0.030
+func_off   typ_1p20V_25C     918      902              -7.586 to +0.029       -0.032 to +0.030
+shift      typ_1p20V_25C     1,275    1,258            -7.586 to +0.029       -0.032 to +0.034
+func       fast_1p32V_m40C   1,210    1,194            -4.599 to +0.019       -0.021 to +0.022
+func_off   fast_1p32V_m40C   918      902              -4.599 to +0.019       -0.021 to +0.022
+shift      fast_1p32V_m40C   1,275    1,258            -4.599 to +0.019       -0.021 to +0.022
+=========  ================  =======  ===============  =====================  =====================
+
+1.5 What was not run
+--------------------
+
+The sign-off's DRC of the GDS ran without the kit's extra rules and without
+its density rules, which are left out of a release of this size because the
+extra rules run on one core for over an hour on this die. The GDS holds no
+metal fill. The views include no power model, no noise model and no CDL
+netlist, and the Liberty views carry no power tables. The resets and the
+constraints on inner pins (func_off's clamp enables) are not compared in the
+Liberty check, and the netlist with supply pins is not proved equal to the
+RTL apart from holding the cells of the proved netlist. A view is checked
+against the sign-off run that SIGNOFF_OUT names, so views of a layout whose
+GDS was merged again after that run fail the source check, even with the same
+shapes, until the run is made again.
+
+
+2 Outline, pins and layers
+==========================
+
+The outline is an L in a square of 2,842.56 um side, 6,060,111 um2, whose
+north-east quarter from (1,421.28, 1,421.28) um to the corner is the notch.
+The abstract gives it as the OVERLAP layer, and the notch holds no
+obstruction, pin or wire of the block. Coordinates are in um from the
+south-west corner of the L.
+
+The pins lie on the edges in the following table (L23). The payload pins lie
+on both inner edges of the notch within 300 um of its inner corner, where
+clk_core and rst_core_n also enter. The serializer pins run along the south
+edge channel by channel, from channel 0 in the west to the last channel in
+the east, 73 pins a channel. The ring, clk_ring and rst_ring_n pins stand on
+the west edge at y 867 to 987 um, with scan_en and test_mode beside them and
+the scan pins along the rest of that edge.
+
+==================  ==========  =====  ================================================================
+Edge                Layer       Pins   Ports
+==================  ==========  =====  ================================================================
+Notch south edge    Metal2      91     clk_core, pl_data[127:64], pl_jc[47:22]
+Notch west edge     Metal3      92     rst_core_n, pl_valid, pl_fp, pl_chan, pl_data[63:0], pl_jc[21:0]
+South edge          Metal2      365    ser_valid, ser_data and ser_freq of every channel
+West edge           Metal3      104    clk_ring, rst_ring_n, ring_in_*, ring_out_*, scan_en, test_mode,
+                                       scan_in, scan_out
+==================  ==========  =====  ================================================================
+
+The notch pins stand 0.21 um back from the notch edge on their routing
+tracks, Metal2 at a 0.48 um pitch and Metal3 at 0.42 um. The exact positions
+are in the LEF view, and the places are explained in the Qomolangma-DSYNC
+Specification, section 8.3. The payload wires from the demultiplexer must
+reach the notch without crossing the block's outline.
+
+The block routes its signals on Metal2 to Metal5 and uses Metal1 for the cell
+rails. TopMetal1 carries only its supply straps. The abstract blocks Metal1
+to TopMetal1 and the cuts between them over the whole L. Each signal pin has
+a lane to the outline edge, 0.6 um wider on each side than the pin, and the
+TopMetal1 straps are pins of VDD, VDD_SW and VSS. TopMetal2 and its cut
+layer TopVia2 belong to the chip and are not blocked.
+
+
+3 Supplies and taps
+===================
 
 The block has three supply nets, as the following table shows.
 
@@ -27,62 +232,116 @@ VDD_SW   The switched channels (3 and 4 at five channels) and their SRAMs, in re
 VSS      Common ground, one net joined in metal across the region boundary
 =======  =======================================================================================
 
-The block routes its signals on Metal2 to Metal5, and TopMetal1 carries only
-its supply straps. TopMetal2 belongs to the chip, which drops VDD at six taps
-and VDD_SW at four onto the block's TopMetal1 straps.
+TopMetal2 belongs to the chip, which drops VDD at six taps and VDD_SW at four
+onto the block's TopMetal1 straps, with VSS beside each. The block's grid is
+built for the tap positions in the following table, in um for five channels
+and a side of 2,842.56 um. Each VSS tap stands 11.24 um west of its supply
+tap at the same height, and every x lies on a TopMetal1 strap of its net. The
+positions are those of the floorplan as built (Qomolangma-DSYNC
+Specification, sections 8.2 and 9). The currents are those that the static
+analysis of L23 gives at the workload's power, one TopMetal1 feed box of
+6 um by 6 um at each tap. At 1.25 times the power they are 1.25 times these.
+
+=====  ======  ========  ========  ========  =============  =============  =================================================
+Tap    Net     x, um     y, um     VSS x     Supply, mA     VSS, mA        Area served
+                                             (L23)          (L23)
+=====  ======  ========  ========  ========  =============  =============  =================================================
+1      VDD     423.48    2,400.0   412.24    23.0           22.4           Tiles 0 and 1
+2      VDD     2,042.04  30.0      2,030.80  2.3            6.0            Always-on strip south of R_SW (clamps, output
+                                                                           stage)
+3      VDD     423.48    430.0     412.24    23.4           21.8           Tiles 1 and 2
+4      VDD     1,120.36  1,500.0   1,109.12  46.3           35.6           Demapper at the notch's inner corner
+5      VDD     1,030.44  550.0     1,019.20  35.7           27.4           Shared area between tile 2 and R_SW
+6      VDD     2,109.48  1,270.0   2,098.24  21.4           10.5           Shared area in the south arm above R_SW
+7      VDD_SW  1,457.56  550.0     1,446.32  8.8            25.3           Channel 3, west pair of SRAMs
+8      VDD_SW  1,862.20  550.0     1,850.96  8.5            13.0           Channel 3, east pair of SRAMs
+9      VDD_SW  2,244.36  550.0     2,233.12  7.6            11.4           Channel 4, west pair of SRAMs
+10     VDD_SW  2,649.00  550.0     2,637.76  8.8            12.4           Channel 4, east pair of SRAMs
+=====  ======  ========  ========  ========  =============  =============  =================================================
+
+The VDD taps carry 152.1 mA and the VDD_SW taps 33.6 mA, and the VSS taps
+185.7 mA (L23). The VSS tap beside a VDD_SW tap also returns current of the
+always-on logic around it. The busiest tap, tap 4 at the demapper, is to be
+sized for 57.9 mA at 1.25 times the power.
 
 
-2 TopMetal2 taps
-================
+4 Power intent and sequencing
+=============================
 
-The block's grid is built for the tap positions in the following table, given
-in um from the south-west corner of the L for five channels and a side of
-2,842.56 um. Each supply tap has a VSS tap 11.24 um west of it at the same
-height, and every x lies on a TopMetal1 strap of its net. The positions are
-those of the floorplan as built, described in the Qomolangma-DSYNC
-Specification, sections 8.2 and 9.
+4.1 Power states
+----------------
 
-=====  ======  ==========  ==========  ==========  ======================================================
-Tap    Net     x, um       VSS x, um   y, um       Area served
-=====  ======  ==========  ==========  ==========  ======================================================
-1      VDD     423.48      412.24      2,400.0     Tiles 0 and 1
-2      VDD     2,042.04    2,030.80    30.0        Always-on strip south of R_SW (clamps, output stage)
-3      VDD     423.48      412.24      430.0       Tiles 1 and 2
-4      VDD     1,120.36    1,109.12    1,500.0     Demapper at the notch's inner corner
-5      VDD     1,030.44    1,019.20    550.0       Shared area between tile 2 and R_SW
-6      VDD     2,109.48    2,098.24    1,270.0     Shared area in the south arm above R_SW
-7      VDD_SW  1,457.56    1,446.32    550.0       Channel 3, west pair of SRAMs
-8      VDD_SW  1,862.20    1,850.96    550.0       Channel 3, east pair of SRAMs
-9      VDD_SW  2,244.36    2,233.12    550.0       Channel 4, west pair of SRAMs
-10     VDD_SW  2,649.00    2,637.76    550.0       Channel 4, east pair of SRAMs
-=====  ======  ==========  ==========  ==========  ======================================================
+The UPF view declares the domains PD_AON, which holds everything but the
+switched channels, and PD_SW, which holds channels 3 and 4 with their SRAMs.
+Its power states are given in the following table.
 
-The block holds its static IR drop to 1.6% per rail at the peak workload's
-power, measured from these taps, which is its limit of 2% at 1.25 times that
-power. The whole sign-off of layout L23 gives VDD 0.93%, VSS 0.82% and VDD_SW
-0.16% at the workload's power, that is 1.16%, 1.03% and 0.20% at 1.25 times
-it (run record r06). The drop in
-the chip's TopMetal2 network above the taps adds to it and must be budgeted at
-chip level.
+=========  ======  ========  ======  ==================================================
+State      VDD     VDD_SW    VSS     Use
+=========  ======  ========  ======  ==================================================
+ALL_ON     1.2 V   1.2 V     0 V     Every channel may run, and scan
+SW_OFF     1.2 V   off       0 V     Channels 3 and 4 clamped and in reset, or absent
+=========  ======  ========  ======  ==================================================
+
+The library has no isolation cells, so isolation is done by clamps in the
+RTL, which the UPF names as its isolation strategy with no cell to insert.
+Every output of PD_SW passes a clamp, an sg13g2_and2_1 on VDD, 124 for each
+switched channel: ser_valid, ser_data[39:0] and ser_freq[31:0] of the
+channel and the status bits that the channel drives. The scan outputs of the
+PD_SW chains are clamped as well. A clamped output is 0, so valid is low
+and a status read returns 0 in the channel's own fields. Each channel's
+clamps are enabled by u_pwr/clamp_pass[c], low while sw_iso is 1, and sw_iso
+reaches them synchronized into clk_core. In test mode the clamps are open.
+The ring, the register bank, the rate detectors and all domain control are
+on VDD, so the ring stays closed with VDD_SW off.
+
+4.2 Ring registers
+------------------
+
+The power sequence is driven by the registers in the following table, on
+page 0 of the register ring (Qomolangma-DSYNC Interface Specification,
+section 6.2).
+
+========  ==========  ======  ======  ===============================================================
+Register  Bits        Access  Reset   Function
+========  ==========  ======  ======  ===============================================================
+CTRL      [7:0]       RW      0       chan_en, one bit a channel
+CTRL      [8]         RW      1       sw_iso, clamp the switched channels
+CTRL      [9]         RW      1       sw_rst, hold the switched channels in reset
+DOMAIN    [0]         RO      1       The clamps are on (sw_iso is 1 and test_mode is 0)
+DOMAIN    [1]         RO      1       sw_rst is 1 and every switched channel is held in reset
+========  ==========  ======  ======  ===============================================================
+
+4.3 Power-down and power-up
+---------------------------
+
+Each write below is sent again until the ring answers it done, and each is
+applied only after the one before. VDD_SW is removed in the following steps.
+
+1. Write CTRL with sw_iso = 1. The clamps hold the switched channels'
+   outputs at 0.
+2. Write CTRL with chan_en cleared for channels 3 and 4.
+3. Write CTRL with sw_rst = 1.
+4. Read DOMAIN until it is answered done with bits [1:0] = 11.
+5. Remove VDD_SW.
+
+VDD_SW is restored in the following steps.
+
+1. Restore VDD_SW and wait until the supply is within its limits.
+2. Write CTRL with chan_en set for channels 3 and 4.
+3. Write CTRL with sw_rst = 0. The channel clock gates open and the channel
+   resets are released 4 clk_core cycles later.
+4. Write CTRL with sw_iso = 0, at least 12 clk_core cycles after step 3.
+5. Read STATUS of each switched channel. Running rises once the channel has
+   filled.
+
+The reset values of CTRL leave the switched channels clamped and in reset, so
+a card without VDD_SW needs no writes at all. VDD must be on whenever the chip
+is on, and scan needs VDD_SW on. The steps are specified in the
+Qomolangma-DSYNC Interface Specification, section 9.
 
 
-3 Pins
-======
-
-The payload pins lie on both inner edges of the notch within 300 um of its
-inner corner, where clk_core and rst_core_n also enter. The serializer pins
-run along the south edge channel by channel, from channel 0 in the west to
-the last channel in the east, 73 pins a channel and 365 at five channels. The
-ring, clk_ring and rst_ring_n pins stand on the west edge at y 867 to 987 um,
-with scan_en and test_mode beside them and the scan pins along the rest of
-that edge. The places are listed in the Qomolangma-DSYNC Specification,
-section 8.3, and the exact positions are in the LEF view. The payload wires
-from the demultiplexer must reach the notch without crossing the block's
-outline.
-
-
-4 Clocks and constraints
-========================
+5 Clocks
+========
 
 The block has two clocks and no generated clock. Both enter as pins and are
 asynchronous to each other, as the following table shows.
@@ -95,20 +354,162 @@ clk_ring   40 ns (25 MHz)              1.2 ns        0.05 ns         func, func_
 both       40 ns                       1.2 ns        0.05 ns         shift
 =========  ==========================  ============  ==============  =============
 
-Timing is closed at the slow corner (1.08 V, 125 C) with OCV, and hold also at
-the fast corner. The port budgets are given in the Interface Specification,
-section 2. The chip's constraints must meet them. Clock pins are assumed to be
-driven by sg13g2_buf_8 and the other inputs by sg13g2_buf_2, and outputs are
-loaded with 20 fF. Paths between the two clocks are synchronized inside the
-block and constrained to 6.4 ns, so the chip needs no constraint between them.
+The insertion delay of each clock at each corner is given in the following
+table. The mean is that of every register of the clock, midway between early
+and late, with the sign-off's sg13g2_buf_8 driving the pin. The spread is the
+largest distance of a register at a port from that mean, which the sign-off
+holds to 0.5 ns for clk_core and 1.2 ns for clk_ring. The range is that of the
+timing views' clock tree paths from an ideal edge at the pin, macros
+included.
 
-The modes are func (domain on), func_off (switched channels clamped, VDD_SW
-may be off) and shift (test_mode and scan_en at 1, both clocks at 40 ns,
-VDD_SW on). test_mode must be held at 0 in the functional modes.
+=========  ================  ==============  ================  ======================
+Clock      Corner            Mean, ns (L23)  Spread, ns (L23)  View range, ns (L23)
+=========  ================  ==============  ================  ======================
+clk_core   slow_1p08V_125C   2.606           0.312             1.581 to 2.884
+clk_core   typ_1p20V_25C     1.641           0.223             1.020 to 1.847
+clk_core   fast_1p32V_m40C   1.101           0.198             0.706 to 1.266
+clk_ring   slow_1p08V_125C   1.699           0.074             1.563 to 1.783
+clk_ring   typ_1p20V_25C     1.075           0.051             0.993 to 1.109
+clk_ring   fast_1p32V_m40C   0.734           0.048             0.668 to 0.751
+=========  ================  ==============  ================  ======================
+
+The chip balances each clock pin of the block as a sink whose insertion delay
+is the mean above. Its edge at the pin is then that mean ahead of the edge at
+the chip's registers that exchange data with the block, and the port budgets
+of section 6, which count from that mean, hold as stated. Paths between the
+two clocks are synchronized inside the block and bounded to 6.4 ns with the
+clock latency ignored, so the chip times clk_core and clk_ring as
+asynchronous and needs no other constraint between them.
 
 
-5 Payload arrival
-=================
+6 Port budgets
+==============
+
+The budgets by mode are given in the following table, as external delays
+that count from the clock's mean arrival at the block's registers (the
+reference register of the SDC views). Inputs are driven by sg13g2_buf_2 and
+outputs loaded with 20 fF. The chip's constraints must meet them.
+
+=============================  ==========  ====================================  ===============================
+Ports                          Clock       func, func_off                        shift
+=============================  ==========  ====================================  ===============================
+pl_valid, pl_fp, pl_chan,      clk_core    input at most 2.6 ns, at least 0      input at most 16 ns, at least 0
+pl_data, pl_jc
+ser_valid, ser_data, ser_freq  clk_core    output at most 3.2 ns, at least 0     output at most 16 ns,
+                                                                                 at least 0
+ring_in_*                      clk_ring    input at most 18 ns, at least 0       input at most 16 ns, at least 0
+ring_out_*                     clk_ring    output at most 18 ns, at least 0      output at most 16 ns,
+                                                                                 at least 0
+scan_in[3:0], scan_out[3:0]    clk_ring    at most 16 ns, at least 0             at most 16 ns, at least 0
+scan_in[31:4], scan_out[31:4]  clk_core    at most 2.58 ns, at least 0           at most 16 ns, at least 0
+test_mode, scan_en             clk_core    held at 0                             held at 1
+rst_core_n, rst_ring_n         none        asynchronous, at most 6.4 ns to       input at most 16 ns against
+                                           their synchronizers, no hold check    either clock, at least 0
+=============================  ==========  ====================================  ===============================
+
+test_mode and scan_en change only between modes, with the clocks stopped.
+The budgets of the interface are the Qomolangma-DSYNC Interface
+Specification's, section 2.
+
+
+7 Resets
+========
+
+rst_core_n and rst_ring_n are active low. Each is asserted asynchronously
+and released through a two-stage synchronizer in its own clock, so beats and
+ring beats in the first two cycles after a release are ignored. They can be
+asserted at any time, with or without their clocks, and released in any
+order once the clocks run.
+
+A core reset alone returns the datapath and every configuration register to
+its reset value. While rst_core_n is 0 every serializer output is 0 and
+payload beats are ignored. The ring keeps forwarding packets and answers
+accesses to this node with status 3 (not ready), and a write in flight is
+lost. After it every channel is disabled, because chan_en resets to 0, and
+the switched channels are clamped and in reset, because sw_iso and sw_rst
+reset to 1. Software configures the block again.
+
+A ring reset alone clears the ring node and both halves of its crossings.
+Packets in the node are lost, a write in flight is applied whole or not at
+all, and every ring output is 0 while rst_ring_n is 0. The registers and the
+channels keep running with the values they have.
+
+No port accepts a transfer while the logic behind it is in reset. The
+outcomes at the ports are specified in the Qomolangma-DSYNC Interface
+Specification, section 7.
+
+
+8 Scan
+======
+
+Scan is mux-D with the kit's sg13g2_sdfrbpq flops, swapped in after the
+floorplan and chained by location after placement. The 32 chains never cross
+a clock or a power domain, and no chain ends on a synchronizer's first stage.
+They are given in the following table (L23).
+
+====================  ==========  ======  ======================  ===============
+Chains                Clock       Domain  Flops a chain           Flops
+====================  ==========  ======  ======================  ===============
+0 to 3                clk_ring    PD_AON  801 or 802              3,205
+4 to 8, 15 to 31      clk_core    PD_AON  753 or 754              16,575
+10, 11, 13            clk_core    PD_SW   669 (channel 3)         2,007
+9, 12, 14             clk_core    PD_SW   669 (channel 4)         2,007
+====================  ==========  ======  ======================  ===============
+
+Chain n runs from scan_in[n] to scan_out[n]. Shift needs test_mode = 1,
+scan_en = 1, both clocks at 40 ns (25 MHz) from one waveform, and VDD_SW on.
+While test_mode is 1 the clamps are open and every internal reset follows its
+reset pin. scan_out is 0 while test_mode is 0. Clock gates pass the clock
+while scan_en is 1. A shift through every chain of the final netlist is
+simulated by ``make scan-shift``.
+
+
+9 SRAM BIST pins
+================
+
+The twenty SRAMs are RM_IHPSG13_1P_256x64_c2_bm_bist macros whose BIST port
+is not used. Their pins are tied inside the block as the following table
+shows, each through a tie cell of the kit, so the chip sees none of them.
+
+=================================================  ========  ===============================================
+Pins                                               Tied to   Reason
+=================================================  ========  ===============================================
+A_BIST_EN                                          0         Functional port selected
+A_BIST_CLK, A_BIST_MEN, A_BIST_WEN, A_BIST_REN     0         BIST port idle
+A_BIST_ADDR[7:0], A_BIST_DIN[63:0], A_BIST_BM      0         BIST port idle
+A_BM[63:0]                                         1         Every bit written on the functional port
+A_DLY                                              1         As the SRAM's datasheet asks
+=================================================  ========  ===============================================
+
+
+10 IR drop
+==========
+
+The IR reports are those of the sign-off's static analysis of L23, with each
+rail fed only at its taps of section 3. The power comes from the workload
+run on the routed netlist, all channels at 3G-SDI with maximum-toggle
+payload, 222.9 mW in mode func at the typical corner (L23). The following
+table gives each rail's power and worst drop at that power and at 1.25 times
+it, against the limit of 2% at 1.25 times the power.
+
+========  ===============  ==========================  ==========================  ============================================
+Rail      Power, mW (L23)  Drop, mV and % (L23)        At 1.25 times, mV and %     Worst point (L23)
+========  ===============  ==========================  ==========================  ============================================
+VDD       183.0            11.14, 0.93%                13.92, 1.16%                clkbuf_14_126__f_clk_core (1,269.7, 1,126.2)
+VDD_SW    40.3             1.96, 0.16%                 2.45, 0.20%                 gen_chan[3].u_chan.readout._4120_
+                                                                                   (1,267.7, 431.3)
+VSS       223.0            9.89, 0.82%                 12.37, 1.03%                clkbuf_14_145__f_clk_core (1,356.2, 1,961.5)
+========  ===============  ==========================  ==========================  ============================================
+
+A static drop is linear in the current, so the figures at 1.25 times the
+power are the reports' figures times 1.25. The block is one flat level, so
+the whole limit applies from the TopMetal2 taps down to the cells, and the
+drop in the chip's TopMetal2 network above the taps adds to it and must be
+budgeted at chip level. The reports list every feed box with its current.
+
+
+11 Payload arrival
+==================
 
 The demultiplexer must keep each channel's arrival of data bytes within 1,792
 bytes either side of its average rate, as defined in the Interface
@@ -116,42 +517,3 @@ Specification, section 3.4. The default rate windows assume the nominal
 server rate, at which each channel has 1/NUM_CHAN of the beats, one in every
 five clk_core cycles at five channels (Interface Specification, section 6.4).
 A chip that serves another rate must program the windows.
-
-
-6 Reset and power sequencing
-============================
-
-rst_core_n and rst_ring_n can be asserted at any time, with or without their
-clocks, and released in any order once the clocks run. Each release passes a
-two-stage synchronizer. A core reset returns all configuration to its
-defaults, with every channel disabled, so software configures the block again
-after it. A ring reset alone leaves the channels running.
-
-VDD must be on whenever the chip is on. VDD_SW may be off only while the
-switched channels are clamped and held in reset, which is their state after
-core reset. The power-down and power-up sequences through the ring are given
-in the Interface Specification, section 9. A card without VDD_SW needs no
-writes, and scan needs VDD_SW on.
-
-
-7 Hand-off views
-================
-
-The views in the following table are built from the block's checkout by its
-Makefile.
-
-=====================  ==============================================================
-View                   Contents
-=====================  ==============================================================
-GDS                    Layout, merged with the kit's cell and SRAM layouts
-LEF                    Abstract with pins, blockages and the TopMetal1 supply straps
-Liberty                Timing model of the block at the slow and fast corners
-Netlist                Final gate-level netlist in Verilog
-SPEF                   Extracted parasitics of the routed block
-SDC                    Constraints for func, func_off and shift
-UPF                    Domains, supplies, power states and the clamp strategy
-IR reports             Static drop of VDD and of VDD_SW at the workload's power
-=====================  ==============================================================
-
-Figures that rest on the kit's abstract or typical-only SRAM model are marked
-as estimates in the Specification and in the run records.

@@ -82,12 +82,15 @@ Open:
 
 The test command is `make test`: the sign-off command's lock, design, bench,
 coverage and mutant checks. `make route` builds the layout from synthesis,
-`make gds` adds the hand-off views (GDS, LEF, Liberty per corner, netlist,
-SPEF, SDC), and `make signoff` builds all of it from a clean checkout, runs
-the project's own checks with their twins (scan shift, clamps, floorplan, port
-clocks, four-state runs), the whole sign-off with `--record` (figures in
-runs/signoff.csv) and the IR drop at 1.25 times the power. It takes about
-100 minutes at 8 threads. CI is `.ci/run`: `make test`, then the flow through
+`make gds` merges its GDS, and `make signoff` builds all of it from a clean
+checkout, runs the project's own checks with their twins (scan shift, clamps,
+floorplan, port clocks, four-state runs), the whole sign-off with `--record`
+(figures in runs/signoff.csv) and the IR drop at 1.25 times the power. It
+takes about 100 minutes at 8 threads. `make views` then writes and checks the
+hand-off views in build/dsync/views (GDS, LEF, Liberty per mode and corner,
+netlists, SPEF and SDC, UPF, IR reports) from the finished layout and its
+sign-off run, in about 6 minutes at 2 threads; doc/integration.rst describes
+them. CI is `.ci/run`: `make test`, then the flow through
 routing, the early sign-off, the floorplan check and its twin, the proof of
 the finished netlist against the RTL, and the sign-off's routing and slack
 checks on the finished layout.
