@@ -105,7 +105,7 @@ $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds &: $(STAGE_IN
 # Each view is written from the finished layout's DEF in a session of its own.
 # The IR reports and the Liberty check rest on a sign-off run of that layout
 # in SIGNOFF_OUT. The netlist is the flow's final one, which 'make equivalence'
-# proves equal to the RTL; the views do not run that proof again.
+# proves equal to the RTL. The views do not run that proof again.
 SIGNOFF_OUT  ?= $(BUILD)/signoff_full
 VIEWS         = $(BUILD)/views
 VIEW_WORK     = $(BUILD)/views_work
@@ -120,7 +120,7 @@ VIEW_BLOCKED  = Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 T
 # fast view is characterized at -55 C.
 corner_liberty = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(PLATFORM_DIR)/lib/$(SRAM)_$(subst m40C,m55C,$(1)).lib
 
-# The kit's extraction rules are nominal; the sign-off takes 1.12 and 0.88
+# The kit's extraction rules are nominal, and the sign-off takes 1.12 and 0.88
 # times their capacitance for the slow and fast corners.
 CAP_SCALE_slow_1p08V_125C = 1.12
 CAP_SCALE_typ_1p20V_25C   = 1

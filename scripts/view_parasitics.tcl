@@ -7,7 +7,7 @@ foreach file $::env(VIEW_LEF) { read_lef $file }
 read_def $::env(VIEW_DEF)
 
 # nominal extraction
-# The kit's rules hold one nominal model; the corner views scale its capacitance.
+# The kit's rules hold one nominal model. The corner views scale its capacitance.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(VIEW_RULES)
 write_spef $::env(VIEW_SPEF)
