@@ -22,7 +22,7 @@ include tools/tools.mk
 include tools/views.mk
 
 .PHONY: all synth floorplan place cts grt route finish gds views signoff test ci-flow equivalence equivalence-synth early early-synth clean
-.PHONY: check-floorplan check-floorplan-fail scan-shift scan-shift-fail check-clamps check-clamps-fail ci-layout four-state
+.PHONY: check-floorplan check-floorplan-fail check-floorplan-final scan-shift scan-shift-fail check-clamps check-clamps-fail ci-layout four-state
 .PHONY: port-clocks port-clocks-fail ir-scaled ir-scaled-fail area pictures
 .PHONY: check-views-source check-views-source-fail check-lef check-lef-fail check-liberty check-liberty-fail
 all: route
@@ -75,7 +75,7 @@ $(RESULTS)/.cts: $(call content_stamp,cts,flow/post_cts.tcl flow/clock_drivers.t
 	rm -f $(RESULTS)/4_1_cts.odb
 	mkdir -p $(RESULTS) && touch $@
 
-$(RESULTS)/.route: $(call content_stamp,route,flow/eco.tcl flow/set_rc.tcl flow/clock_slew.tcl)
+$(RESULTS)/.route: $(call content_stamp,route,flow/eco.tcl flow/set_rc.tcl flow/clock_slew.tcl flow/port_latency.tcl)
 	rm -f $(RESULTS)/5_2_route.odb
 	mkdir -p $(RESULTS) && touch $@
 
@@ -317,6 +317,10 @@ check-floorplan: place
 	$(FLOW) 3_place.odb.def
 	scripts/check_floorplan --def $(RESULTS)/3_place.odb.def $(FLOORPLAN_ARGS)
 
+# The same targets on the finished layout, with scan, the trees and every repair in
+check-floorplan-final: finish
+	scripts/check_floorplan --def $(RESULTS)/6_final.def $(FLOORPLAN_ARGS)
+
 check-floorplan-fail: place
 	$(FLOW) 3_place.odb.def
 	mkdir -p $(DFT_DIR)
@@ -390,15 +394,18 @@ four-state:
 # The whole sign-off with the project's own checks; its figures go to
 # runs/signoff.csv. Every check runs even when one before it fails, and the
 # target fails when any of them did.
-OWN_CHECKS = scan-shift scan-shift-fail check-clamps check-clamps-fail check-floorplan check-floorplan-fail \
+OWN_CHECKS = scan-shift scan-shift-fail check-clamps check-clamps-fail check-floorplan check-floorplan-fail check-floorplan-final \
              port-clocks port-clocks-fail four-state
+
+# SIGNOFF_FLAGS=--release holds the run to the release bars.
+SIGNOFF_FLAGS ?=
 
 signoff: gds
 	failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	signoff run signoff/dsync.toml --record -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	signoff run signoff/dsync.toml --record $(SIGNOFF_FLAGS) -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	for check in ir-scaled ir-scaled-fail; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \

@@ -102,10 +102,11 @@ export POST_CTS_TCL           = $(DSYNC_ROOT)/flow/post_cts.tcl
 # The SRAMs' data and address pins need about 1 ns of hold at the slow corner.
 export HOLD_SLACK_MARGIN = 0.1
 
-# Routed wires read setup and recovery slack up to 0.3 ns below the global
-# route's estimate, and sign-off's own extraction lower still, so repair after
-# the tree and at global route aims 0.2 ns above zero.
-export SETUP_SLACK_MARGIN = 0.2
+# Repair after the tree and at global route aims 0.1 ns above zero. Routed
+# wires read setup slack up to 0.5 ns below the global route's estimate, which
+# the routed ECO takes back by sizing; with the corner capacitance now in the
+# estimates, a wider margin only added buffers (run record r08).
+export SETUP_SLACK_MARGIN = 0.1
 
 # The worst paths after routing ran through gates with slews of 1.7 to 1.9 ns
 # (Liberty allows 2.5), whose delay the estimates before routing missed by up

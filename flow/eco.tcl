@@ -1,16 +1,18 @@
 # -----------------------------------------------------------------------------
-# eco.tcl  Setup ECO on the routed database
+# eco.tcl  Timing ECO on the routed database
 # -----------------------------------------------------------------------------
 
 # The routed wires are extracted and read at each corner with sign-off's
 # capacitance scaling. Nets are repaired for slew and capacitance with 20% in
-# hand, and paths within 0.45 ns of zero by sizing and swapping cells. The nets of every new, changed or moved cell
-# lose their wires and are routed again; the rest stays as routed.
+# hand, paths within 0.45 ns of zero by sizing and swapping cells, and hold
+# by buffers. The nets of every new, changed or moved cell lose their wires
+# and are routed again; the rest stays as routed.
 source [file join [file dirname [info script]] set_rc.tcl]
 
 set block       [ord::get_db_block]
 set eco_margin  0.45
 set load_margin 20
+set hold_margin 0.08
 
 set spef [file join $::env(RESULTS_DIR) eco.spef]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -26,10 +28,41 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+source [file join [file dirname [info script]] clock_slew.tcl]
+clock_slew_repair
+
+# Sign-off reads the port registers' spread with its 5% derates, 0.2 ns wider
+# than the routed extraction alone on the ingress registers of layout L33, so
+# the late ones are taken in from 0.12 ns after the mean.
+source [file join [file dirname [info script]] port_latency.tcl]
+port_latency_repair 0.12
 repair_design -cap_margin $load_margin -slew_margin $load_margin
 repair_timing -setup -setup_margin $eco_margin -sequence {size swap} -skip_buffering -skip_gate_cloning
+
+# Hold is repaired to 0.08 ns by this timer. Sign-off read hold at the fast
+# corner 0.02 ns below it on layout L31 and 0.05 ns below on L34, on paths
+# where the tree spent skew between neighbouring leaves. A margin of 0.13 ns
+# (L36) added buffers worth 0.3% of the L and still ended at 0.08 ns.
+repair_timing -hold -hold_margin $hold_margin
 source [file join [file dirname [info script]] sw_buffers.tcl]
+
+# Cells that kept their master and place are locked while new and resized
+# cells are legalized. On layout L34, legalizing the hold buffers had moved
+# about 2,000 neighbours, among them clock leaf buffers whose nets were then
+# routed longer, and four clock pins went over the slew limit.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # Changed cells and their nets
 set changed 0
@@ -64,5 +97,12 @@ if {$changed > 0} {
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 dsync_read_corner_spef $spef
+
+# Clock-pin slew at the slow corner, about 1.65 times sign-off's typical figure
+set clock_slew 0.0
+foreach pin [get_pins -hierarchical */CLK] {
+  set clock_slew [expr {max($clock_slew, [get_property $pin slew_max])}]
+}
+utl::info FLW 813 [format "ECO: worst clock-pin slew %.0f ps at the slow corner" [expr {$clock_slew * 1e3}]]
 utl::info FLW 812 [format "ECO: worst setup slack %.3f ns before, %.3f ns after; worst hold slack %.3f ns before, %.3f ns after" \
   $before_setup [expr {[sta::worst_slack_cmd max] * 1e9}] $before_hold [expr {[sta::worst_slack_cmd min] * 1e9}]]

@@ -11,8 +11,13 @@ set ::clock_tree_built 1
 source $::env(DSYNC_FLOW_SDC)
 estimate_parasitics -placement
 
+# Slow clock edges
+source [file join [file dirname [info script]] clock_slew.tcl]
+clock_slew_repair {estimate_parasitics -placement}
+
 # Late port registers, then the port budgets again from the new mean
 source [file join [file dirname [info script]] port_latency.tcl]
+port_latency_repair 0.25 {estimate_parasitics -placement}
 source $::env(DSYNC_FLOW_SDC)
 estimate_parasitics -placement
 
