@@ -656,7 +656,9 @@ workload       Every channel at 3G-SDI with maximum-toggle payload and one beat 
                power. The first figure counts, over a window after every channel has started, the
                beats offered whose bytes all came out of their serializer ports intact and in order,
                divided by the window's cycles. Traffic continues until those bytes are out. The
-               second is the slowest channel's rate over the same window.
+               second is the slowest channel's rate over the same window. FIGURE window_start_ns
+               and FIGURE window_end_ns give the times of the rising edges that open the window's
+               first cycle and close its last, so that power can be taken over the window alone.
 mix            Channels at different rates and in an uneven interleave that keeps to the arrival
                bound, with bursts that repeat with the frame. Checks data, lock and a steady FW.
                Run with two seeds.
