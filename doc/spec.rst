@@ -666,7 +666,8 @@ periods        Channels 0 to 2 at 3G-SDI with frame periods alternating by 2, 3 
                mean, Cm unchanged. Checks the loop error against the expected count at every EAV
                up to the twentieth frame pulse.
 jc_errors      Corrupted CRC-8 and CRC-5, II and DI steps, out-of-range Cm. Checks Cm, counters and
-               flags against the model.
+               flags against the model. A third channel carries Cm = P, so that every lane of every
+               beat is a data byte.
 rates          All four rate codes, the preset and a change of window. Checks rate code, FW_nom
                and the time to the first decision.
 reset_core     Core reset alone in mid-traffic and during a write in flight. Checks outputs at 0,
@@ -676,7 +677,10 @@ reset_ring     Ring reset alone in mid-traffic and during a write in flight. Che
                access in the first cycle after it ends.
 domain         Power-down and power-up of PD_SW through the ring while the channels on VDD carry video.
 overflow       Arrival outside the bound, driving overflow and underflow. Checks flags, restart
-               count and a clean restart.
+               count and a clean restart. Then the top channel fills from a frame sent in 952
+               consecutive cycles, its loop drives FW to about 0.91 x 2^32, and its beats come in
+               a pattern that brings a pair due with the gearbox short into the cycle after an
+               overflow. Checks that the stop sets one flag and counts one restart.
 ring_access    Reads after writes, back-to-back writes, unknown addresses, read-only registers,
                write-1-to-clear against a flag event, status of a clamped channel.
 chan_enable    A channel disabled and enabled mid-stream. Checks valid low within the limit, a clean
@@ -688,11 +692,51 @@ that the error flags of the live channels stay clear after a normal start.
 From the second frame pulse on, the loop error found from FW at each EAV is
 held against the expected count less the bytes read and TARGET, as computed
 from the frame pulses, bytes and pairs at the ports, within 48 bytes for the
-words fetched ahead. At
-every start it checks the latency from the beat that brings the fill to
-TARGET to the first pair, exactly 19 cycles in the workload run and 19 to 23
-cycles in an uneven mix. The latency of each beat to the write port cannot be
+words fetched ahead and 5 bytes more for each pair beyond two that can fall
+due between the EAV and the sample. At every start it checks the latency from
+the beat that brings the fill to TARGET to the first pair, exactly 19 cycles
+in the workload run and 19 to 23 cycles in an uneven mix. The latency of each beat to the write port cannot be
 seen at the ports and stands as a listed miss of the testbench.
+
+The sign-off's mutant check draws single changes of the RTL that the bench
+must show. Four of the changes drawn cannot be shown at the ports or in a
+register read by any stimulus within this specification. They are listed in
+the following table with the reason and the stimulus that was tried.
+
+==========================  =================================================  ==============================
+Change                      Reason no stimulus shows it                        Stimulus tried
+==========================  =================================================  ==============================
+The lane table quotient     After a core reset every table bank reads          The reset_core run, a core
+(dsync_sigma, bank_quot)    Cm = 0. A bank is written whole, all 16 entries    reset in mid-traffic with
+keeps its value through a   within about 100 cycles of its channel's frame     beats and ring accesses in
+core reset                  pulse and before the next one, which is 952        the first cycles after it and
+                            beats away. A stale entry is read only by beats    every channel started again
+                            with Cm = 0, which are discarded. Only a frame
+                            shorter than the table build would show it.
+Compaction slot 15 reads    Slot 15 lies at or beyond the beat's byte count    The jc_errors run with a
+a non-zero constant when    whenever the beat has fewer than 16 data bytes,    channel at Cm = P, and every
+it carries no data byte     and the packer never writes or keeps a byte        other run at Cm below P
+(dsync_compact)             beyond the count. With 16 data bytes the slot
+                            carries lane 15 unchanged.
+The packer raises its       A stop clears writing at the same edge, and the    The overflow run, in which
+frame pulse in the cycle    loop ignores frame pulses while writing is 0. A    frames with Cm = 0 stop the
+after a stop (dsync_pack)   loop sample that starts while running is still     switched channels at a frame
+                            1 is abandoned when running falls two cycles       pulse, the rates run, in
+                            later, so FW never takes it.                       which the top channel
+                                                                               underflows and loses its
+                                                                               rate, and chan_enable
+The SRAM output capture     The registers load the SRAM output in every        Every run, and a core reset
+registers keep their        cycle and are read only in the cycle in which a    in mid-traffic in reset_core
+value through a core        fetched word arrives, which its own read has
+reset (dsync_linebuf)       loaded.
+==========================  =================================================  ==============================
+
+The sign-off sets the last change aside when its analysis of RAM reads
+finishes, and counts it as a survivor when it does not. An underflow in the
+cycle after an underflow would set its flag again, which shows only against a
+write-1-to-clear applied in that one clk_core cycle. The ring places a write
+only within 3 clk_ring cycles, so no stimulus shows it, and this stands as a
+listed miss of the testbench.
 
 The project's own scripts cover the rest, as the following table shows. The
 last column says whether the script exists.
