@@ -18,7 +18,10 @@ The block is **not signed off**: the whole sign-off of layout L23 passes every
 check but one, the mutant score. The figures below come from that run, made by
 `make signoff` from a clean checkout (layout built from commit 5a69faa, sign-off
 configuration at commit f678d81; runs/r06_closure.rst, runs/signoff_summary.txt
-and runs/signoff.csv), unless the source column names another run.
+and runs/signoff.csv), unless the source column names another run. The bench
+has since been extended, and the sign-off's bench, coverage and mutant checks
+pass on it (bench at commit 2c38c06); the whole sign-off has not been run
+again.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -44,8 +47,8 @@ and runs/signoff.csv), unless the source column names another run.
 | No control output unknown after reset | none | pass | tools/sim_reset_x.sh, L23 run |
 | Every PD_SW output clamped on VDD | all | pass | scripts/check_clamps, L23 |
 | Scan shift through every chain | all | 32 chains, 23,794 flops, pass | scripts/scan_shift_sim, L23 |
-| Coverage, lines and branches | 90% | 98.7% and 94.8% | sign-off coverage, L23 |
-| Mutants | 26 of 30 and 14 of 20 | 25 of 30 (open) and 18 of 20; 26 of 30 in runs where the sign-off sets aside the unobservable DOUT-capture mutant | sign-off mutants, L23 and L19 |
+| Coverage, lines and branches | 90% | 98.7% and 95.0% | sign-off coverage, bench at commit 2c38c06 |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20, with the unobservable DOUT-capture mutant set aside; counted as a survivor it leaves 26 of 30 | sign-off mutants, bench at commit 2c38c06 |
 
 Each own script has a twin that runs it on a corrupted copy (a cut chain, a
 bypassed clamp, a cell in the notch, a resistive clock wire, a raised drop) and
@@ -65,13 +68,12 @@ scripts and the routed ECO stage are described in runs/r06_closure.rst.
 
 Open:
 
-- Mutants: 25 of 30 in the whole sign-off of L23 against 26. The survivor that
-  made the difference removes the reset of channel 1's SRAM output capture
-  registers, which no port can show; the sign-off sets it aside only when its
-  analysis finishes, which it did in the sign-off of L19 and in one earlier
-  mutant run, but not in the last two. The other four survivors change nothing
-  at the ports or cannot be reached by a stimulus within the specification.
-  The check stands in signoff/pending with this figure.
+- The whole sign-off on the extended bench. Its mutant check was 25 of 30 in
+  the sign-off of L23; the overflow run now brings an underflow into the cycle
+  after an overflow, which catches one more, so the check holds 26 of 30 even
+  when the DOUT-capture mutant is counted as a survivor. The remaining
+  survivors change nothing that a stimulus within the specification can show
+  (Qomolangma-DSYNC Specification, section 11).
 - The floorplan check's utilization over the finished L, 72.3% against the
   project's 72% (signoff/pending).
 - The bench's weak points, each a tb: row of signoff/pending.
