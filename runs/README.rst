@@ -43,5 +43,6 @@ L19  r06     grid, clock drivers, ECO    route  -0.121 / -0.12   met       9    
 L20  r06     L19 with a router setting   route  as L19           --        9                 0      --
 L21  r06     sign-off aim of the router  place  --               --        --                --     --
 L22  r06     port latency, ECO margins   route  met              --        --                0      --
-L23  r06     stronger port-clock drivers route  +0.007 / 0       +0.057    --                0      72.3% of L
+L23  r06     port-clock drivers raised   route  +0.007 / 0       +0.057    --                0      72.3% of L
+B1   r07     bench for the mutant check  bench  --               --        --                --     --
 ===  ======  ==========================  =====  ===============  ========  ================  =====  =========

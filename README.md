@@ -20,8 +20,8 @@ check but one, the mutant score. The figures below come from that run, made by
 configuration at commit f678d81; runs/r06_closure.rst, runs/signoff_summary.txt
 and runs/signoff.csv), unless the source column names another run. The bench
 has since been extended, and the sign-off's bench, coverage and mutant checks
-pass on it (bench at commit 2c38c06); the whole sign-off has not been run
-again.
+pass on it (bench at commit 2c38c06, runs/r07_mutants.rst); the whole
+sign-off has not been run again.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
