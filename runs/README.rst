@@ -44,8 +44,9 @@ L19  r06     grid, clock drivers, ECO    route  -0.121 / -0.12   met       9    
 L20  r06     L19 with a router setting   route  as L19           --        9                 0      --
 L21  r06     sign-off aim of the router  place  --               --        --                --     --
 L22  r06     port latency, ECO margins   route  met              --        --                0      --
-L23  r06     stronger port-clock drivers route  +0.007 / 0       +0.057    --                0      72.3% of L
+L23  r06     port-clock drivers raised   route  +0.007 / 0       +0.057    --                0      72.3% of L
 L24  r07     L23 at 4 threads            grt    +0.280 / 0       +0.094    8                 --     --
 L25  r07     designed clk_core trunk     grt    -0.755 / -129.8  -0.016    14                --     --
 L26  r07     trunk, taps evened out      cts    -1.607 / -51.8   +0.100    --                --     --
+B1   r09     bench for the mutant check  bench  --               --        --                --     --
 ===  ======  ==========================  =====  ===============  ========  ================  =====  =========
