@@ -267,15 +267,17 @@ check-liberty-fail: $(TIMING_VIEWS)
 # Pictures
 # -----------------------------------------------------------------------------
 
-# The specification's pictures of the finished layout: placed cells by unit and
-# by supply from its DEF, and the track usage per gcell that the router stored
-# at the end of global routing.
+# The pictures of the finished layout: the README's small one of the merged
+# GDS, and the specification's placed cells by unit and by supply from its
+# DEF, and the track usage per gcell that the router stored at the end of
+# global routing.
 PYTHON       ?= $(or $(PYTHON_EXE),python3)
 PICTURE_DIR   = $(BUILD)/pictures
 PICTURE_LEFS  = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 
-pictures: finish
+pictures: $(FINAL).gds
 	mkdir -p $(PICTURE_DIR)
+	QT_QPA_PLATFORM=offscreen $(PYTHON) scripts/layout_picture.py $(FINAL).gds doc/images/dsync_layout.png
 	$(PYTHON) scripts/layout_cells.py --def $(RESULTS)/6_final.def $(addprefix --lef ,$(PICTURE_LEFS)) \
 	  --out doc/images/dsync_cells.png
 	DB=$(RESULTS)/5_1_grt.odb GCELLS=$(PICTURE_DIR)/gcells.csv MACROS=$(PICTURE_DIR)/macros.csv \
