@@ -8,7 +8,8 @@
 # in layout L23), which serve no timing. Each SRAM's constant pins are given
 # here one tie cell for every eight neighbouring pins of one value, within the
 # library's fanout limit of 8. The new ties and their nets are kept from
-# repair, which would otherwise give each pin its own tie cell again.
+# repair, which would otherwise give each pin its own tie cell again, and each
+# tie joins its SRAM's power domain.
 set block      [ord::get_db_block]
 set tie_fanout 8
 set tie_output {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
@@ -46,6 +47,7 @@ dict for {key pins} $groups {
   set out_name [dict get $tie_output $tie_master]
   set value    [dict get $tie_value $tie_master]
   set pins     [lsort -integer -index 0 $pins]
+  set group    [[$block findInst $sram] getGroup]
   for {set first 0} {$first < [llength $pins]} {incr first $tie_fanout} {
     set name "[string map {/ .} $sram].tie_${value}_[expr {$first / $tie_fanout}]"
     set tie  [odb::dbInst_create $block $master $name]
@@ -58,6 +60,10 @@ dict for {key pins} $groups {
     }
     $tie setDoNotTouch 1
     $net setDoNotTouch 1
+    if {$group ne "NULL"} {
+      [$group getRegion] addInst $tie
+      $group addInst $tie
+    }
     incr added
   }
 }
