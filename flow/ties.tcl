@@ -7,9 +7,10 @@
 # and placement repair then gave nearly every pin a tie cell of its own (3,980
 # in layout L23), which serve no timing. Each SRAM's constant pins are given
 # here one tie cell for every eight neighbouring pins of one value, within the
-# library's fanout limit of 8. The new ties and their nets are kept from
-# repair, which would otherwise give each pin its own tie cell again, and each
-# tie joins its SRAM's power domain.
+# library's fanout limit of 8. The new ties' nets are kept from repair, which
+# would otherwise give each pin its own tie cell again, and each tie joins its
+# SRAM's power domain. The ties themselves stay free, so that the grid script
+# can move the switched ones to VDD_SW.
 set block      [ord::get_db_block]
 set tie_fanout 8
 set tie_output {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
@@ -58,7 +59,6 @@ dict for {key pins} $groups {
       $iterm disconnect
       $iterm connect $net
     }
-    $tie setDoNotTouch 1
     $net setDoNotTouch 1
     if {$group ne "NULL"} {
       [$group getRegion] addInst $tie
