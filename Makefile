@@ -21,7 +21,7 @@ content_stamp = $(shell mkdir -p $(STAMPS) \
 include tools/tools.mk
 include tools/views.mk
 
-.PHONY: all synth floorplan place cts grt route finish gds views signoff test ci-flow equivalence equivalence-synth early early-synth clean
+.PHONY: all synth floorplan place cts grt route finish gds views signoff release test ci-flow equivalence equivalence-synth early early-synth clean
 .PHONY: check-floorplan check-floorplan-fail check-floorplan-final scan-shift scan-shift-fail check-clamps check-clamps-fail ci-layout four-state
 .PHONY: port-clocks port-clocks-fail ir-scaled ir-scaled-fail area pictures
 .PHONY: check-views-source check-views-source-fail check-lef check-lef-fail check-liberty check-liberty-fail
@@ -399,15 +399,20 @@ four-state:
 OWN_CHECKS = scan-shift scan-shift-fail check-clamps check-clamps-fail check-floorplan check-floorplan-fail check-floorplan-final \
              port-clocks port-clocks-fail four-state
 
-# SIGNOFF_FLAGS=--release holds the run to the release bars.
-SIGNOFF_FLAGS ?=
+# 'make release' is the same with the release bars. A release run compares its
+# figures with runs/signoff.csv and cannot record them, so it follows a
+# recorded run of the same layout whose figures are committed.
+SIGNOFF_FLAGS = --record
+
+release: SIGNOFF_FLAGS = --release
+release: signoff
 
 signoff: gds
 	failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	signoff run signoff/dsync.toml --record $(SIGNOFF_FLAGS) -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	signoff run signoff/dsync.toml $(SIGNOFF_FLAGS) -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	for check in ir-scaled ir-scaled-fail; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
