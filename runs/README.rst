@@ -11,10 +11,11 @@ Each run that decided something has a record in this folder. The table below
 gives the stage it reached and its figures. Timing is at the slow corner for
 setup and at the fast corner for hold. Layout figures up to L16 are the flow's
 own, with the router's estimate or extraction, and not sign-off figures; those
-of L17 to L19, L22 and L23 are the sign-off command's. L24 to L26 are the
+of L17 to L19, L22, L23, L27, L31, L34 and L38 are the sign-off command's. L24 to L26 are the
 flow's timer on the stage databases (run record r07).
-runs/signoff.csv holds the figures of the last whole sign-off run (L23), and
-runs/signoff_summary.txt its summary with the project's own checks.
+runs/signoff.csv holds the figures of the last recorded whole sign-off run
+(L38), and runs/signoff_summary.txt its summary with the project's own checks.
+The release run on L38 is in run record r10.
 
 ===  ======  ==========================  =====  ===============  ========  ================  =====  =========
 Run  Record  Change                      Stage  WNS / TNS, ns    Hold, ns  Overflow          DRC    Area
@@ -48,5 +49,15 @@ L23  r06     port-clock drivers raised   route  +0.007 / 0       +0.057    --   
 L24  r07     L23 at 4 threads            grt    +0.280 / 0       +0.094    8                 --     --
 L25  r07     designed clk_core trunk     grt    -0.755 / -129.8  -0.016    14                --     --
 L26  r07     trunk, taps evened out      cts    -1.607 / -51.8   +0.100    --                --     --
+L27  r08     corner capacitance in flow  route  +0.213 / 0       +0.064    --                0      71.9% of L
+L28  r08     SRAM constant pins shared   route  --               --        --                --     72.2% of L
+L29  r08     slew margin 25%             grt    --               --        --                --     --
+L30  r08     L29, tree skew bounded      cts    --               --        --                --     --
+L31  r08     clock edges, margin 0.1     route  +0.285 / 0       +0.020    --                --     71.5% of L
+L34  r08     ECO hold and port latency   route  +0.368 / 0       +0.037    --                --     71.7% of L
+L35  r08     ECO hold to 0.13 ns         route  --               --        --                --     --
+L36  r08     L35, ECO locks other cells  route  --               --        --                --     72.1% of L
+L37  r08     release build, first        route  --               --        --                --     71.7% of L
+L38  r08     release build, sign-off     route  +0.162 / 0       +0.094    --                0      71.5% of L
 B1   r09     bench for the mutant check  bench  --               --        --                --     --
 ===  ======  ==========================  =====  ===============  ========  ================  =====  =========
