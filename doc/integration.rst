@@ -11,10 +11,9 @@ time and sequence it. Ports and registers are specified in the
 Qomolangma-DSYNC Interface Specification, and the floorplan and its sizes in
 the Qomolangma-DSYNC Specification.
 
-Figures marked L23 come from the whole sign-off of layout L23 (run record
-r06) or from the views built from that layout. They are the ones to refresh
-from the release run, whose sign-off output folder the views are then built
-from.
+Figures marked L38 come from the recorded whole sign-off of layout L38, the
+layout of release 1.0 (run records r08 and r10), or from the views that
+``make views`` built from that layout and that run.
 
 
 1 Hand-off views
@@ -61,7 +60,7 @@ fast_1p32V_m40C   1.32 V       -40 C       fast_1p32V_m55C             0.88 time
 
 The kit's extraction rules hold one nominal model, so the three SPEF files
 are one extraction whose capacitance unit is scaled, as in the sign-off. On
-L23 each equals the sign-off's parasitics of its corner line by line, apart
+L38 each equals the sign-off's parasitics of its corner line by line, apart
 from the date.
 
 1.2 Constraints
@@ -70,11 +69,12 @@ from the date.
 Each SDC view is the project's constraints of one mode, written out on the
 finished layout with all three corners loaded. The port budgets count from
 the mean clock arrival at the registers. The written files express that as a
-reference register, the one nearest the mean at every corner
-(gen_chan[2].u_chan.trs.descrambled[21] for clk_core and
-u_ring.copy_bank[2982] for clk_ring on L23). In the sign-off's timing of L23
-that register's arrival lies within 1 ps of the mean at every corner for
-clk_core, and within 6 ps for clk_ring. The port drivers (sg13g2_buf_8 on the
+reference register, the one that the project's constraints find nearest the
+mean at every corner once the tree is built (u_sigma.bank_quot[514] for
+clk_core and u_ring.copy_bank[1575] for clk_ring on L38). Its distance from
+the sign-off's mean was not computed on L38; the Liberty check of section
+1.4, which times the views under these files against the sign-off, holds
+every port's figures within its tolerance. The port drivers (sg13g2_buf_8 on the
 clocks, sg13g2_buf_2 on the other inputs) are named by cell, so that a
 session of any corner reads the file.
 
@@ -110,10 +110,10 @@ check of section 1.4 allows 0.075 ns for this and the tables' interpolation.
 
 Each view is checked as the following table gives, by ``make views`` unless
 stated otherwise. Each check of the project's own has a twin that runs it on a
-corrupted input, and every twin failed as it should on L23.
+corrupted input, and every twin failed as it should on L38.
 
 ============  ==================================================================  ==========================================
-View          Check and what it compares                                           Result on L23
+View          Check and what it compares                                           Result on L38
 ============  ==================================================================  ==========================================
 GDS, SPEF     scripts/check_views_source: the DEF and GDS have the SHA-256 that    pass; twin (report of another DEF) fails
               the sign-off run recorded for its inputs, and each SPEF equals
@@ -129,35 +129,38 @@ Liberty       scripts/check_liberty against the sign-off's port timing at each  
               reference arrivals; every output's setup and hold slack within       8 findings
               0.075 ns of the sign-off's, no input's above it by more, and the
               worst input of each clock within 0.075 ns
-Netlist       make equivalence proves dsync.v equal to the RTL; CI runs it on      proved on L23 (README); not run by
+Netlist       make equivalence proves dsync.v equal to the RTL; CI runs it on      proved on L38 (README); not run by
               every landing. dsync_pg.v must hold the same cells as dsync.v        make views. Same cell count: pass
 SDC           the build stops on a file that sources another file or names a       pass; the timing views and the Liberty
               path under /opt                                                      check read them alone
 UPF           none beyond the sign-off's LVS on both rails and the clamp check     --
-IR reports    the feed currents of each rail add up to its power over the          pass (VDD -0.26%, VDD_SW +0.13%,
-              supply within 2%                                                     VSS -0.06%)
+IR reports    the feed currents of each rail add up to its power over the          pass (VDD -0.12%, VDD_SW +0.12%,
+              supply within 2%                                                     VSS +0.11%)
 ============  ==================================================================  ==========================================
 
-The Liberty check's figures on L23 are given in the following table, as the
-view's slack less the sign-off's. The 16 figures that fall outside the
-tolerance at each corner are setup figures of ring inputs, lower in the view.
-The sign-off keeps the worst path of each register, and the worst paths of
-those inputs end at registers that another ring input reaches later, so the
-sign-off lists a better path for them. The worst ring input agrees within
-0.005 ns.
+The Liberty check's figures on L38 are given in the following table, as the
+view's slack less the sign-off's. The figures that fall outside the
+tolerance, 16 in func and func_off and 17 in shift at each corner, are input
+setup figures lower in the view than in the sign-off; the check lets an
+input read lower, never higher, and every hold figure lies within the
+tolerance. On L23 the 16 were setup figures of ring inputs: the sign-off
+keeps the worst path of each register, and the worst paths of those inputs
+end at registers that another ring input reaches later, so the sign-off
+lists a better path for them, and the worst ring input agreed within
+0.005 ns. Which inputs they are on L38 was not listed.
 
 =========  ================  =======  ===============  =====================  =====================
-Mode       Corner            Figures  Within 0.075 ns  Setup, ns (L23)        Hold, ns (L23)
+Mode       Corner            Figures  Within 0.075 ns  Setup, ns (L38)        Hold, ns (L38)
 =========  ================  =======  ===============  =====================  =====================
-func       slow_1p08V_125C   1,210    1,194            -13.300 to +0.043      -0.048 to +0.044
-func_off   slow_1p08V_125C   918      902              -13.300 to +0.043      -0.048 to +0.044
-shift      slow_1p08V_125C   1,274    1,258            -13.300 to +0.043      -0.048 to +0.056
-func       typ_1p20V_25C     1,210    1,194            -7.586 to +0.029       -0.032 to +0.030
-func_off   typ_1p20V_25C     918      902              -7.586 to +0.029       -0.032 to +0.030
-shift      typ_1p20V_25C     1,275    1,258            -7.586 to +0.029       -0.032 to +0.034
-func       fast_1p32V_m40C   1,210    1,194            -4.599 to +0.019       -0.021 to +0.022
-func_off   fast_1p32V_m40C   918      902              -4.599 to +0.019       -0.021 to +0.022
-shift      fast_1p32V_m40C   1,275    1,258            -4.599 to +0.019       -0.021 to +0.022
+func       slow_1p08V_125C   1,210    1,194            -9.623 to +0.026       -0.029 to +0.025
+func_off   slow_1p08V_125C   918      902              -9.623 to +0.026       -0.029 to +0.025
+shift      slow_1p08V_125C   1,275    1,258            -9.623 to +0.026       -0.029 to +0.036
+func       typ_1p20V_25C     1,210    1,194            -5.589 to +0.019       -0.021 to +0.019
+func_off   typ_1p20V_25C     918      902              -5.589 to +0.019       -0.021 to +0.019
+shift      typ_1p20V_25C     1,275    1,258            -5.589 to +0.019       -0.021 to +0.024
+func       fast_1p32V_m40C   1,210    1,194            -4.447 to +0.013       -0.014 to +0.012
+func_off   fast_1p32V_m40C   918      902              -4.447 to +0.013       -0.014 to +0.012
+shift      fast_1p32V_m40C   1,275    1,258            -4.447 to +0.013       -0.014 to +0.014
 =========  ================  =======  ===============  =====================  =====================
 
 1.5 What was not run
@@ -185,7 +188,7 @@ The abstract gives it as the OVERLAP layer, and the notch holds no
 obstruction, pin or wire of the block. Coordinates are in um from the
 south-west corner of the L.
 
-The pins lie on the edges in the following table (L23). The payload pins lie
+The pins lie on the edges in the following table (L38). The payload pins lie
 on both inner edges of the notch within 300 um of its inner corner, where
 clk_core and rst_core_n also enter. The serializer pins run along the south
 edge channel by channel, from channel 0 in the west to the last channel in
@@ -239,30 +242,30 @@ and a side of 2,842.56 um. Each VSS tap stands 11.24 um west of its supply
 tap at the same height, and every x lies on a TopMetal1 strap of its net. The
 positions are those of the floorplan as built (Qomolangma-DSYNC
 Specification, sections 8.2 and 9). The currents are those that the static
-analysis of L23 gives at the workload's power, one TopMetal1 feed box of
+analysis of L38 gives at the peak workload's power, one TopMetal1 feed box of
 6 um by 6 um at each tap. At 1.25 times the power they are 1.25 times these.
 
 =====  ======  ========  ========  ========  =============  =============  =================================================
 Tap    Net     x, um     y, um     VSS x     Supply, mA     VSS, mA        Area served
-                                             (L23)          (L23)
+                                             (L38)          (L38)
 =====  ======  ========  ========  ========  =============  =============  =================================================
-1      VDD     423.48    2,400.0   412.24    23.0           22.4           Tiles 0 and 1
-2      VDD     2,042.04  30.0      2,030.80  2.3            6.0            Always-on strip south of R_SW (clamps, output
+1      VDD     423.48    2,400.0   412.24    24.6           24.2           Tiles 0 and 1
+2      VDD     2,042.04  30.0      2,030.80  2.3            6.2            Always-on strip south of R_SW (clamps, output
                                                                            stage)
-3      VDD     423.48    430.0     412.24    23.4           21.8           Tiles 1 and 2
-4      VDD     1,120.36  1,500.0   1,109.12  46.3           35.6           Demapper at the notch's inner corner
-5      VDD     1,030.44  550.0     1,019.20  35.7           27.4           Shared area between tile 2 and R_SW
-6      VDD     2,109.48  1,270.0   2,098.24  21.4           10.5           Shared area in the south arm above R_SW
-7      VDD_SW  1,457.56  550.0     1,446.32  8.8            25.3           Channel 3, west pair of SRAMs
-8      VDD_SW  1,862.20  550.0     1,850.96  8.5            13.0           Channel 3, east pair of SRAMs
-9      VDD_SW  2,244.36  550.0     2,233.12  7.6            11.4           Channel 4, west pair of SRAMs
-10     VDD_SW  2,649.00  550.0     2,637.76  8.8            12.4           Channel 4, east pair of SRAMs
+3      VDD     423.48    430.0     412.24    25.3           23.9           Tiles 1 and 2
+4      VDD     1,120.36  1,500.0   1,109.12  45.1           34.9           Demapper at the notch's inner corner
+5      VDD     1,030.44  550.0     1,019.20  35.7           27.7           Shared area between tile 2 and R_SW
+6      VDD     2,109.48  1,270.0   2,098.24  21.0           10.7           Shared area in the south arm above R_SW
+7      VDD_SW  1,457.56  550.0     1,446.32  10.0           25.6           Channel 3, west pair of SRAMs
+8      VDD_SW  1,862.20  550.0     1,850.96  9.4            13.2           Channel 3, east pair of SRAMs
+9      VDD_SW  2,244.36  550.0     2,233.12  8.4            12.0           Channel 4, west pair of SRAMs
+10     VDD_SW  2,649.00  550.0     2,637.76  9.3            12.8           Channel 4, east pair of SRAMs
 =====  ======  ========  ========  ========  =============  =============  =================================================
 
-The VDD taps carry 152.1 mA and the VDD_SW taps 33.6 mA, and the VSS taps
-185.7 mA (L23). The VSS tap beside a VDD_SW tap also returns current of the
+The VDD taps carry 154.0 mA and the VDD_SW taps 37.0 mA, and the VSS taps
+191.0 mA (L38). The VSS tap beside a VDD_SW tap also returns current of the
 always-on logic around it. The busiest tap, tap 4 at the demapper, is to be
-sized for 57.9 mA at 1.25 times the power.
+sized for 56.3 mA at 1.25 times the power (L38).
 
 
 4 Power intent and sequencing
@@ -359,18 +362,18 @@ table. The mean is that of every register of the clock, midway between early
 and late, with the sign-off's sg13g2_buf_8 driving the pin. The spread is the
 largest distance of a register at a port from that mean, which the sign-off
 holds to 0.5 ns for clk_core and 1.2 ns for clk_ring. The range is that of the
-timing views' clock tree paths from an ideal edge at the pin, macros
-included.
+timing views' clock tree paths from an ideal rising edge at the pin, at the
+smallest input slew of the view's table, macros included.
 
 =========  ================  ==============  ================  ======================
-Clock      Corner            Mean, ns (L23)  Spread, ns (L23)  View range, ns (L23)
+Clock      Corner            Mean, ns (L38)  Spread, ns (L38)  View range, ns (L38)
 =========  ================  ==============  ================  ======================
-clk_core   slow_1p08V_125C   2.606           0.312             1.581 to 2.884
-clk_core   typ_1p20V_25C     1.641           0.223             1.020 to 1.847
-clk_core   fast_1p32V_m40C   1.101           0.198             0.706 to 1.266
-clk_ring   slow_1p08V_125C   1.699           0.074             1.563 to 1.783
-clk_ring   typ_1p20V_25C     1.075           0.051             0.993 to 1.109
-clk_ring   fast_1p32V_m40C   0.734           0.048             0.668 to 0.751
+clk_core   slow_1p08V_125C   2.654           0.474             1.678 to 3.092
+clk_core   typ_1p20V_25C     1.707           0.367             1.102 to 2.047
+clk_core   fast_1p32V_m40C   1.174           0.297             0.769 to 1.444
+clk_ring   slow_1p08V_125C   1.621           0.083             1.465 to 1.632
+clk_ring   typ_1p20V_25C     1.047           0.046             0.962 to 1.054
+clk_ring   fast_1p32V_m40C   0.729           0.026             0.678 to 0.738
 =========  ================  ==============  ================  ======================
 
 The chip balances each clock pin of the block as a sink whose insertion delay
@@ -445,15 +448,15 @@ Specification, section 7.
 Scan is mux-D with the kit's sg13g2_sdfrbpq flops, swapped in after the
 floorplan and chained by location after placement. The 32 chains never cross
 a clock or a power domain, and no chain ends on a synchronizer's first stage.
-They are given in the following table (L23).
+They are given in the following table (L38).
 
 ====================  ==========  ======  ======================  ===============
 Chains                Clock       Domain  Flops a chain           Flops
 ====================  ==========  ======  ======================  ===============
 0 to 3                clk_ring    PD_AON  801 or 802              3,205
-4 to 8, 15 to 31      clk_core    PD_AON  753 or 754              16,575
-10, 11, 13            clk_core    PD_SW   669 (channel 3)         2,007
-9, 12, 14             clk_core    PD_SW   669 (channel 4)         2,007
+4-8, 14-16, 18-31     clk_core    PD_AON  753 or 754              16,575
+9, 11, 12             clk_core    PD_SW   669 (channel 3)         2,007
+10, 13, 17            clk_core    PD_SW   669 (channel 4)         2,007
 ====================  ==========  ======  ======================  ===============
 
 Chain n runs from scan_in[n] to scan_out[n]. Shift needs test_mode = 1,
@@ -485,20 +488,22 @@ A_DLY                                              1         As the SRAM's datas
 10 IR drop
 ==========
 
-The IR reports are those of the sign-off's static analysis of L23, with each
+The IR reports are those of the sign-off's static analysis of L38, with each
 rail fed only at its taps of section 3. The power comes from the workload
 run on the routed netlist, all channels at 3G-SDI with maximum-toggle
-payload, 222.9 mW in mode func at the typical corner (L23). The following
+payload, 229.2 mW in mode func at the typical corner, counted over the
+workload's 8,000-cycle measurement window from 43,405.6 to 95,013.6 ns (L38).
+The following
 table gives each rail's power and worst drop at that power and at 1.25 times
 it, against the limit of 2% at 1.25 times the power.
 
 ========  ===============  ==========================  ==========================  ============================================
-Rail      Power, mW (L23)  Drop, mV and % (L23)        At 1.25 times, mV and %     Worst point (L23)
+Rail      Power, mW (L38)  Drop, mV and % (L38)        At 1.25 times, mV and %     Worst point (L38)
 ========  ===============  ==========================  ==========================  ============================================
-VDD       183.0            11.14, 0.93%                13.92, 1.16%                clkbuf_14_126__f_clk_core (1,269.7, 1,126.2)
-VDD_SW    40.3             1.96, 0.16%                 2.45, 0.20%                 gen_chan[3].u_chan.readout._4120_
-                                                                                   (1,267.7, 431.3)
-VSS       223.0            9.89, 0.82%                 12.37, 1.03%                clkbuf_14_145__f_clk_core (1,356.2, 1,961.5)
+VDD       185.0            10.61, 0.885%               13.27, 1.106%               clkbuf_leaf_819_clk_core (1,143.8, 1,965.1)
+VDD_SW    44.4             1.84, 0.154%                2.30, 0.192%                gen_chan[3].u_chan.pack._2468_
+                                                                                   (1,275.8, 960.6)
+VSS       229.0            9.00, 0.750%                11.25, 0.938%               clkbuf_leaf_838_clk_core (1,359.7, 1,962.2)
 ========  ===============  ==========================  ==========================  ============================================
 
 A static drop is linear in the current, so the figures at 1.25 times the

@@ -15,8 +15,9 @@ The block is built in IHP SG13G2 as one flat level named ``dsync``, with
 clk_core at 155 MHz. NUM_CHAN is the sizing parameter, 2 to 5. The planned
 size was about 105,000 cells. The trial synthesis at NUM_CHAN = 4 gave 71,879
 cells, so NUM_CHAN is 5, the value that comes nearest the planned size. The
-synthesis of the current RTL gives 92,904 cells without synthesis buffers,
-23,679 flip-flops and twenty 256x64 SRAMs (section 14). The upper half of
+synthesis of the frozen RTL for layout L38, the layout of release 1.0, gives
+94,039 cells without synthesis buffers, 23,794 flip-flops and twenty 256x64
+SRAMs (section 14). The upper half of
 the channels and their SRAMs, the floor(N/2) channels of index N - floor(N/2)
 and above (channels 3 and 4 at five channels), are supplied from VDD_SW, which
 the board can remove. The ports, registers and all
@@ -336,7 +337,11 @@ per buffer at the slow corner, so distance alone sets no floor near the
 period. The bound comes from the 5% derates, which make a setup check pay
 about 10% of the clock path that launch and capture do not share. At a mean
 insertion of 2.0 ns that is 0.2 ns, as much as the setup uncertainty. Layout
-L23 had 2.59 ns at global route, as did its repeat L24 (run record r07).
+L23 had 2.59 ns at global route, as did its repeat L24 (run record r07). The
+sign-off of layout L38 read a mean of 2.65 ns at the port registers at the
+slow corner, so the target is not met; the designed trunk that aimed at it
+was not adopted (run record r07). L38 read 126.2 ps of clock-pin slew at the
+typical corner and a port-register skew of 0.474 ns at the slow corner.
 
 6.2 Crossings
 -------------
@@ -460,13 +465,14 @@ grid, and a placement blockage keeps cells out of it. The core stands 10.08 um
 inside the outline on the east and west and 11.34 um on the north and south.
 
 The floorplan script sizes the core L from the netlist. It takes the cell area
-without synthesis buffers (1.779 mm2) and the SRAM area (1.864 mm2) at 62%
-utilization, which gives a side of 2,827.6 um. It then rounds the side to the
+without synthesis buffers (1.793 mm2 in the build of layout L38) and the SRAM
+area (1.864 mm2) at 62% utilization, which gives a side of 2,832.9 um. It then rounds the side to the
 nearest multiple of 60.48 um, so that the side and the notch corner fall on
 the row (3.78 um) and site (0.48 um) grid. The side as built is therefore
 2,842.56 um, 47 steps of 60.48 um. The rounding lowers the starting
-utilization to 61.3% over the core L of 5.939 mm2, and the outline covers
-6.060 mm2 (layout runs L10 to L14, run record r04).
+utilization to 61.6% over the core L of 5.939 mm2, and the outline covers
+6.060 mm2 (the floorplan script's log of layout L38; layout runs L10 to L14 of
+run record r04 started at 61.3% from an earlier netlist).
 
 8.2 Channel tiles
 -----------------
@@ -535,8 +541,8 @@ R_DEMAP     1,411.2 to 1,976.2      1,115.1 to 1,409.94     South-arm square
 ==========  ======================  ======================  ====================================
 
 The floorplan script gives every area its cells at one logic density found
-from the whole L, 52.6% outside the SRAM keep-outs. R_SW and the always-on
-area both start at 52.6% and R_DEMAP at 52.2%.
+from the whole L, 53.0% outside the SRAM keep-outs in the build of layout
+L38. R_SW and the always-on area both start at 53.0% and R_DEMAP at 52.9%.
 
 The broadcast bus runs from the demapper at the notch corner west and north
 to the tiles on VDD and south into R_SW. Each channel has its own S4 repeater
@@ -545,12 +551,13 @@ and 1 reach their serializer pins on the south edge down the west column. In
 layout run L14 these outputs met timing without the extra register stage of
 section 4.1.
 
-The following picture shows the final layout of run L23, drawn from its GDS,
-with the SRAMs in yellow and the pins in red.
+The following picture shows the final layout of run L38, the layout of
+release 1.0, drawn from its GDS by ``make pictures``, with the SRAMs in yellow
+and the pins in red.
 
 .. image:: images/dsync_layout.png
    :width: 600px
-   :alt: Final layout of run L23: L outline, three tiles in the west column,
+   :alt: Final layout of run L38: L outline, three tiles in the west column,
          R_SW in the south arm
 
 The next picture shows the placed cells of the same layout without the supply
@@ -561,21 +568,22 @@ than they are. Fill cells are left out.
 
 .. image:: images/dsync_cells.png
    :width: 600px
-   :alt: Placed cells of run L23 by unit and by supply, R_SW outlined
+   :alt: Placed cells of run L38 by unit and by supply, R_SW outlined
 
 The last picture, also made by ``make pictures``, shows the global route of
-run L23 as the router stored it in its database at the end of global routing.
+run L38 as the router stored it in its database at the end of global routing.
 For each gcell of 7.2 um and each routing layer it gives the used tracks
 against the tracks there. Blockages, the supply grid and the reserves of
 section 8.3 count as used, so an empty gcell on Metal2 stands at about a third
-and the gcells over the SRAMs are full on Metal2 to Metal4. Nine tracks stand
-over capacity. Eight of them lie in the junction, within 150 um of the
-north-west corner of R_SW, and one lies on Metal5 at the south edge below the
-SRAMs of tile 2.
+and the gcells over the SRAMs are full on Metal2 to Metal4. 76 tracks stand
+over capacity (43 on Metal2, 8 on Metal3, 23 on Metal4 and 2 on Metal5), most
+of them beside the pin edges of the SRAMs of tile 1 and of R_SW and in the
+junction at the north-west corner of R_SW; layout L23 had nine. Detailed
+routing ended with no violation on both.
 
 .. image:: images/dsync_congestion.png
    :width: 600px
-   :alt: Global-route usage of run L23 per gcell on Metal2 to Metal5
+   :alt: Global-route usage of run L38 per gcell on Metal2 to Metal5
 
 8.3 Pins and layers
 -------------------
@@ -680,8 +688,10 @@ rail is held to 1.6% at the workload's own power (section 13.4). The block is
 one flat level, so its whole limit applies from the TopMetal2 taps down to the
 cells. The drop in the chip's network above the taps is the chip's share and
 adds to it. The power comes from the workload run's activity on the routed
-netlist. The whole sign-off of layout L23 measured VDD 0.93%, VSS 0.82% and
-VDD_SW 0.16% (run record r06).
+netlist, in the workload's 8,000-cycle measurement window. The whole
+sign-off of layout L38 measured VDD 0.885%, VDD_SW 0.154% and VSS 0.750% at
+229.2 mW, that is 1.106%, 0.192% and 0.938% at 1.25 times the power (run
+record r08).
 
 
 10 Scan
@@ -844,32 +854,41 @@ tests/cases/.
 ---------
 
 The area is derived in the following table for NUM_CHAN = 5 from the
-resynthesis of the current RTL (run record r02, section 2) and the floorplan
-and routing of layout runs L10 to L14 (run record r04).
+synthesis, the floorplan script's log and the finished layout of layout L38,
+the layout of release 1.0 (run record r08): the cell count by
+scripts/count_cells on the synthesized netlist, the area by ``make area``.
 
 ==========================================================  ================
 Item                                                        Value
 ==========================================================  ================
-Cells without synthesis buffers (section 14)                92,904
-Cell area as synthesized, buffers included                  1.858 mm2
-Cell area read by the floorplan, synthesis buffers removed  1.779 mm2
+Cells without synthesis buffers (section 14)                94,039
+Cell area as synthesized, buffers included                  1.873 mm2
+Cell area read by the floorplan, synthesis buffers removed  1.793 mm2
 SRAMs, 20 x 0.0932 mm2                                      1.864 mm2
-Core L at 62% utilization, (1.779 + 1.864) / 0.62           5.876 mm2
-Side for that core L, with the core margins                 2,827.6 um
+Core L at 62% utilization, (1.793 + 1.864) / 0.62           5.898 mm2
+Side for that core L, with the core margins                 2,832.9 um
 Side rounded to the 60.48 um grid, as built                 2,842.56 um
 Core L as built                                             5.939 mm2
 Outline as built, 0.75 x side squared                       6.060 mm2
-Starting utilization over the core L                        61.3%
-Logic density outside the SRAM keep-outs at the start       52.6%
-Placed and routed area, SRAMs included (L14)                4.328 mm2
-Cells after scan, clock tree, repair and routing (L14)      2.464 mm2
-Utilization over the core L after routing (L14)             72.9%
+Starting utilization over the core L                        61.6%
+Logic density outside the SRAM keep-outs at the start       53.0%
+Placed and routed area, SRAMs included (L38)                4.333 mm2
+Cells after scan, clock tree, repair and routing (L38)      2.469 mm2
+Utilization over the outline L after routing (L38)          71.5%
+Limit of the floorplan check over the outline L             72%
 ==========================================================  ================
 
 The L is sized on the synthesized cell area without synthesis buffers, as the
-floorplan script does. Scan flops, the clock tree, the reset trees and repair
-then raise the cell area by 38%, to 72.9% of the core L. The estimate before
-layout was 70 to 72%.
+floorplan script does. Scan flops, the clock tree, the reset trees, hold
+buffers and repair then raise the cell area by 31.8% over the synthesized
+area with its buffers, to 71.5% of the outline L, which the floorplan check
+holds to 72%. ``make area`` gives the growth by class of cell (run record
+r08); on L38 scan and the flops' sizing add 18.5% of the synthesized area,
+slew and load repair 4.1%, the clock tree 3.8%, setup repair 3.3%, fanout
+repair 2.2%, hold buffers 1.7% and the reset trees 1.4%, and the layout
+removed 4.5%. The SRAMs' constant
+pins share one tie cell for every eight pins, where repair had given each
+pin its own (about 4,100 cells in L23).
 
 13.2 SRAM read path
 -------------------
@@ -993,7 +1012,10 @@ after the first clock trees, gives the block's size. Synthesis reported
 101,949 cells, the twenty SRAMs and 9,025 synthesis buffers and ties
 included, and 23,679 registers. It met the 6.451 ns clock by its own layout
 estimate with 11 ps to spare. Without synthesis buffers and ties the count is
-92,904 cells. The figures are compared in the following table.
+92,904 cells. The figures are compared in the following table. The RTL was
+frozen later, at commit b7daf53; its synthesis for layout L38 gives 103,050
+cells as synthesis counts them, 94,039 without synthesis buffers and ties,
+23,794 registers and 1.873 mm2 of cell area with buffers (section 13.1).
 
 ==================================  ===============  ======================  ==================  ====================
 Item                                Plan             Trial, NUM_CHAN = 4     First, N = 5        Current RTL, N = 5
