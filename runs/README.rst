@@ -15,7 +15,8 @@ of L17 to L19, L22, L23, L27, L31, L34 and L38 are the sign-off command's. L24 t
 flow's timer on the stage databases (run record r07).
 runs/signoff.csv holds the figures of the last recorded whole sign-off run
 (L38), and runs/signoff_summary.txt its summary with the project's own checks.
-The release run on L38 is in run record r10.
+The release run on L38 is in run record r10, and its summary in
+runs/release_summary.txt.
 
 ===  ======  ==========================  =====  ===============  ========  ================  =====  =========
 Run  Record  Change                      Stage  WNS / TNS, ns    Hold, ns  Overflow          DRC    Area
@@ -60,4 +61,5 @@ L36  r08     L35, ECO locks other cells  route  --               --        --   
 L37  r08     release build, first        route  --               --        --                --     71.7% of L
 L38  r08     release build, sign-off     route  +0.162 / 0       +0.094    --                0      71.5% of L
 B1   r09     bench for the mutant check  bench  --               --        --                --     --
+L38  r10     release run of L38          route  +0.162 / 0       +0.094    --                0      71.5% of L
 ===  ======  ==========================  =====  ===============  ========  ================  =====  =========
