@@ -76,12 +76,17 @@ VDD_SW at 2.125%).
 After the run, ``make views`` built the hand-off views from this build and
 its sign-off output: every view check passed and each twin failed; their
 figures are those of the Qomolangma-DSYNC Integration Notes, section 1.
+``make equivalence`` on the same build proved the finished netlist equal to
+the RTL, with scan_en held at 0 and from a reset, as the project's proof
+does.
 
 4 Release 1.0
 =============
 
-Release 1.0 is tagged v1.0. The commits from 173c7fa to the tag change only
-README.md, doc/ and runs/, which neither the build nor the sign-off reads.
+Release 1.0 is built from commit 173c7fa, which is tagged v1.0. The commits
+after it change only README.md, doc/ and runs/, which neither the build nor
+the sign-off reads.
+
 Not run on this release: the kit's extra DRC rules and density rules, which
 the sign-off leaves out of a release of over 10,000 cells, and a stricter
 antenna deck than the sign-off's.
