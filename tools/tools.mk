@@ -29,7 +29,12 @@ $(SYNTH_NETLIST): $(call content_stamp,synth,$(SYNTH_INPUTS))
 # -----------------------------------------------------------------------------
 
 # laypnr takes OpenROAD's command line, Tcl and variables, so the stock flow runs on it.
-FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
+FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) DSYNC_CTS_TAP_ARGS='$(CTS_TAP_ARGS)'
+
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it; the
+# trees below the clk_core trunk's taps are each held to 0.1 ns, so that the
+# taps can be evened out to one arrival after the tree (flow/clock_trunk.tcl).
+CTS_TAP_ARGS ?= -max_skew 0.1
 
 # A Tcl script on the flow's databases, which only laypnr reads
 LAYOUT_TCL = $(LAYPNR) -no_init -threads $(THREADS) -exit
