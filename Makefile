@@ -23,7 +23,7 @@ include tools/views.mk
 
 .PHONY: all synth floorplan place cts grt route finish gds views signoff release test ci-flow equivalence equivalence-synth early early-synth clean
 .PHONY: check-floorplan check-floorplan-fail check-floorplan-final scan-shift scan-shift-fail check-clamps check-clamps-fail ci-layout four-state
-.PHONY: port-clocks port-clocks-fail ir-scaled ir-scaled-fail area pictures
+.PHONY: port-clocks port-clocks-fail ir-scaled ir-scaled-fail area pictures clock-figures
 .PHONY: check-views-source check-views-source-fail check-lef check-lef-fail check-liberty check-liberty-fail
 all: route
 
@@ -53,7 +53,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Inputs of each stage. A stage whose inputs change loses its first database,
 # so the flow redoes it and everything after it.
-LATE_HOOKS      = flow/set_rc.tcl flow/repair_setup.tcl flow/scan_stitch.tcl flow/clock_trunk.tcl flow/post_cts.tcl flow/clock_drivers.tcl flow/clock_slew.tcl flow/port_latency.tcl flow/reset_tree.tcl flow/eco.tcl flow/final_supplies.tcl
+LATE_HOOKS      = flow/set_rc.tcl flow/repair_setup.tcl flow/pre_cts.tcl flow/scan_stitch.tcl flow/clock_trunk.tcl flow/post_cts.tcl flow/clock_drivers.tcl flow/clock_slew.tcl flow/port_latency.tcl flow/reset_tree.tcl flow/eco.tcl flow/final_supplies.tcl
 FLOORPLAN_FILES = flow/config.mk tools/tools.mk $(filter-out $(LATE_HOOKS),$(wildcard flow/*.tcl))
 
 $(RESULTS)/.netlist: $(SYNTH_NETLIST) $(call content_stamp,layout_sdc,constraints/flow.sdc constraints/dsync.sdc constraints/scan_ports.tcl)
@@ -71,7 +71,7 @@ $(RESULTS)/.place: $(call content_stamp,place,flow/scan_stitch.tcl flow/set_rc.t
 	rm -f $(RESULTS)/3_1_place_gp_skip_io.odb
 	mkdir -p $(RESULTS) && touch $@
 
-$(RESULTS)/.cts: $(call content_stamp,cts,flow/post_cts.tcl flow/clock_drivers.tcl flow/clock_slew.tcl flow/port_latency.tcl flow/reset_tree.tcl)
+$(RESULTS)/.cts: $(call content_stamp,cts,flow/pre_cts.tcl flow/clock_trunk.tcl flow/post_cts.tcl flow/clock_drivers.tcl flow/clock_slew.tcl flow/port_latency.tcl flow/reset_tree.tcl)
 	rm -f $(RESULTS)/4_1_cts.odb
 	mkdir -p $(RESULTS) && touch $@
 
@@ -285,6 +285,27 @@ pictures: $(FINAL).gds
 	  || { tail -20 $(PICTURE_DIR)/route_congestion.log; exit 1; }
 	$(PYTHON) scripts/congestion_picture.py --gcells $(PICTURE_DIR)/gcells.csv \
 	  --macros $(PICTURE_DIR)/macros.csv --out doc/images/dsync_congestion.png
+
+# Flow figures of the clock tree at the tree stage (placement estimate) and at
+# global route (its estimate), one corner a session, as the run records of the
+# clock structure compare them: build/dsync/clock_figures/STAGE_CORNER.log.
+CLOCK_FIG_DIR = $(BUILD)/clock_figures
+CLOCK_FIG_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+CLOCK_FIG_LIBS_typ  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+CLOCK_FIG_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+CLOCK_FIG_STAGES = 4_cts:placement 5_1_grt:global_routing
+
+clock-figures: grt
+	mkdir -p $(CLOCK_FIG_DIR)
+	status=0; for stage in $(CLOCK_FIG_STAGES); do for corner in slow typ fast; do \
+	  name=$${stage%%:*}; log=$(CLOCK_FIG_DIR)/$${name}_$$corner.log; \
+	  CF_DB=$(RESULTS)/$$name.odb CF_CORNER=$$corner CF_PARASITICS=$${stage##*:} \
+	  CF_SDC=constraints/flow.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  CF_LIBS="$$(case $$corner in slow) echo '$(CLOCK_FIG_LIBS_slow)';; typ) echo '$(CLOCK_FIG_LIBS_typ)';; fast) echo '$(CLOCK_FIG_LIBS_fast)';; esac)" \
+	  $(LAYOUT_TCL) scripts/clock_figures.tcl > $$log 2>&1 || { tail -5 $$log; status=1; }; \
+	  grep -q '^figure hold_buffers' $$log || { echo "clock figures: $$log incomplete"; status=1; }; \
+	done; done; exit $$status
+	grep -H -E '^figure (insertion_mean|insertion_m..|port_from_mean|clock_pin_slew|hold_buffers)|^worst slack|^Clock ' $(CLOCK_FIG_DIR)/*.log
 
 # -----------------------------------------------------------------------------
 # Checks

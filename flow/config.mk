@@ -82,7 +82,7 @@ export POST_GLOBAL_PLACE_TCL = $(DSYNC_ROOT)/flow/scan_stitch.tcl
 # the wire capacitance of each corner as sign-off extracts it.
 export PRE_RESIZE_TCL       = $(DSYNC_ROOT)/flow/repair_setup.tcl
 export PRE_DETAIL_PLACE_TCL = $(DSYNC_ROOT)/flow/sw_buffers.tcl
-export PRE_CTS_TCL          = $(DSYNC_ROOT)/flow/repair_setup.tcl
+export PRE_CTS_TCL          = $(DSYNC_ROOT)/flow/pre_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(DSYNC_ROOT)/flow/repair_setup.tcl
 
 # -----------------------------------------------------------------------------
