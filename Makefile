@@ -23,7 +23,7 @@ include tools/views.mk
 
 .PHONY: all synth floorplan place cts grt route finish gds views signoff release test ci-flow equivalence equivalence-synth early early-synth clean
 .PHONY: check-floorplan check-floorplan-fail check-floorplan-final scan-shift scan-shift-fail check-clamps check-clamps-fail ci-layout four-state
-.PHONY: port-clocks port-clocks-fail ir-scaled ir-scaled-fail area pictures clock-figures
+.PHONY: port-clocks port-clocks-fail ir-scaled ir-scaled-fail area pictures clock-figures overflow-meet overflow-meet-fail
 .PHONY: check-views-source check-views-source-fail check-lef check-lef-fail check-liberty check-liberty-fail
 all: route
 
@@ -414,11 +414,20 @@ four-state:
 	bash tools/sim_domain_x.sh
 	bash tools/sim_reset_x.sh
 
+# The overflow run's last case, with the top channel's overflow and underflow
+# watched inside it, since the ports show the same with or without the
+# meeting. The twin moves the case by one cycle and must fail.
+overflow-meet:
+	bash tools/sim_overflow_meet.sh
+
+overflow-meet-fail:
+	! bash tools/sim_overflow_meet.sh +meet_shift=1
+
 # The whole sign-off with the project's own checks; its figures go to
 # runs/signoff.csv. Every check runs even when one before it fails, and the
 # target fails when any of them did.
 OWN_CHECKS = scan-shift scan-shift-fail check-clamps check-clamps-fail check-floorplan check-floorplan-fail check-floorplan-final \
-             port-clocks port-clocks-fail four-state
+             port-clocks port-clocks-fail four-state overflow-meet overflow-meet-fail
 
 # 'make release' is the same with the release bars. A release run compares its
 # figures with runs/signoff.csv and cannot record them, so it follows a

@@ -748,7 +748,10 @@ overflow       Arrival outside the bound, driving overflow and underflow. Checks
                count and a clean restart. Then the top channel fills from a frame sent in 952
                consecutive cycles, its loop drives FW to about 0.91 x 2^32, and its beats come in
                a pattern that brings a pair due with the gearbox short into the cycle after an
-               overflow. Checks that the stop sets one flag and counts one restart.
+               overflow. Checks that the stop sets one flag and counts one restart. The ports
+               show the same whether or not the two events meet, so a wrapper of the
+               testbench, run by the four-state simulator, watches them inside the top channel
+               and fails unless the underflow falls in the cycle after the overflow.
 ring_access    Reads after writes, back-to-back writes, unknown addresses, read-only registers,
                write-1-to-clear against a flag event, status of a clamped channel.
 chan_enable    A channel disabled and enabled mid-stream. Checks valid low within the limit, a clean

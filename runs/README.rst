@@ -62,4 +62,5 @@ L37  r08     release build, first        route  --               --        --   
 L38  r08     release build, sign-off     route  +0.162 / 0       +0.094    --                0      71.5% of L
 B1   r09     bench for the mutant check  bench  --               --        --                --     --
 L38  r10     release run of L38          route  +0.162 / 0       +0.094    --                0      71.5% of L
+B2   r11     overflow meeting watched    bench  --               --        --                --     --
 ===  ======  ==========================  =====  ===============  ========  ================  =====  =========

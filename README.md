@@ -101,7 +101,7 @@ coverage and mutant checks. `make route` builds the layout from synthesis,
 `make gds` merges its GDS, and `make signoff` builds all of it from a clean
 checkout, runs the project's own checks with their twins (scan shift, clamps,
 floorplan on the placed and the finished layout, port clocks, four-state
-runs), the whole sign-off with `--record` (figures in runs/signoff.csv) and
+runs, the overflow run's last case watched inside the channel), the whole sign-off with `--record` (figures in runs/signoff.csv) and
 the IR drop at 1.25 times the power. It takes about 60 minutes at 8
 threads. `make release` runs the same with the release bars, which compare
 the figures with the committed runs/signoff.csv, so it follows a recorded run
