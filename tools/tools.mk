@@ -29,12 +29,17 @@ $(SYNTH_NETLIST): $(call content_stamp,synth,$(SYNTH_INPUTS))
 # -----------------------------------------------------------------------------
 
 # laypnr takes OpenROAD's command line, Tcl and variables, so the stock flow runs on it.
-FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) DSYNC_CTS_TAP_ARGS='$(CTS_TAP_ARGS)'
+FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) CTS_ARGS='$(CTS_TOOL_ARGS)'
 
-# laypnr's tree builder spends skew on timing unless -max_skew bounds it; the
-# trees below the clk_core trunk's taps are each held to 0.1 ns, so that the
-# taps can be evened out to one arrival after the tree (flow/clock_trunk.tcl).
-CTS_TAP_ARGS ?= -max_skew 0.1
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it. Left
+# free it spread the clk_core registers over 1.6 ns and clocked the ingress
+# port registers 0.47 ns after the mean (layout L38); bounded, it balances
+# the whole tree (run record r12). The bound is the builder's aim: it warns
+# (CTS-0912, CTS-0928) where a tree passes it rather than stopping. CTS_ARGS
+# replaces the flow's own arguments, so the cluster size and buffer distance
+# of flow/config.mk are repeated here.
+CTS_TOOL_ARGS ?= -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+                 -sink_clustering_size 8 -max_skew 0.25
 
 # A Tcl script on the flow's databases, which only laypnr reads
 LAYOUT_TCL = $(LAYPNR) -no_init -threads $(THREADS) -exit
