@@ -2,12 +2,6 @@
 # post_cts.tcl  Port budgets from the built tree, then timing repair
 # -----------------------------------------------------------------------------
 
-# Taps of the designed trunk evened out to one arrival
-set trunk [llength [info procs clock_trunk_balance]]
-if {$trunk} {
-  clock_trunk_balance
-}
-
 # Long clock wires
 source [file join [file dirname [info script]] clock_drivers.tcl]
 
@@ -25,10 +19,10 @@ clock_slew_repair {estimate_parasitics -placement}
 source [file join [file dirname [info script]] port_latency.tcl]
 port_latency_repair 0.25 {estimate_parasitics -placement}
 
-# The taps again, since the driver changes above moved some of them
-if {$trunk} {
-  clock_trunk_balance
-}
+# SRAM clock pins ahead of the registers
+source [file join [file dirname [info script]] sram_clock.tcl]
+sram_clock_lead 0.5
+estimate_parasitics -placement
 source $::env(DSYNC_FLOW_SDC)
 estimate_parasitics -placement
 
