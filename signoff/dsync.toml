@@ -145,7 +145,9 @@ sources.VSS = [
 # Decks
 # -----------------------------------------------------------------------------
 
-# The kit's extra rules run on one core for over an hour on this die; a release
-# of this size leaves them out as well, and the run says so.
+# The kit's extra rules run on one core for over two hours on this die, beside
+# the other checks, so the recorded run of make signoff applies them and a
+# release, which leaves them out at this size by the sign-off's own rule,
+# follows a recorded run of the same layout.
 [decks]
-extra_rules = false
+extra_rules = true
