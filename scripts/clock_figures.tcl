@@ -5,15 +5,17 @@
 # Reads one stage's database with one corner's Liberty, the flow's constraints
 # with the tree taken as built, and the corner's wire values as the flow sets
 # them (capacitance times 1.12 at the slow corner and 0.88 at the fast one).
-# Parasitics are the placement estimate, or the global-route estimate where
-# CF_PARASITICS is global_routing. Prints one line per figure, "name value".
+# Parasitics are the placement estimate, the global-route estimate where
+# CF_PARASITICS is global_routing, or a corner's extraction where it is spef.
+# Prints one line per figure, "name value".
 # These are flow figures for judging a clock structure, not sign-off figures.
 #
 #   CF_DB          stage database
 #   CF_CORNER      slow, typ or fast
 #   CF_LIBS        Liberty files of that corner
 #   CF_SDC         the flow's constraints
-#   CF_PARASITICS  placement or global_routing
+#   CF_PARASITICS  placement, global_routing, or spef to read CF_SPEF
+#   CF_SPEF        the corner's extracted parasitics, for spef
 #   PLATFORM_DIR   the platform, for its layer and wire values
 
 set corner $::env(CF_CORNER)
@@ -48,6 +50,9 @@ if {$rc_commands < 8} {
 
 if {$::env(CF_PARASITICS) eq "global_routing"} {
   estimate_parasitics -global_routing
+} elseif {$::env(CF_PARASITICS) eq "spef"} {
+  # an extraction of the corner, as the sign-off writes it
+  read_spef $::env(CF_SPEF)
 } else {
   estimate_parasitics -placement
 }
@@ -137,7 +142,7 @@ set hold_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
-  if {[regexp {^(clkbuf|clkinv|clkload|clock_trunk|delaybuf)} $name]} {
+  if {[regexp {^(clkbuf|clkinv|clkload|clock_trunk|clock_sram|delaybuf)} $name]} {
     incr clock_cells
     set clock_area [expr {$clock_area + [$master getWidth] * [$master getHeight] / 1e6}]
   }
