@@ -6,7 +6,8 @@ The architecture plan was reviewed twice before design work, independently
 of its writing, by working concrete cases through it. The first review gave
 findings R1 to R11 and the second gave cases S1 to S4 (section 1). The changes
 made to the architecture during design and layout were reviewed in the same
-way (section 2).
+way (section 2), and so was the change of the clk_core tree for release 1.1
+(section 3).
 
 
 1 Findings of the plan reviews
@@ -224,3 +225,199 @@ findings are listed in the following table.
      - Sections 1.1, 8, 13.1 and 14 follow the floorplan as built and the
        synthesis of the laid-out netlist.
      - Floorplan targets check
+
+3 Review of the clock structure
+===============================
+
+The change of the clk_core tree for release 1.1 was reviewed in the same way,
+by working concrete cases through it, twice. The first review took the
+proposed designed trunk (taps of one arrival behind a trunk of strong
+buffers) before its first layout run; its cases are C1 to C11. The trunk was
+built with those fixes as layout L39 and lost to L38's tree (run record r12).
+The second review took the tree builder's own tree under a skew aim of
+0.25 ns, on the global-route and finished databases of its first layout run
+(the layout without the SRAM clock hook); its cases are D1 to D11, and their
+fixes went into layout L40 before that was judged by the sign-off. The
+reviews read the flow's timer on the stage databases, one corner a session,
+and measured stage delays of test cells; cases marked reasoned in them were
+not computed. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - C1
+     - The proposed tap rule (at most 400 sinks within 400 um) gave 225 taps
+       on the placement of layout L38, some of 1 to 10 sinks, which the tree
+       builder may leave without a tree and which each need several padding
+       cells.
+     - high
+     - Parts under 96 sinks are not split for their span; the trunk of layout
+       L39 has 172 taps of 4 (an SRAM group) and 73 to 242 sinks.
+     - Tap count in the tree stage's log, L39
+   * - C2
+     - 120 chain heads on the root net and up to 26 taps on one gate's buffer
+       break the fanout limit of 8.
+     - high
+     - The trunk branches as a tree: at most eight chains a hub, hubs where
+       the way first meets each group of taps.
+     - Sign-off electrical check; trunk log, L39
+   * - C3
+     - In L38 the SRAM clock pins arrive about 0.5 ns before the registers
+       that feed them, and the data and address pins need that for hold; taps
+       held to one arrival remove the lead, so about 1,440 pins would need
+       hold cells.
+     - high
+     - SRAM clock pins get taps of their own aimed 0.5 ns ahead (L39). In the
+       adopted tree (L40), a hook after the tree moves each SRAM clock pin to
+       a buffer driven from higher up its clock path, 20 pins in all.
+     - Hold buffers at global route: 2,235 on L40 against 2,248 on L38
+   * - C4
+     - About 200 always-on clock sinks lie in the strip south of R_SW; a path
+       along the lane north of R_SW would feed them through R_SW, where the
+       domain sorting moves the buffers out or leaves always-on cells on VDD
+       inside R_SW.
+     - high
+     - Ways to points south of R_SW run down a lane west of it; the trunk
+       hook stops the flow if a trunk cell in R_SW is always-on or drives an
+       always-on sink.
+     - Trunk domain check, L39; for L40, the walk of the finished tree in the
+       review of D7
+   * - C5
+     - The latest tap is a gated one; with the gates at the centre of their
+       channels, every always-on tap needs 0.4 to 0.7 ns of padding.
+     - medium
+     - The gates stand beside the root and the always-on trunk starts behind
+       a matched pair of buffers. Padding still took 1,027 cells on L39,
+       since the taps' distance from the root differs by up to 1.1 ns of
+       trunk.
+     - Balance lines of the tree stage's log, L39
+   * - C6
+     - Gates moved away from their enable registers lose part of the enable
+       path's gain; the scan enable pin of the gates was +0.13 to +0.33 ns at
+       the slow corner in L38.
+     - low
+     - In the adopted tree the gates stay where the placer put them; their
+       scan enable pins read +0.47 to +0.78 ns at global route (D5).
+     - Flow timing to the gates' enable pins at global route, the tree
+       without the SRAM hook
+   * - C7
+     - The sign-off measures a port register from the mean of all clk_core
+       registers, where the flow's port hook uses the port registers' own
+       mean; quantized padding, per-tap skew and routing at the notch could
+       leave about 0.35 to 0.40 ns.
+     - medium
+     - The figures of run record r12 and the sign-off's port skew use the
+       mean of all registers.
+     - Sign-off clocks, L40
+   * - C8
+     - With little clock path shared between taps, a hold check across taps
+       pays the 5% derate on most of the insertion, and scan chains stitched
+       by location cross taps everywhere.
+     - medium
+     - None in the trunk; it took 4,416 hold buffers at global route against
+       2,248 (L39), which is one reason it was not adopted.
+     - Hold buffers in run record r12
+   * - C9
+     - 40 to 120 trunk chains of double width leave the notch beside the
+       payload pins.
+     - medium
+     - The trunk branches as a tree (C2). L39 still overflowed 272 tracks at
+       global route against 43 for L38.
+     - Global-route overflow, L39
+   * - C10
+     - Hooks after the tree resize tree cells after the balance; cells added
+       inside R_SW must be sorted into the domain before dont_touch is set.
+     - medium
+     - The balance runs before and after the driver hooks; domain sorting,
+       then the domain check, then dont_touch.
+     - Tree stage log, L39
+   * - C11
+     - The proposal's counts of port registers (174 ingress, 365 serializer)
+       differ from the database (172 and 368).
+     - low
+     - The record uses the database's 539 port registers.
+     - Port latency lines of the tree stage
+   * - D1
+     - The builder's skew argument of 0.25 ns is an aim that it warns about
+       (CTS-0912, CTS-0928), not a bound: the clk_core registers of L40 span
+       0.54 ns at the slow corner at global route.
+     - high
+     - The specification and the records call it an aim; port-register
+       distance is judged by the sign-off and the project's port-clock
+       script, both run by make signoff.
+     - Sign-off clocks and scripts/port_clocks, L40
+   * - D2
+     - Mean insertion fell by removing the late tail (the demapper units held
+       about 0.25 ns late as useful skew), not by a shallower tree.
+     - info
+     - Recorded as the cause in run record r12.
+     - Run record r12
+   * - D3
+     - Without a lead, the SRAM read path set the block's worst setup slack
+       (+0.30 ns) and every SRAM data pin took a hold cell.
+     - high
+     - The SRAM clock hook of C3.
+     - Sign-off slack and hold buffers, L40
+   * - D4
+     - Hold cells at the finished layout rose from 3,619 to 4,520 (+19,600
+       um2) before the SRAM hook, against 29,700 um2 left under the 72%
+       utilization limit.
+     - medium
+     - The SRAM clock hook; the finished utilization is checked by the
+       floorplan targets script.
+     - scripts/check_floorplan on the finished layout, L40
+   * - D5
+     - Gated and always-on branches of the bounded tree agree within 0.09 ns;
+       the gates' scan enable pins gain.
+     - none
+     - None.
+     - Flow timing at global route, the tree without the SRAM hook
+   * - D6
+     - The ingress registers move from 0.47 ns late to up to 0.20 ns early,
+       which costs only input setup, where 3.6 ns is spare.
+     - low
+     - None.
+     - Sign-off slack, L40
+   * - D7
+     - Clock cells in R_SW: on the tree without the SRAM hook all 797 are
+       switched and none drives an always-on sink, but only the domain
+       sorting after repair makes it so.
+     - low
+     - None in the flow; listed as a weakness: the floorplan targets script
+       does not walk the clock network.
+     - LVS on both rails and the four-state domain run in the sign-off of L40
+   * - D8
+     - The flow's figures need the sign-off's extraction: on L38 the sign-off
+       read the worst port register 0.094 ns further out than the flow's
+       extraction.
+     - medium
+     - Adoption waited for the sign-off's timing and clock checks of the
+       routed L40.
+     - Sign-off slack and clocks, L40
+   * - D9
+     - The driver hooks after the tree change 35 drivers, after which repair
+       keeps the tree as it stands; the tree argument list replaces the
+       flow's cluster size and buffer distance.
+     - medium
+     - The argument list repeats those values, and flow/config.mk says so;
+       the hooks stay, since they keep clock-pin slew under the aim.
+     - Tree stage log, L40
+   * - D10
+     - Paths to two registers differ by 20 cells (L38: 18), over the 16 that
+       the layout tool warns about.
+     - low
+     - None; L38 signed off with 18.
+     - Sign-off slack, L40
+   * - D11
+     - Repair rebuilds logic cones, so the finished netlist needs its own
+       proof.
+     - low
+     - None; the sign-off's equivalence check and make equivalence prove the
+       finished netlist.
+     - Sign-off equiv and rtl, L40
