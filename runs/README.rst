@@ -11,12 +11,13 @@ Each run that decided something has a record in this folder. The table below
 gives the stage it reached and its figures. Timing is at the slow corner for
 setup and at the fast corner for hold. Layout figures up to L16 are the flow's
 own, with the router's estimate or extraction, and not sign-off figures; those
-of L17 to L19, L22, L23, L27, L31, L34 and L38 are the sign-off command's. L24 to L26 are the
-flow's timer on the stage databases (run record r07).
-runs/signoff.csv holds the figures of the last recorded whole sign-off run
-(L38), and runs/signoff_summary.txt its summary with the project's own checks.
-The release run on L38 is in run record r10, and its summary in
-runs/release_summary.txt.
+of L17 to L19, L22, L23, L27, L31, L34, L38 and L40 are the sign-off command's. L24 to L26
+and L39 are the flow's timer on the stage databases (run records r07 and
+r12). runs/signoff.csv holds the figures of the last recorded whole sign-off
+run (L40), and runs/signoff_summary.txt its summary with the project's own
+checks. The release run of release 1.0 on L38 is in run record r10, with its
+summary in runs/release_summary.txt; that of release 1.1 on L40 is in run
+record r13, with its summary in runs/release_1.1_summary.txt.
 
 ===  ======  ==========================  =====  ===============  ========  ================  =====  =========
 Run  Record  Change                      Stage  WNS / TNS, ns    Hold, ns  Overflow          DRC    Area
@@ -63,4 +64,6 @@ L38  r08     release build, sign-off     route  +0.162 / 0       +0.094    --   
 B1   r09     bench for the mutant check  bench  --               --        --                --     --
 L38  r10     release run of L38          route  +0.162 / 0       +0.094    --                0      71.5% of L
 B2   r11     overflow meeting watched    bench  --               --        --                --     --
+L39  r12     trunk, taps of one arrival  grt    -0.451 / -4.0    +0.072    272               --     --
+L40  r12     balanced builder's tree     route  +0.385 / 0       +0.054    61                0      71.6% of L
 ===  ======  ==========================  =====  ===============  ========  ================  =====  =========
