@@ -15,7 +15,8 @@ The block is built in IHP SG13G2 as one flat level named ``dsync``, with
 clk_core at 155 MHz. NUM_CHAN is the sizing parameter, 2 to 5. The planned
 size was about 105,000 cells. The trial synthesis at NUM_CHAN = 4 gave 71,879
 cells, so NUM_CHAN is 5, the value that comes nearest the planned size. The
-synthesis of the frozen RTL for layout L38, the layout of release 1.0, gives
+synthesis of the frozen RTL for layouts L38 and L40, the layouts of releases
+1.0 and 1.1, gives
 94,039 cells without synthesis buffers, 23,794 flip-flops and twenty 256x64
 SRAMs (section 14). The upper half of
 the channels and their SRAMs, the floor(N/2) channels of index N - floor(N/2)
@@ -313,7 +314,7 @@ that the sign-off's extraction took on layout L23 (run record r06).
 =================================================  ==============  ===============================
 Item                                               Limit           Target at global route
 =================================================  ==============  ===============================
-Port register from the port registers' mean        0.5 ns          0.3 ns, every corner
+Port register from the mean of all registers       0.5 ns          0.3 ns, every corner
 Clock-pin slew, typical corner                     150 ps          130 ps
 Mean insertion delay, slow corner                  none            2.0 ns
 =================================================  ==============  ===============================
@@ -336,12 +337,37 @@ Metal5 wire costs a few picoseconds per 500 um segment against about 0.1 ns
 per buffer at the slow corner, so distance alone sets no floor near the
 period. The bound comes from the 5% derates, which make a setup check pay
 about 10% of the clock path that launch and capture do not share. At a mean
-insertion of 2.0 ns that is 0.2 ns, as much as the setup uncertainty. Layout
-L23 had 2.59 ns at global route, as did its repeat L24 (run record r07). The
-sign-off of layout L38 read a mean of 2.65 ns at the port registers at the
-slow corner, so the target is not met; the designed trunk that aimed at it
-was not adopted (run record r07). L38 read 126.2 ps of clock-pin slew at the
-typical corner and a port-register skew of 0.474 ns at the slow corner.
+insertion of 2.0 ns that is 0.2 ns, as much as the setup uncertainty.
+
+The tree is the layout tool's tree builder's, one tree a clock from the
+clock pin, given an aim of 0.25 ns on all skew so that it balances the tree
+rather than spend skew on timing. The aim is not a bound: the builder warns
+where its tree passes it (tools/README.rst, section 4). Left free, as in
+release 1.0 (layout L38), the builder held the demapper's registers about
+0.25 ns late as useful skew, which put the mean insertion at 2.65 ns and the
+ingress registers 0.474 ns after the mean at the slow corner. The channel
+clock gates stand where the placer puts them and the builder balances their
+branches against the always-on ones. The SRAM clock pins are clocked about
+0.5 ns ahead of the registers, since their data and address pins need about
+1 ns of hold at the slow corner and their read path has time to spare: after
+the tree a flow step moves each SRAM clock pin onto a buffer of its own,
+driven from the first net up its clock path, below its channel's gate, that
+arrives 0.5 ns earlier than the pin did. A designed trunk of strong buffers
+to taps evened out to one arrival was built twice and not adopted: it met
+the port-register target, but neighbouring registers in different taps
+shared too little clock path, which doubled the hold buffers and raised the
+clock power by half (run records r07 and r12).
+
+The sign-off of layout L40, the layout of release 1.1, read a mean insertion
+of 2.097 ns at the slow corner (1.337 ns typical, 0.915 ns fast), so the
+target of 2.0 ns is missed by 0.097 ns; the port registers of clk_core
+within 0.210 ns of the mean at the slow corner, 0.135 ns typical and 0.132 ns
+fast, in the functional modes (its overall figure of 0.249 ns is that of
+shift mode, where every scan flop counts as a port register, against
+1.2 ns); and 115.8 ps of clock-pin slew at the typical corner. The
+flow's estimate of the clock network's power at the typical corner, with the
+timer's default activity, is 39.6 mW on L40 against 40.7 mW on L38 (run
+record r12).
 
 6.2 Crossings
 -------------
@@ -465,13 +491,13 @@ grid, and a placement blockage keeps cells out of it. The core stands 10.08 um
 inside the outline on the east and west and 11.34 um on the north and south.
 
 The floorplan script sizes the core L from the netlist. It takes the cell area
-without synthesis buffers (1.793 mm2 in the build of layout L38) and the SRAM
+without synthesis buffers (1.793 mm2 in the builds of layouts L38 and L40) and the SRAM
 area (1.864 mm2) at 62% utilization, which gives a side of 2,832.9 um. It then rounds the side to the
 nearest multiple of 60.48 um, so that the side and the notch corner fall on
 the row (3.78 um) and site (0.48 um) grid. The side as built is therefore
 2,842.56 um, 47 steps of 60.48 um. The rounding lowers the starting
 utilization to 61.6% over the core L of 5.939 mm2, and the outline covers
-6.060 mm2 (the floorplan script's log of layout L38; layout runs L10 to L14 of
+6.060 mm2 (the floorplan script's logs of layouts L38 and L40; layout runs L10 to L14 of
 run record r04 started at 61.3% from an earlier netlist).
 
 8.2 Channel tiles
@@ -541,8 +567,8 @@ R_DEMAP     1,411.2 to 1,976.2      1,115.1 to 1,409.94     South-arm square
 ==========  ======================  ======================  ====================================
 
 The floorplan script gives every area its cells at one logic density found
-from the whole L, 53.0% outside the SRAM keep-outs in the build of layout
-L38. R_SW and the always-on area both start at 53.0% and R_DEMAP at 52.9%.
+from the whole L, 53.0% outside the SRAM keep-outs in the builds of layouts
+L38 and L40. R_SW and the always-on area both start at 53.0% and R_DEMAP at 52.9%.
 
 The broadcast bus runs from the demapper at the notch corner west and north
 to the tiles on VDD and south into R_SW. Each channel has its own S4 repeater
@@ -551,13 +577,13 @@ and 1 reach their serializer pins on the south edge down the west column. In
 layout run L14 these outputs met timing without the extra register stage of
 section 4.1.
 
-The following picture shows the final layout of run L38, the layout of
-release 1.0, drawn from its GDS by ``make pictures``, with the SRAMs in yellow
+The following picture shows the final layout of run L40, the layout of
+release 1.1, drawn from its GDS by ``make pictures``, with the SRAMs in yellow
 and the pins in red.
 
 .. image:: images/dsync_layout.png
    :width: 600px
-   :alt: Final layout of run L38: L outline, three tiles in the west column,
+   :alt: Final layout of run L40: L outline, three tiles in the west column,
          R_SW in the south arm
 
 The next picture shows the placed cells of the same layout without the supply
@@ -568,22 +594,22 @@ than they are. Fill cells are left out.
 
 .. image:: images/dsync_cells.png
    :width: 600px
-   :alt: Placed cells of run L38 by unit and by supply, R_SW outlined
+   :alt: Placed cells of run L40 by unit and by supply, R_SW outlined
 
 The last picture, also made by ``make pictures``, shows the global route of
-run L38 as the router stored it in its database at the end of global routing.
+run L40 as the router stored it in its database at the end of global routing.
 For each gcell of 7.2 um and each routing layer it gives the used tracks
 against the tracks there. Blockages, the supply grid and the reserves of
 section 8.3 count as used, so an empty gcell on Metal2 stands at about a third
-and the gcells over the SRAMs are full on Metal2 to Metal4. 76 tracks stand
-over capacity (43 on Metal2, 8 on Metal3, 23 on Metal4 and 2 on Metal5), most
-of them beside the pin edges of the SRAMs of tile 1 and of R_SW and in the
-junction at the north-west corner of R_SW; layout L23 had nine. Detailed
+and the gcells over the SRAMs are full on Metal2 to Metal4. 98 tracks stand
+over capacity (67 on Metal2, 7 on Metal3, 21 on Metal4 and 3 on Metal5),
+most of them beside the pin edges of the SRAMs of tile 1 and of R_SW and in
+the junction at the north-west corner of R_SW; layout L38 had 76. Detailed
 routing ended with no violation on both.
 
 .. image:: images/dsync_congestion.png
    :width: 600px
-   :alt: Global-route usage of run L38 per gcell on Metal2 to Metal5
+   :alt: Global-route usage of run L40 per gcell on Metal2 to Metal5
 
 8.3 Pins and layers
 -------------------
@@ -689,9 +715,10 @@ one flat level, so its whole limit applies from the TopMetal2 taps down to the
 cells. The drop in the chip's network above the taps is the chip's share and
 adds to it. The power comes from the workload run's activity on the routed
 netlist, in the workload's 8,000-cycle measurement window. The whole
-sign-off of layout L38 measured VDD 0.885%, VDD_SW 0.154% and VSS 0.750% at
-229.2 mW, that is 1.106%, 0.192% and 0.938% at 1.25 times the power (run
-record r08).
+sign-off of layout L40, the layout of release 1.1, measured VDD 0.869%,
+VDD_SW 0.160% and VSS 0.745% at 227.5 mW, that is 1.087%, 0.201% and 0.932%
+at 1.25 times the power (run record r12); that of L38 measured 0.885%, 0.154%
+and 0.750% at 229.2 mW (run record r08).
 
 
 10 Scan
@@ -857,8 +884,8 @@ tests/cases/.
 ---------
 
 The area is derived in the following table for NUM_CHAN = 5 from the
-synthesis, the floorplan script's log and the finished layout of layout L38,
-the layout of release 1.0 (run record r08): the cell count by
+synthesis, the floorplan script's log and the finished layout of layout L40,
+the layout of release 1.1 (run records r08 and r12): the cell count by
 scripts/count_cells on the synthesized netlist, the area by ``make area``.
 
 ==========================================================  ================
@@ -875,21 +902,22 @@ Core L as built                                             5.939 mm2
 Outline as built, 0.75 x side squared                       6.060 mm2
 Starting utilization over the core L                        61.6%
 Logic density outside the SRAM keep-outs at the start       53.0%
-Placed and routed area, SRAMs included (L38)                4.333 mm2
-Cells after scan, clock tree, repair and routing (L38)      2.469 mm2
-Utilization over the outline L after routing (L38)          71.5%
+Placed and routed area, SRAMs included (L40)                4.336 mm2
+Cells after scan, clock tree, repair and routing (L40)      2.473 mm2
+Utilization over the outline L after routing (L40)          71.6%
 Limit of the floorplan check over the outline L             72%
 ==========================================================  ================
 
 The L is sized on the synthesized cell area without synthesis buffers, as the
 floorplan script does. Scan flops, the clock tree, the reset trees, hold
-buffers and repair then raise the cell area by 31.8% over the synthesized
-area with its buffers, to 71.5% of the outline L, which the floorplan check
+buffers and repair then raise the cell area by 32.0% over the synthesized
+area with its buffers, to 71.6% of the outline L, which the floorplan check
 holds to 72%. ``make area`` gives the growth by class of cell (run record
-r08); on L38 scan and the flops' sizing add 18.5% of the synthesized area,
-slew and load repair 4.1%, the clock tree 3.8%, setup repair 3.3%, fanout
-repair 2.2%, hold buffers 1.7% and the reset trees 1.4%, and the layout
-removed 4.5%. The SRAMs' constant
+r08); on L40, the layout of release 1.1, scan and the flops' sizing add 18.5%
+of the synthesized area, the clock tree 3.8%, slew and load repair 3.8%,
+setup repair 3.7%, fanout repair 2.2%, hold buffers 1.7% and the reset trees
+1.3%, and the layout removed 4.6% (on L38: 4.1% slew and load repair, 3.3%
+setup repair, 1.4% reset trees, 4.5% removed, 71.5% of the L). The SRAMs' constant
 pins share one tie cell for every eight pins, where repair had given each
 pin its own (about 4,100 cells in L23).
 
