@@ -11,9 +11,11 @@ time and sequence it. Ports and registers are specified in the
 Qomolangma-DSYNC Interface Specification, and the floorplan and its sizes in
 the Qomolangma-DSYNC Specification.
 
-Figures marked L38 come from the recorded whole sign-off of layout L38, the
-layout of release 1.0 (run records r08 and r10), or from the views that
-``make views`` built from that layout and that run.
+Figures marked L40 come from the recorded whole sign-off of layout L40, the
+layout of release 1.1 (run records r12 and r13), or from the views that
+``make views`` built from that layout and that run. Figures marked L38 are
+those of release 1.0 (run records r08 and r10) where they were not taken
+again on L40.
 
 
 1 Hand-off views
@@ -60,7 +62,7 @@ fast_1p32V_m40C   1.32 V       -40 C       fast_1p32V_m55C             0.88 time
 
 The kit's extraction rules hold one nominal model, so the three SPEF files
 are one extraction whose capacitance unit is scaled, as in the sign-off. On
-L38 each equals the sign-off's parasitics of its corner line by line, apart
+L40 each equals the sign-off's parasitics of its corner line by line, apart
 from the date.
 
 1.2 Constraints
@@ -70,9 +72,9 @@ Each SDC view is the project's constraints of one mode, written out on the
 finished layout with all three corners loaded. The port budgets count from
 the mean clock arrival at the registers. The written files express that as a
 reference register, the one that the project's constraints find nearest the
-mean at every corner once the tree is built (u_sigma.bank_quot[514] for
-clk_core and u_ring.copy_bank[1575] for clk_ring on L38). Its distance from
-the sign-off's mean was not computed on L38; the Liberty check of section
+mean at every corner once the tree is built (u_sigma.bank_bias[1175] for
+clk_core and u_ring.copy_bank[2312] for clk_ring on L40). Its distance from
+the sign-off's mean was not computed on L40; the Liberty check of section
 1.4, which times the views under these files against the sign-off, holds
 every port's figures within its tolerance. The port drivers (sg13g2_buf_8 on the
 clocks, sg13g2_buf_2 on the other inputs) are named by cell, so that a
@@ -110,10 +112,11 @@ check of section 1.4 allows 0.075 ns for this and the tables' interpolation.
 
 Each view is checked as the following table gives, by ``make views`` unless
 stated otherwise. Each check of the project's own has a twin that runs it on a
-corrupted input, and every twin failed as it should on L38.
+corrupted input, and every twin failed as it should on L40, in ``make views``
+on the build of the release run of release 1.1 (run record r13).
 
 ============  ==================================================================  ==========================================
-View          Check and what it compares                                           Result on L38
+View          Check and what it compares                                           Result on L40
 ============  ==================================================================  ==========================================
 GDS, SPEF     scripts/check_views_source: the DEF and GDS have the SHA-256 that    pass; twin (report of another DEF) fails
               the sign-off run recorded for its inputs, and each SPEF equals
@@ -129,46 +132,49 @@ Liberty       scripts/check_liberty against the sign-off's port timing at each  
               reference arrivals; every output's setup and hold slack within       8 findings
               0.075 ns of the sign-off's, no input's above it by more, and the
               worst input of each clock within 0.075 ns
-Netlist       make equivalence proves dsync.v equal to the RTL; CI runs it on      proved on L38 (README); not run by
+Netlist       make equivalence proves dsync.v equal to the RTL; CI runs it on      proved on L40 (README); not run by
               every landing. dsync_pg.v must hold the same cells as dsync.v        make views. Same cell count: pass
 SDC           the build stops on a file that sources another file or names a       pass; the timing views and the Liberty
               path under /opt                                                      check read them alone
 UPF           none beyond the sign-off's LVS on both rails and the clamp check     --
-IR reports    the feed currents of each rail add up to its power over the          pass (VDD -0.12%, VDD_SW +0.12%,
-              supply within 2%                                                     VSS +0.11%)
+IR reports    the feed currents of each rail add up to its power over the          pass (VDD +0.10%, VDD_SW +0.04%,
+              supply within 2%                                                     VSS +0.22%)
 ============  ==================================================================  ==========================================
 
-The Liberty check's figures on L38 are given in the following table, as the
+The Liberty check's figures on L40 are given in the following table, as the
 view's slack less the sign-off's. The figures that fall outside the
-tolerance, 16 in func and func_off and 17 in shift at each corner, are input
+tolerance, 17 in func and func_off and 18 in shift at each corner, are input
 setup figures lower in the view than in the sign-off; the check lets an
 input read lower, never higher, and every hold figure lies within the
 tolerance. On L23 the 16 were setup figures of ring inputs: the sign-off
 keeps the worst path of each register, and the worst paths of those inputs
 end at registers that another ring input reaches later, so the sign-off
 lists a better path for them, and the worst ring input agreed within
-0.005 ns. Which inputs they are on L38 was not listed.
+0.005 ns. Which inputs they are on L40 was not listed.
 
 =========  ================  =======  ===============  =====================  =====================
-Mode       Corner            Figures  Within 0.075 ns  Setup, ns (L38)        Hold, ns (L38)
+Mode       Corner            Figures  Within 0.075 ns  Setup, ns (L40)        Hold, ns (L40)
 =========  ================  =======  ===============  =====================  =====================
-func       slow_1p08V_125C   1,210    1,194            -9.623 to +0.026       -0.029 to +0.025
-func_off   slow_1p08V_125C   918      902              -9.623 to +0.026       -0.029 to +0.025
-shift      slow_1p08V_125C   1,275    1,258            -9.623 to +0.026       -0.029 to +0.036
-func       typ_1p20V_25C     1,210    1,194            -5.589 to +0.019       -0.021 to +0.019
-func_off   typ_1p20V_25C     918      902              -5.589 to +0.019       -0.021 to +0.019
-shift      typ_1p20V_25C     1,275    1,258            -5.589 to +0.019       -0.021 to +0.024
-func       fast_1p32V_m40C   1,210    1,194            -4.447 to +0.013       -0.014 to +0.012
-func_off   fast_1p32V_m40C   918      902              -4.447 to +0.013       -0.014 to +0.012
-shift      fast_1p32V_m40C   1,275    1,258            -4.447 to +0.013       -0.014 to +0.014
+func       slow_1p08V_125C   1,210    1,193            -11.912 to +0.022      -0.024 to +0.023
+func_off   slow_1p08V_125C   918      901              -11.912 to +0.022      -0.024 to +0.023
+shift      slow_1p08V_125C   1,275    1,257            -11.912 to +0.022      -0.024 to +0.033
+func       typ_1p20V_25C     1,210    1,193            -6.874 to +0.015       -0.017 to +0.016
+func_off   typ_1p20V_25C     918      901              -6.874 to +0.015       -0.017 to +0.016
+shift      typ_1p20V_25C     1,275    1,257            -6.874 to +0.015       -0.017 to +0.020
+func       fast_1p32V_m40C   1,210    1,193            -4.252 to +0.012       -0.013 to +0.012
+func_off   fast_1p32V_m40C   918      901              -4.252 to +0.012       -0.013 to +0.012
+shift      fast_1p32V_m40C   1,275    1,257            -4.252 to +0.012       -0.013 to +0.014
 =========  ================  =======  ===============  =====================  =====================
 
 1.5 What was not run
 --------------------
 
-The sign-off's DRC of the GDS ran without the kit's extra rules and without
-its density rules, which are left out of a release of this size because the
-extra rules run on one core for over an hour on this die. The GDS holds no
+The recorded sign-off of L40 ran the kit's DRC deck with its extra rules
+(862 rules, clean); the release run leaves the extra rules out at this size
+by the sign-off's own rule, and neither ran the kit's density rules. With
+the extra rules on, the deck also marks 12,902 Metal2 spacings (rule M2.b)
+inside the 20 instances of the kit's SRAM, which the sign-off checks as a
+black box and does not count; none lies outside the SRAM outlines. The GDS holds no
 metal fill. The views include no power model, no noise model and no CDL
 netlist, and the Liberty views carry no power tables. The resets and the
 constraints on inner pins (func_off's clamp enables) are not compared in the
@@ -188,7 +194,8 @@ The abstract gives it as the OVERLAP layer, and the notch holds no
 obstruction, pin or wire of the block. Coordinates are in um from the
 south-west corner of the L.
 
-The pins lie on the edges in the following table (L38). The payload pins lie
+The pins lie on the edges in the following table (L38 and L40, which share
+their floorplan). The payload pins lie
 on both inner edges of the notch within 300 um of its inner corner, where
 clk_core and rst_core_n also enter. The serializer pins run along the south
 edge channel by channel, from channel 0 in the west to the last channel in
@@ -242,30 +249,31 @@ and a side of 2,842.56 um. Each VSS tap stands 11.24 um west of its supply
 tap at the same height, and every x lies on a TopMetal1 strap of its net. The
 positions are those of the floorplan as built (Qomolangma-DSYNC
 Specification, sections 8.2 and 9). The currents are those that the static
-analysis of L38 gives at the peak workload's power, one TopMetal1 feed box of
+analysis of L40 gives at the peak workload's power, one TopMetal1 feed box of
 6 um by 6 um at each tap. At 1.25 times the power they are 1.25 times these.
 
 =====  ======  ========  ========  ========  =============  =============  =================================================
 Tap    Net     x, um     y, um     VSS x     Supply, mA     VSS, mA        Area served
-                                             (L38)          (L38)
+                                             (L40)          (L40)
 =====  ======  ========  ========  ========  =============  =============  =================================================
-1      VDD     423.48    2,400.0   412.24    24.6           24.2           Tiles 0 and 1
-2      VDD     2,042.04  30.0      2,030.80  2.3            6.2            Always-on strip south of R_SW (clamps, output
+1      VDD     423.48    2,400.0   412.24    24.3           23.9           Tiles 0 and 1
+2      VDD     2,042.04  30.0      2,030.80  2.2            6.2            Always-on strip south of R_SW (clamps, output
                                                                            stage)
-3      VDD     423.48    430.0     412.24    25.3           23.9           Tiles 1 and 2
-4      VDD     1,120.36  1,500.0   1,109.12  45.1           34.9           Demapper at the notch's inner corner
-5      VDD     1,030.44  550.0     1,019.20  35.7           27.7           Shared area between tile 2 and R_SW
-6      VDD     2,109.48  1,270.0   2,098.24  21.0           10.7           Shared area in the south arm above R_SW
-7      VDD_SW  1,457.56  550.0     1,446.32  10.0           25.6           Channel 3, west pair of SRAMs
-8      VDD_SW  1,862.20  550.0     1,850.96  9.4            13.2           Channel 3, east pair of SRAMs
-9      VDD_SW  2,244.36  550.0     2,233.12  8.4            12.0           Channel 4, west pair of SRAMs
-10     VDD_SW  2,649.00  550.0     2,637.76  9.3            12.8           Channel 4, east pair of SRAMs
+3      VDD     423.48    430.0     412.24    25.1           23.7           Tiles 1 and 2
+4      VDD     1,120.36  1,500.0   1,109.12  44.5           34.5           Demapper at the notch's inner corner
+5      VDD     1,030.44  550.0     1,019.20  35.2           27.4           Shared area between tile 2 and R_SW
+6      VDD     2,109.48  1,270.0   2,098.24  20.4           10.6           Shared area in the south arm above R_SW
+7      VDD_SW  1,457.56  550.0     1,446.32  10.2           25.3           Channel 3, west pair of SRAMs
+8      VDD_SW  1,862.20  550.0     1,850.96  9.6            13.1           Channel 3, east pair of SRAMs
+9      VDD_SW  2,244.36  550.0     2,233.12  8.5            12.0           Channel 4, west pair of SRAMs
+10     VDD_SW  2,649.00  550.0     2,637.76  9.4            12.9           Channel 4, east pair of SRAMs
 =====  ======  ========  ========  ========  =============  =============  =================================================
 
-The VDD taps carry 154.0 mA and the VDD_SW taps 37.0 mA, and the VSS taps
-191.0 mA (L38). The VSS tap beside a VDD_SW tap also returns current of the
-always-on logic around it. The busiest tap, tap 4 at the demapper, is to be
-sized for 56.3 mA at 1.25 times the power (L38).
+The VDD taps carry 151.8 mA and the VDD_SW taps 37.8 mA, and the VSS taps
+189.6 mA (L40; L38: 154.0, 37.0 and 191.0 mA). The VSS tap beside a VDD_SW
+tap also returns current of the always-on logic around it. The busiest tap,
+tap 4 at the demapper, is to be sized for 55.7 mA at 1.25 times the power
+(L40; 56.3 mA on L38).
 
 
 4 Power intent and sequencing
@@ -360,21 +368,36 @@ both       40 ns                       1.2 ns        0.05 ns         shift
 The insertion delay of each clock at each corner is given in the following
 table. The mean is that of every register of the clock, midway between early
 and late, with the sign-off's sg13g2_buf_8 driving the pin. The spread is the
-largest distance of a register at a port from that mean, which the sign-off
-holds to 0.5 ns for clk_core and 1.2 ns for clk_ring. The range is that of the
-timing views' clock tree paths from an ideal rising edge at the pin, at the
-smallest input slew of the view's table, macros included.
+largest distance of a register at a port from that mean in the functional
+modes, which the sign-off holds to 0.5 ns for clk_core and 1.2 ns for
+clk_ring. The range is that of the timing views' clock tree paths from an
+ideal rising edge at the pin, at the smallest input slew of the view's table,
+macros included. Release 1.1 (layout L40) changed the clk_core tree (the
+Qomolangma-DSYNC Specification, section 6.1): the chip must balance to these
+figures and not to those of release 1.0 (L38, in brackets).
 
-=========  ================  ==============  ================  ======================
-Clock      Corner            Mean, ns (L38)  Spread, ns (L38)  View range, ns (L38)
-=========  ================  ==============  ================  ======================
-clk_core   slow_1p08V_125C   2.654           0.474             1.678 to 3.092
-clk_core   typ_1p20V_25C     1.707           0.367             1.102 to 2.047
-clk_core   fast_1p32V_m40C   1.174           0.297             0.769 to 1.444
-clk_ring   slow_1p08V_125C   1.621           0.083             1.465 to 1.632
-clk_ring   typ_1p20V_25C     1.047           0.046             0.962 to 1.054
-clk_ring   fast_1p32V_m40C   0.729           0.026             0.678 to 0.738
-=========  ================  ==============  ================  ======================
+=========  ================  ===================  ====================  ======================
+Clock      Corner            Mean, ns L40 (L38)   Spread, ns L40 (L38)  View range, ns (L40)
+=========  ================  ===================  ====================  ======================
+clk_core   slow_1p08V_125C   2.097 (2.654)        0.210 (0.474)         1.351 to 2.177
+clk_core   typ_1p20V_25C     1.337 (1.707)        0.135 (0.367)         0.909 to 1.431
+clk_core   fast_1p32V_m40C   0.915 (1.174)        0.132 (0.297)         0.618 to 1.023
+clk_ring   slow_1p08V_125C   1.677 (1.621)        0.075 (0.083)         1.563 to 1.761
+clk_ring   typ_1p20V_25C     1.076 (1.047)        0.034 (0.046)         0.997 to 1.111
+clk_ring   fast_1p32V_m40C   0.740 (0.729)        0.025 (0.026)         0.682 to 0.751
+=========  ================  ===================  ====================  ======================
+
+The port registers of clk_core (the 539 registers behind the ``pl_`` inputs
+and ahead of the ``ser_`` outputs) are clocked between 1.888 and 2.223 ns at the slow
+corner, 1.210 and 1.457 ns typical and 0.843 and 1.047 ns fast, by the
+flow's timer on the sign-off's extraction of L40 (scripts/clock_figures.tcl
+with the extraction read in). The ingress registers at the notch are the
+earliest at the slow corner, up to 0.21 ns ahead of the mean; in L38 they were
+the latest. The SRAM clock pins are clocked about 0.5 ns ahead of the
+registers. The clock tree's cells (4,645 buffers and inverters) take 60.7 mW
+of the block's 227.5 mW in the peak workload's window at the typical corner
+(L38: 4,537 cells, 62.0 mW of 229.2 mW), summed from the sign-off's power
+analysis per instance.
 
 The chip balances each clock pin of the block as a sink whose insertion delay
 is the mean above. Its edge at the pin is then that mean ahead of the edge at
@@ -448,7 +471,8 @@ Specification, section 7.
 Scan is mux-D with the kit's sg13g2_sdfrbpq flops, swapped in after the
 floorplan and chained by location after placement. The 32 chains never cross
 a clock or a power domain, and no chain ends on a synchronizer's first stage.
-They are given in the following table (L38).
+They are given in the following table (L38 and L40, which share their
+placement and chains).
 
 ====================  ==========  ======  ======================  ===============
 Chains                Clock       Domain  Flops a chain           Flops
@@ -488,22 +512,22 @@ A_DLY                                              1         As the SRAM's datas
 10 IR drop
 ==========
 
-The IR reports are those of the sign-off's static analysis of L38, with each
+The IR reports are those of the sign-off's static analysis of L40, with each
 rail fed only at its taps of section 3. The power comes from the workload
 run on the routed netlist, all channels at 3G-SDI with maximum-toggle
-payload, 229.2 mW in mode func at the typical corner, counted over the
-workload's 8,000-cycle measurement window from 43,405.6 to 95,013.6 ns (L38).
+payload, 227.5 mW in mode func at the typical corner, counted over the
+workload's 8,000-cycle measurement window from 43,405.6 to 95,013.6 ns (L40).
 The following
 table gives each rail's power and worst drop at that power and at 1.25 times
 it, against the limit of 2% at 1.25 times the power.
 
 ========  ===============  ==========================  ==========================  ============================================
-Rail      Power, mW (L38)  Drop, mV and % (L38)        At 1.25 times, mV and %     Worst point (L38)
+Rail      Power, mW (L40)  Drop, mV and % (L40)        At 1.25 times, mV and %     Worst point (L40)
 ========  ===============  ==========================  ==========================  ============================================
-VDD       185.0            10.61, 0.885%               13.27, 1.106%               clkbuf_leaf_819_clk_core (1,143.8, 1,965.1)
-VDD_SW    44.4             1.84, 0.154%                2.30, 0.192%                gen_chan[3].u_chan.pack._2468_
-                                                                                   (1,275.8, 960.6)
-VSS       229.0            9.00, 0.750%                11.25, 0.938%               clkbuf_leaf_838_clk_core (1,359.7, 1,962.2)
+VDD       182.0            10.43, 0.869%               13.04, 1.087%               clkbuf_leaf_1280_clk_core (1,261.4, 1,958.5)
+VDD_SW    45.3             1.93, 0.160%                2.41, 0.201%                gen_chan[3].u_chan.linebuf.dout_capture[3][49]
+                                                                                   (2,018.9, 808.4)
+VSS       227.0            8.94, 0.745%                11.18, 0.932%               clkbuf_leaf_1353_clk_core (1,405.3, 1,962.2)
 ========  ===============  ==========================  ==========================  ============================================
 
 A static drop is linear in the current, so the figures at 1.25 times the
