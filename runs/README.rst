@@ -66,4 +66,5 @@ L38  r10     release run of L38          route  +0.162 / 0       +0.094    --   
 B2   r11     overflow meeting watched    bench  --               --        --                --     --
 L39  r12     trunk, taps of one arrival  grt    -0.451 / -4.0    +0.072    272               --     --
 L40  r12     balanced builder's tree     route  +0.385 / 0       +0.054    61                0      71.6% of L
+L40  r13     release run of L40          route  +0.385 / 0       +0.054    --                0      71.6% of L
 ===  ======  ==========================  =====  ===============  ========  ================  =====  =========

@@ -54,3 +54,9 @@ The last row shows the gap that the wrapper closes. Moved by one cycle, the
 case ends in an underflow alone, which the testbench's check of one flag
 accepts. The whole bench, coverage, mutants and the netlist runs were not run
 on this change.
+
+Later, the recorded whole sign-off of layout L40 (run record r12) and the
+release run of release 1.1 (run record r13) ran the whole bench, coverage,
+mutants and the netlist runs with this change, and ``make overflow-meet``
+and its twin among the own checks: the check passed and the twin failed in
+both runs (their logs keep the verdicts, not the cycles of the two events).
