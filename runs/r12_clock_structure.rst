@@ -3,9 +3,9 @@
    r12_clock_structure.rst  clk_core structure for release 1.1, L39 and L40
    -----------------------------------------------------------------------------
 
-====================================================
+========================================================
 r12 Clock structure balanced across the taps, L39 to L40
-====================================================
+========================================================
 
 1 Aim
 =====
