@@ -345,7 +345,7 @@ not computed. The findings are listed in the following table.
      - Port latency lines of the tree stage
    * - D1
      - The builder's skew argument of 0.25 ns is an aim that it warns about
-       (CTS-0912, CTS-0928), not a bound: the clk_core registers of L40 span
+       (tools/README.rst, section 4), not a bound: the clk_core registers of L40 span
        0.54 ns at the slow corner at global route.
      - high
      - The specification and the records call it an aim; port-register

@@ -138,7 +138,7 @@ from 3.39 to 2.51 ns at the slow corner while the earliest stays at about
 useful skew is gone, and with it 0.6 ns of mean insertion (Qomolangma-DSYNC
 Design Review, case D2). The ingress registers, the latest port registers of
 L38, now lie 0.20 ns early. The aim is not a bound: the builder warns that
-its tree has 934 ps of skew and passes it (CTS-0912), and the flip-flops
+its tree has 934 ps of skew and passes it (tools/README.rst, section 4), and the flip-flops
 span about 0.55 ns at the slow corner at global route (case D1). Setup at global route
 gained 0.38 ns, from the shorter paths that launch and capture do not share,
 under the same 5% derate. Without a lead, the SRAM clock pins arrived with
