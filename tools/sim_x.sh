@@ -3,6 +3,8 @@
 # sim_x.sh  Four-state testbench run in Poppy
 # -----------------------------------------------------------------------------
 # Usage: tools/sim_x.sh TOP PLUSARGS...
+# DSYNC_DESIGN names another design description, such as the ECO's patched copy
+# (build/dsync/eco/design.json), and DSYNC_RUN the run's folder under build/tb/poppy.
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
@@ -10,7 +12,8 @@ top="$1"
 shift
 
 kit="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref"
-work="build/tb/poppy/${top}"
+design="${DSYNC_DESIGN:-design.json}"
+work="build/tb/poppy/${DSYNC_RUN:-$top}"
 mkdir -p "$work"
 
 # kit models, then the design and the bench in the order design.json gives
@@ -19,9 +22,10 @@ mkdir -p "$work"
     echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
     echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
     echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-    python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))'
+    python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' "$design"
     if [ "$top" != dsync_tb ]; then
-        echo "tb/${top}.sv"
+        python3 -c 'import json, os, sys; d = json.load(open(sys.argv[1])); print(os.path.dirname(d["bench"]["files"][0]))' "$design" \
+          | sed "s|\$|/${top}.sv|"
     fi
 } > "$work/files.f"
 
