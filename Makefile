@@ -21,11 +21,39 @@ content_stamp = $(shell mkdir -p $(STAMPS) \
 include tools/tools.mk
 include tools/views.mk
 
+.PHONY: eco-src eco-synth eco-equivalence eco-equivalence-synth
 .PHONY: all synth floorplan place cts grt route finish gds views signoff release test ci-flow equivalence equivalence-synth early early-synth clean
 .PHONY: check-floorplan check-floorplan-fail check-floorplan-final scan-shift scan-shift-fail check-clamps check-clamps-fail ci-layout four-state
 .PHONY: port-clocks port-clocks-fail ir-scaled ir-scaled-fail area pictures clock-figures overflow-meet overflow-meet-fail
 .PHONY: check-views-source check-views-source-fail check-lef check-lef-fail check-liberty check-liberty-fail
 all: route
+
+# -----------------------------------------------------------------------------
+# Release 1.2: the ECO's sources
+# -----------------------------------------------------------------------------
+
+# rtl/, tb/ and model/ keep the frozen design of release 1.1. The functional
+# change of release 1.2 (STATUS[5]) is a set of patches, applied to a copy of them
+# under build/dsync/eco/src, with a design description that names the copy.
+ECO_DIR    = $(BUILD)/eco
+ECO_SRC    = $(ECO_DIR)/src
+ECO_PATCHES = $(wildcard eco/rtl.patch eco/tb.patch eco/model.patch)
+ECO_DESIGN = $(ECO_DIR)/design.json
+ECO_RTL    = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+$(ECO_DIR)/.src: $(call content_stamp,eco_src,$(ECO_PATCHES) design.json $(wildcard rtl/* tb/* model/*))
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	  p = lambda f: "$(ECO_SRC)/" + f if f.startswith(("rtl/", "tb/", "model/")) else f; \
+	  d["files"] = [p(f) for f in d["files"]]; d["bench"]["files"] = [p(f) for f in d["bench"]["files"]]; \
+	  json.dump(d, sys.stdout, indent=2)' > $(ECO_DESIGN)
+	touch $@
+
+eco-src: $(ECO_DIR)/.src
+
+include tools/eco.mk
 
 # -----------------------------------------------------------------------------
 # Synthesis
