@@ -41,3 +41,7 @@ endef
 # The patched RTL's own synthesis, a check of the proof set-up
 eco-equivalence-synth: $(ECO_SYNTH_NETLIST)
 	$(call eco_equivalence,$(ECO_SYNTH_NETLIST))
+
+# The ECO's finished netlist
+eco-equivalence: eco-layout
+	$(call eco_equivalence,$(ECO_RESULTS)/6_final.v)
