@@ -247,8 +247,8 @@ A channel passes through the states in the following table.
 +===========+======================================+===========+==========================================+
 | Disabled  | chan_en[c] is 0, or the channel is   | 0         | Channel held in reset with its clock     |
 |           | switched and sw_rst is 1, or core    |           | gated. Its serializer outputs are 0.     |
-|           | reset                                |           | Sticky flags [2:0], FILL, FREQ and       |
-|           |                                      |           | RESTARTS are cleared.                    |
+|           | reset                                |           | Sticky flags [2:0] and [5], FILL, FREQ   |
+|           |                                      |           | and RESTARTS are cleared.                |
 +-----------+--------------------------------------+-----------+------------------------------------------+
 | Stopped   | The channel is enabled, after an     | 0         | Bytes discarded, pointers and fill at 0  |
 |           | error, when rate valid falls, or     |           |                                          |
@@ -275,12 +275,39 @@ Overflow is F above 8,128 and is armed from the start of filling, so a TARGET
 above 8,128 gives an overflow and not a wrap. Underflow is a pair falling due
 while the gearbox holds fewer than 40 bits, and is armed from Running. Either
 one sets its sticky flag in STATUS, adds 1 to RESTARTS and returns the channel
-to Stopped, so ser_valid is 0 from the next cycle. A loss of rate valid, or a
-beat of the channel at the write port with Cm unknown or 0 while the channel
-writes, returns the channel to Stopped without a flag and without a count.
-After rate valid falls, up to one more pair of the old data may still be
-sent. A change of rate code while rate valid stays 1 does not stop the
-channel, and the new FW_nom is used from the next loop sample.
+to Stopped, so ser_valid is 0 from the next cycle. The channel restarts in
+that next cycle.
+
+A loss is a cycle in which the channel writes (Filling or Running) and is not
+restarting, and in which rate valid is 0 or a beat of the channel is at the
+write port with Cm unknown or 0. A loss returns the channel to Stopped
+without a count and sets the client-lost flag STATUS[5]. A disable or a core
+reset is never a loss, so software can tell a lost client from a disable. A
+fall of rate valid that a write to CFG or to a window causes is a loss like
+any other. After rate valid falls, up to one more pair of the old data may
+still be sent. A change of rate code while rate valid stays 1 does not stop
+the channel, and the new FW_nom is used from the next loop sample.
+
+After a loss, overflow stays armed for one more cycle and underflow for two,
+until the stop has reached the fill count and the gearbox. Where a loss and
+an overflow or underflow fall close together, the flags and RESTARTS are
+therefore as the following table shows.
+
++--------------------------------------------------+-----------+----------------------------------+
+| Case                                             | STATUS[5] | Overflow or underflow flag and   |
+|                                                  |           | RESTARTS                         |
++==================================================+===========+==================================+
+| Loss alone                                       | set       | unchanged                        |
++--------------------------------------------------+-----------+----------------------------------+
+| Loss in the cycle of an overflow or underflow    | set       | flag set, 1 added                |
++--------------------------------------------------+-----------+----------------------------------+
+| Rate valid at 0, or a beat with Cm unknown or 0, | not set   | flag set, 1 added                |
+| in the cycle after an overflow or underflow, in  |           |                                  |
+| which the channel restarts                       |           |                                  |
++--------------------------------------------------+-----------+----------------------------------+
+| Overflow in the cycle after a loss, or underflow | set       | flag set, 1 added                |
+| in either of the two cycles after it             |           |                                  |
++--------------------------------------------------+-----------+----------------------------------+
 
 While a channel runs, the stream it sends is exactly its data bytes in arrival
 order, from the first data byte of the frame at which filling began, with no
@@ -592,6 +619,8 @@ table. Pages for channels that do not exist hold no registers.
 |       |          +---------+--------+------------+----------------------------------------------+
 |       |          | [4]     | W1C    | 0          | CRC-5 error seen, sticky                     |
 |       |          +---------+--------+------------+----------------------------------------------+
+|       |          | [5]     | W1C    | 0          | Client lost, sticky (channel)                |
+|       |          +---------+--------+------------+----------------------------------------------+
 |       |          | [8]     | RO     | 0          | Running (channel)                            |
 |       |          +---------+--------+------------+----------------------------------------------+
 |       |          | [9]     | RO     | 0          | Locked (channel)                             |
@@ -629,10 +658,15 @@ NUM_CHAN as section 6.4 states.
 The fields marked (channel) come from the channel itself and are registered
 one clk_core cycle after their sources. On a switched channel they pass the
 clamps and read 0 while the clamps are on. They are cleared when the channel
-is disabled. The other fields of
-STATUS and CM and ERRCNT come from logic on VDD and are valid in every state
-of the channel. A flag that is set in the same clk_core cycle in which a write
-clears it stays set.
+is disabled, the sticky flags STATUS[2:0] and STATUS[5] included. The other
+fields of STATUS and CM and ERRCNT come from logic on VDD and are valid in
+every state of the channel. A flag that is set in the same clk_core cycle in
+which a write clears it stays set. This holds for every W1C bit, STATUS[0] to
+STATUS[5].
+
+STATUS[5] was added in release 1.2. In releases 1.0 and 1.1 the bit reads 0
+and a write to it has no effect, as for the other unnamed bits. Every other
+register and field is the same in all three releases.
 
 6.4 Rate detection
 ------------------
@@ -720,8 +754,9 @@ address or resource, or says that their order is free.
      - Answered retry and ignored. The master sends it again.
    * - Read while a write is in flight
      - Answered retry, since the snapshot is not fresh.
-   * - Write 1 to a STATUS flag in the cycle its event sets it again
-     - The flag stays set.
+   * - Write 1 to a STATUS flag ([0] to [5]) in the cycle its event sets it
+       again
+     - The flag stays set. For STATUS[5] the event is a loss (section 4.3).
    * - Write and read of one SRAM bank in one cycle
      - The write takes place, the read waits one cycle. Writes are never
        delayed, so the payload latency stays fixed. The prefetch covers the
@@ -729,10 +764,12 @@ address or resource, or says that their order is free.
    * - Beats of one channel in consecutive cycles
      - Same result and same latency as beats further apart.
    * - Read of STATUS, FILL, FREQ or RESTARTS of a clamped channel
-     - Answered done. Fields from the channel read 0, STATUS[16] reads 1, and
-       the fields kept on VDD (CRC flags, rate valid, rate code, CM, ERRCNT)
-       read their true values.
-   * - Write 1 to STATUS[2:0] of a clamped channel
+     - Answered done. Fields from the channel read 0, STATUS[5] included,
+       STATUS[16] reads 1, and the fields kept on VDD (CRC flags, rate valid,
+       rate code, CM, ERRCNT) read their true values. A STATUS[5] set before
+       the clamps came on reads 1 again once they are off, unless it was
+       cleared or the channel was disabled in between.
+   * - Write 1 to STATUS[2:0] or STATUS[5] of a clamped channel
      - Answered done. The flags are cleared if VDD_SW is on and the channel
        is out of reset, and nothing happens otherwise.
    * - chan_en[c] set while traffic runs
@@ -755,7 +792,9 @@ address or resource, or says that their order is free.
      - Ignored, as are beats in the second cycle. The third is taken.
    * - Ring access in the first cycle after rst_core_n rises
      - Answered 3 until the core side is ready, then reads are answered retry
-       until fresh and writes are posted. Limits in section 5.3.
+       until fresh and writes are posted. Limits in section 5.3. A read of
+       STATUS answered done then returns [5] at 0 on every channel, whatever
+       the channels did before the reset.
    * - Ring reset alone in mid-traffic
      - As section 7. ring_out idle, packets in the node lost, channels and
        registers unchanged, write in flight applied whole or not at all.
@@ -777,7 +816,9 @@ The switched channels are powered down through the ring in the following
 steps. Each write is sent again until it is answered done.
 
 1. Write CTRL with sw_iso = 1 and the other bits unchanged. The clamps hold
-   the switched channels' serializer outputs at 0.
+   the switched channels' serializer outputs at 0. From here STATUS[5] of the
+   switched channels reads 0, and step 2 clears it, so software that needs
+   it reads it before this step.
 2. Write CTRL with chan_en cleared for the switched channels.
 3. Write CTRL with sw_rst = 1.
 4. Read DOMAIN until it is answered done with bits [1:0] = 11.
@@ -793,6 +834,8 @@ They are powered up in the following steps.
    previous one, this happens at least 12 clk_core cycles after step 3.
 5. Read STATUS of each switched channel. Running rises once the channel has
    filled, without further action, since its rate is already known.
+   STATUS[5] reads 0 after the domain returns, because the channel leaves
+   reset in step 3 with the flag cleared. It is set again only by a loss.
 
 The reset values of CTRL leave the switched channels clamped and in reset, so
 a card without VDD_SW needs no writes at all.
