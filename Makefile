@@ -21,7 +21,7 @@ content_stamp = $(shell mkdir -p $(STAMPS) \
 include tools/tools.mk
 include tools/views.mk
 
-.PHONY: eco-src eco-synth eco-equivalence eco-equivalence-synth eco-layout eco-gds signoff-frozen signoff-eco release-eco
+.PHONY: eco-src eco-synth eco-equivalence eco-equivalence-synth eco-layout eco-gds signoff-frozen signoff-eco release-eco eco-views
 .PHONY: eco-scan-shift eco-scan-shift-fail eco-check-clamps eco-check-clamps-fail eco-check-floorplan eco-check-floorplan-fail
 .PHONY: eco-port-clocks eco-port-clocks-fail eco-four-state eco-overflow-meet eco-overflow-meet-fail eco-ir-scaled eco-ir-scaled-fail
 .PHONY: all synth floorplan place cts grt route finish gds views signoff release test ci-flow equivalence equivalence-synth early early-synth clean
@@ -57,6 +57,7 @@ $(ECO_DIR)/.src: $(call content_stamp,eco_src,$(ECO_PATCHES) design.json $(wildc
 eco-src: $(ECO_DIR)/.src
 
 include tools/eco.mk
+include tools/eco_layout.mk
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -138,6 +139,8 @@ $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds &: $(STAGE_IN
 # in SIGNOFF_OUT. The netlist is the flow's final one, which 'make equivalence'
 # proves equal to the RTL. The views do not run that proof again.
 SIGNOFF_OUT  ?= $(BUILD)/signoff_full
+VIEW_CONFIG  ?= signoff/dsync.toml
+VIEW_UPF     ?= rtl/dsync.upf
 VIEWS         = $(BUILD)/views
 VIEW_WORK     = $(BUILD)/views_work
 FINAL         = $(RESULTS)/6_final
@@ -178,7 +181,7 @@ $(VIEWS)/dsync.gds: $(FINAL).gds
 $(VIEWS)/dsync.v: $(FINAL).v
 	mkdir -p $(@D) && cp $< $@
 
-$(VIEWS)/dsync.upf: rtl/dsync.upf
+$(VIEWS)/dsync.upf: $(VIEW_UPF)
 	mkdir -p $(@D) && cp $< $@
 
 # Nominal parasitics by the open extractor, which gives the sign-off's own
@@ -243,7 +246,7 @@ $(VIEWS)/dsync.lef: $(FINAL).def scripts/view_abstract.tcl scripts/lef_abstract
 
 # A layout without a sign-off run gets the groups that the views rest on.
 $(SIGNOFF_OUT)/report.json: | $(FINAL).def $(FINAL).gds
-	signoff run signoff/dsync.toml --only slack,power,ir -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)
+	signoff run $(VIEW_CONFIG) --only slack,power,ir -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)
 
 # IR reports of VDD and VDD_SW, each with VSS, at the workload's power and at
 # 1.25 times it, from the sign-off run's own analysis.
@@ -277,7 +280,7 @@ check-lef-fail: $(VIEWS)/dsync.lef
 # Liberty views against the sign-off's port timing at every corner; the
 # integration notes give the reason for the tolerance. The twin must see an
 # optimistic setup arc and an output without arcs.
-LIBERTY_CHECK_ARGS = --signoff $(SIGNOFF_OUT) $(addprefix --mode ,$(VIEW_MODES)) --tolerance 0.075 --config signoff/dsync.toml \
+LIBERTY_CHECK_ARGS = --signoff $(SIGNOFF_OUT) $(addprefix --mode ,$(VIEW_MODES)) --tolerance 0.075 --config $(VIEW_CONFIG) \
                      --cell-liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_CORNER.lib
 TIMING_VIEWS       = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dsync_func_$(corner).lib $(VIEWS)/dsync_shift_$(corner).lib) \
                      $(foreach mode,$(VIEW_MODES),$(VIEWS)/dsync_$(mode).sdc)
@@ -503,7 +506,6 @@ signoff-frozen: gds
 # The ECO stage (tools/eco_layout.mk) writes the changed layout of L40 to
 # build/dsync/eco/results. Its own checks are those of the frozen design, on
 # the ECO's netlist, DEF, chains and the patched power intent.
-ECO_RESULTS     = $(ECO_DIR)/results
 ECO_FINAL       = $(ECO_RESULTS)/6_final
 ECO_DFT_DIR     = $(ECO_DIR)/dft
 ECO_SIGNOFF_OUT = $(ECO_DIR)/signoff_full
@@ -567,6 +569,15 @@ eco-ir-scaled-fail:
 	awk -f tests/cases/ir_switched_drop.awk $(ECO_SIGNOFF_OUT)/report.json > $(ECO_DIR)/ir_scaled/report.json
 	ln -sfn $(abspath $(ECO_SIGNOFF_OUT))/ir $(ECO_DIR)/ir_scaled/ir
 	! scripts/ir_scaled --signoff $(ECO_DIR)/ir_scaled $(IR_SCALED_ARGS)
+
+# The ECO's layout with its merged GDS
+eco-gds: eco-layout
+
+# The hand-off views of release 1.2, written by the rules of the frozen
+# design's views from the ECO's layout, sign-off run and power intent.
+eco-views: eco-gds
+	$(MAKE) --no-print-directory views FINAL=$(ECO_FINAL) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+	  VIEWS=$(ECO_DIR)/views VIEW_WORK=$(ECO_DIR)/views_work VIEW_CONFIG=signoff/dsync_eco.toml VIEW_UPF=$(ECO_UPF)
 
 ECO_OWN_CHECKS = eco-scan-shift eco-scan-shift-fail eco-check-clamps eco-check-clamps-fail eco-check-floorplan \
                  eco-check-floorplan-fail eco-port-clocks eco-port-clocks-fail eco-four-state eco-overflow-meet \

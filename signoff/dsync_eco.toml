@@ -34,17 +34,21 @@ start  = "$build/flow/results/ihp-sg13g2/dsync/base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "release 1.2 adds STATUS[5] by an ECO on the routed layout of L40; only new cells are placed"
 
+# No start cell moves. The cells added and the nets routed again stay within
+# the estimate of the review before the ECO (Qomolangma-DSYNC Design Review,
+# section 4, case E14): 133 cells and 379 nets counted, goals 150 and 450.
+# The frozen comparison leaves fill cells out of its counts.
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 400
+max    = 150
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 800
+max    = 450
 
 # -----------------------------------------------------------------------------
 # Modes
