@@ -7,7 +7,8 @@ of its writing, by working concrete cases through it. The first review gave
 findings R1 to R11 and the second gave cases S1 to S4 (section 1). The changes
 made to the architecture during design and layout were reviewed in the same
 way (section 2), and so was the change of the clk_core tree for release 1.1
-(section 3).
+(section 3). The ECO of release 1.2 was reviewed before it was applied
+(section 4).
 
 
 1 Findings of the plan reviews
@@ -421,3 +422,282 @@ not computed. The findings are listed in the following table.
      - None; the sign-off's equivalence check and make equivalence prove the
        finished netlist.
      - Sign-off equiv and rtl, L40
+
+
+4 Review of the release 1.2 ECO
+===============================
+
+Release 1.2 adds the client-lost flag STATUS[5] by an ECO on the routed
+database of layout L40, with the RTL change held as a patch. A reviewer
+outside the change read the ECO plan and the RTL patch before the ECO was
+applied, together with the Qomolangma-DSYNC Interface Specification (sections
+4.3, 5, 6.3, 7, 8 and 9, with their release 1.2 text), the Qomolangma-DSYNC
+Specification (clocks, crossings, resets, power domains, clamps and scan), the
+UPF, the constraints and the ECO's sign-off configuration. The review counted
+cells, nets, loads, clock leaves and scan chains in the finished netlist,
+design and chain list of L40, and registers and cells in the synthesis of the
+release 1.1 RTL and of the patched RTL. It ran scripts/check_clamps on L40,
+which found 254 outputs leaving the domain through 254 clamps and passed. It
+also simulated one patched channel with a testbench written for the review
+and not kept, placing a loss of rate valid or a Cm 0 beat on chosen cycles
+around an overflow and an underflow, and a clear on chosen cycles around a
+loss. The review did not run the ECO, static timing of the new paths, the
+testbench, the four-state runs, the equivalence proof or any sign-off check,
+so its hold and load figures are counts and rates taken from L40. The ECO
+scripts, written while the review ran, were read only where they build the
+snapshot bits. Each finding gives the case, its severity, the fix and the
+test or run that must cover it, and stays open until that has landed and
+passes. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - E1
+     - Steps 4 and 5 of the plan add the snapshot and copy flip-flops of
+       STATUS[5] and about 25 gates of read path. L40 holds them already.
+       Synthesis keeps every register, so snap_bank[773 + 512c] and
+       copy_bank[773 + 512c] are placed and stitched, the copy takes the
+       snapshot on snap_copy, and the read mux carries the copy to
+       read_value[5]. Only the capture is tied off, as D = snap_bank and not
+       snap_take. New flip-flops of these names stop the ECO on existing
+       instances. Under other names the kept bit still captures 0, and the
+       equivalence proof fails.
+     - high
+     - No change in the ring node. Per channel one a21o, (snap_take[c + 1]
+       AND stage_lost[c]) OR the existing gate's output, drives the snapshot
+       bit's D pin. The ECO adds 20 flip-flops, not 30, as the patched
+       synthesis shows (23,794 registers in release 1.1, 23,814 patched).
+     - Equivalence proof of the ECO netlist against the patched synthesis
+       and the patched RTL. Sign-off crossings, where the snapshot's entry
+       already covers these bits. ring_access reading STATUS[5] (open, E2)
+   * - E2
+     - The plan has no testbench change. The sign-off's bench group, run on
+       the patched RTL with the release 1.1 testbench, passed all 12 runs, so
+       the testbench does not look at STATUS[5], and a mutant in any new line
+       would survive. The runs are at their limit of 12.
+     - high
+     - A testbench patch adds checks to existing runs: set by a fall of rate
+       valid while Filling and while Running, set by a Cm 0 beat of the
+       channel and not by one of another channel, never set by an overflow
+       or underflow restart, a disable or a core reset, cleared by a write of
+       1 to bit 5 and not by writes of bits [2:0], of bit 5 at another index
+       or of another page, read 0 while clamped and 1 again after the clamps
+       open.
+     - Sign-off bench and mutants of the ECO configuration (open)
+   * - E3
+     - The plan gives only a loss in the cycle of an overflow. The stop
+       reaches the fill count one cycle late and the gearbox two cycles late.
+       In the review's runs, with the overflow found in cycle 520, a loss in
+       cycle 519 or 520 set STATUS[5] and STATUS[0] and counted one restart,
+       one in 521 (the restart) set only STATUS[0], and one in 518 only
+       STATUS[5]. With the underflow in cycle 377, a loss in 375, 376 or 377
+       set both, in 374 only STATUS[5] and in 378 only STATUS[1].
+     - medium
+     - The table of the Interface Specification, section 4.3, for release
+       1.2 states these cases, and the runs agree with it. The plan's
+       sentence refers to that table.
+     - Overflow meeting run (make overflow-meet) with a loss placed from two
+       cycles before to one cycle after the detection, and the patched
+       model's self-test (open)
+   * - E4
+     - The only new output of a switched channel is status[5], and the plan
+       clamps it on VDD. In L40 each channel's enable runs from pass_q[c]
+       through the OR with test_mode and a tree of buffers and inverters to
+       35 leaf nets (channel 3, one at 8 loads) or 34 (channel 4), and nets
+       inside the tree carry the inverse. No net is clamp_pass[c] as such. A
+       clamp on an inverted net or on the other channel's tree passes
+       scripts/check_clamps, which looks at neither.
+     - medium
+     - u_clamp_lost takes its B pin from a leaf that already drives B pins of
+       its own channel's u_clamp and has fewer than 8 loads, carries the name
+       gen_out[c].g_clamp.u_clamp_lost.g_bit[0].u_and of the patched
+       synthesis and stands in the always-on row beside bit 4's clamp. Its
+       enable register and timing are then those of the 124 clamps, and
+       func_off holds it by the same case analysis on pass_q.
+     - Equivalence proof, where pass_q[3] and pass_q[4] stay apart.
+       scripts/check_clamps on the ECO netlist, 256 outputs through 256
+       clamps. Four-state domain run on the patched RTL
+   * - E5
+     - The UPF needs no new strategy, since ISO_SW3 and ISO_SW4 apply to
+       every output of the switched channels with clamp_pass[c] as the
+       signal. Its comment names u_clamp as the only clamp instance.
+     - low
+     - The RTL patch also changes the comment to name u_clamp_lost, and the
+       hand-off of release 1.2 takes the UPF of the patched copy.
+     - The ECO's clamp check reads the patched UPF
+   * - E6
+     - Steps 2, 4 and 6 hang each new flip-flop on a neighbour's clock leaf,
+       reset net and scan-enable net. In L40, 894 of 3,604 clock leaves,
+       1,598 of 4,302 reset nets and 2,142 of 4,614 scan-enable nets already
+       have 8 loads, among them the leaves of the restart registers of
+       channels 1 and 3 and of stage_flags[5], [15] and [20]. No flip-flop
+       outside R_SW takes its clock, reset or scan enable from a driver
+       inside it, but the nearest scan-enable net of a register-bank
+       flip-flop beside R_SW can be a switched one, which would leave that
+       flip-flop unknown in func_off.
+     - medium
+     - Each net is chosen among those with fewer than 8 loads whose driver
+       lies in the flip-flop's own power domain, and lost_sticky and status[5]
+       go on one leaf of their status block.
+     - Sign-off electrical check. scripts/check_clamps, which fails on a
+       switched driver with an always-on load. Scan shift simulation
+   * - E7
+     - A sink added to a clock leaf delays that leaf for its other sinks by a
+       few picoseconds, and step 8 repairs only new cells and nets. L40
+       signed off with a hold slack of +0.054 ns, so a path between existing
+       registers on a touched leaf can go negative and stay so.
+     - medium
+     - After the ECO the paths whose registers sit on touched clock leaves or
+       reset nets are timed as well, and hold repair may add cells on them
+       (within the allowance of E14).
+     - Sign-off slack in every mode at the slow and fast corners, ECO
+       configuration
+   * - E8
+     - status[5] to stage_lost on channels 0 to 2 runs from the channel's
+       gated tree to the main tree. In L40 the same paths from status[4:0]
+       took 5 hold cells on 4 of 15 bits. Over the whole block, 43 of 1,147
+       direct register-to-register paths and 597 of 23,794 scan inputs took
+       hold cells.
+     - medium
+     - The estimate keeps 20 hold cells (E14). lost_sticky and status[5]
+       share a leaf, as sticky and status do in L40 without hold cells.
+     - Sign-off hold at the fast corner in func, func_off and shift
+   * - E9
+     - The new logic loads existing nets. rep_cm, rep_chan and rep_valid
+       have 1 to 3 loads, rate_valid, writing and restart 1 to 5, and
+       wr_addr 3 to 7 (wr_addr[9] 7, and [0], [1] and [8] 6). A page compare
+       per channel fed straight from wr_addr[15:8] would take wr_addr[9] to
+       12. The net of inverted snap_take at the gate of snap_bank[773] has
+       8 loads, and the snap_take trees hold both polarities. No ring input
+       net gains a load once E1 is fixed.
+     - low
+     - One shared page decode, as the plan has, or the channel's clr_sticky
+       decode net, which the patched synthesis reuses (7 cells for all five
+       clr_lost). snap_take is taken from its register's Q. A net at 8
+       loads gets a buffer, counted in E14.
+     - Sign-off electrical check; equivalence proof
+   * - E10
+     - The new flip-flops are 16 in the clk_core chains of PD_AON and 2 in
+       each switched channel's chains, none on clk_ring. The chains hold 753
+       or 754 (clk_core, PD_AON), 669 (PD_SW) and 801 or 802 (clk_ring)
+       flops, far below 1,000. Insertion alone cannot end a chain on a
+       synchronizer's first stage (these stand in chains 1, 14, 15 and 18),
+       and no new flip-flop is a synchronizer. A channel 3 flip-flop stitched
+       into a chain of channel 4 passes both scripts/check_floorplan, which
+       tells only switched from always-on, and scripts/check_clamps.
+     - medium
+     - Chains are chosen by clock, power domain and switched channel, the ECO
+       only inserts, and it writes the chain list again.
+     - scripts/scan_shift_sim on the ECO netlist with its chain list;
+       scripts/check_floorplan on the chains; sign-off crossings
+   * - E11
+     - In the patch a loss wins over clr_lost in the same cycle. clr_lost is
+       a register, so it reaches the channel in the cycle after the write is
+       applied, and a loss in the write's own cycle is cleared. The review's
+       runs showed both. STATUS[2:0] behave the same, while STATUS[4:3] are
+       cleared in the write's own cycle, so one write clears [4:3] one
+       clk_core cycle before [2:0] and [5].
+     - low
+     - The Interface Specification, section 6.3, states the clearing cycle of
+       the (channel) fields. No RTL change.
+     - The patched model's self-test. The testbench cannot place a write on
+       one cycle (listed miss tb:status_restart)
+   * - E12
+     - After a write of 1 to bit 5 the clear reaches stage_lost at the end of
+       the third clk_core cycle after the write is applied. A snapshot that
+       counts as fresh is requested only after the acknowledge has passed two
+       clk_ring flip-flops and is captured four clk_core edges later, no
+       earlier than about 99 ns (15 clk_core cycles) after the write. The
+       depth is that of STATUS[2:0].
+     - none
+     - None.
+     - ring_access, a read of STATUS right after a clear (open, E2)
+   * - E13
+     - A core reset clears the flag, stage_lost and the snapshot, and the
+       ring's copy keeps an old 1 only while reads are answered retry. A ring
+       reset clears the copy and its freshness and keeps the flag. A disable
+       resets the channel within two clk_core cycles of the write's apply,
+       long before the first fresh snapshot. None of them is a loss, because
+       the reset clears writing without a stop.
+     - none
+     - None.
+     - reset_core, reset_ring and chan_enable with STATUS[5] set before and
+       read in the first cycles after (open, E2)
+   * - E14
+     - The plan's size estimate counts 30 flip-flops, 35 cells in the ring
+       node that E1 removes, and 30 clock, reset, scan-enable and chain nets
+       each for what are 20 flip-flops. Counted from the patched RTL and L40,
+       the ECO adds about 133 cells and routes about 379 nets again, as the
+       next table shows.
+     - medium
+     - The ECO configuration's goals become cells_added at most 150 and
+       nets_rerouted at most 450, in place of 400 and 800.
+     - Sign-off goals and frozen of the ECO configuration; the ECO's run
+       record with its counts
+   * - E15
+     - Step 7 removes the fill cells under each new cell and fills the gaps
+       again. If the frozen comparison counts fill cells (L40 has 106,020),
+       the removal breaks "no start cell moved or removed", and the new fill,
+       about two cells for each new cell, adds about 270 to cells_added. The
+       sign-off's help names fill only for the base layers, which suggests
+       that the other keeps leave it out, but this was not tried.
+     - medium
+     - The first ECO database is judged by the frozen and goals checks alone.
+       If fill counts, [frozen] lists the fill cells as an exception with
+       their reason.
+     - signoff run of the ECO configuration with --only frozen,goals
+   * - E16
+     - The plan places new cells but says nothing of their supply pins. In
+       the flow a step before the final report joins open supply pins by
+       place and stops if a cell of R_SW is not on VDD_SW. An always-on cell
+       that the ECO put in a free site inside R_SW would be joined to VDD_SW.
+     - medium
+     - The ECO places always-on cells outside R_SW and switched cells inside
+       it and in its group, names the cells of channels 3 and 4 under
+       gen_chan[c].u_chan, and runs the same supply step.
+     - LVS on both rails in the ECO sign-off; scripts/check_clamps
+   * - E17
+     - The four-state domain run drives every input of a switched channel
+       unknown while the domain is off, but the patched channel's new input
+       clr_lost is not in its list.
+     - low
+     - The testbench patch adds clr_lost to the list.
+     - Four-state domain run on the patched RTL
+
+The count behind E14 is given in the following table. Each new cell drives one
+new net, and the nets that gain or lose a pin are listed beside the cells that
+touch them. The loss term is built from registers as the plan has it, at the
+plan's 10 gates a channel, and the clear decode as the plan's shared decode.
+
+==============================================  ===========  ==================
+Item                                            Cells added  Nets routed again
+==============================================  ===========  ==================
+Flip-flops, five each of four registers         20           20
+Loss term, 10 gates a channel                   50           50 + 105 inputs
+Flag update, 2 gates a channel                  10           10
+Clamps of channels 3 and 4                      2            2 + 2 leaves
+Clear decode, 6 shared and 2 a channel          16           16 + 19 inputs
+Snapshot capture, 1 gate a channel              5            5 + 10
+Ring node                                       0            0
+Hold cells (E8)                                 20           20
+Repair buffers                                  10           10
+Clock leaves, reset and scan-enable nets        --           60
+Scan chain neighbours                           --           20
+Nets split by hold and repair cells             --           30
+Total                                           133          379
+Goal                                            150          450
+==============================================  ===========  ==================
+
+The goals leave about 13% over the cell count, and about 20% over the net
+count for wires that the router takes up beside the new ones, which the
+review did not measure. Fill
+cells are not in the table (E15). The patched synthesis builds the same
+function with 29 gates beyond those of release 1.1, because it reuses the
+packer's decode of the beat and of Cm and the register bank's write decode.
+An ECO that finds those nets would add about 80 cells.
