@@ -7,20 +7,23 @@
 # and chain list to ECO_RESULTS. Each corner's slack of the start and of the
 # ECO is read in a session of its own, so that no two corners mix.
 ECO_RESULTS = $(ECO_DIR)/results
-ECO_START   = $(BUILD)/flow/results/ihp-sg13g2/dsync/base
+ECO_START   = $(abspath $(BUILD))/flow/results/ihp-sg13g2/dsync/base
 ECO_TIMING  = $(ECO_RESULTS)/timing
 ECO_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 ECO_FILL    = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
-ECO_LAYOUT_INPUTS = $(wildcard eco/*.tcl) flow/set_rc.tcl flow/fastroute.tcl flow/final_supplies.tcl \
-                    $(addprefix $(ECO_START)/,6_final.odb 6_final.sdc 6_final.spef scan_chains.txt) \
-                    $(ECO_SYNTH_NETLIST)
+# The stamp follows the committed inputs alone, so that it reads the same
+# before and after a clean build. The start layout is the flow's finished
+# one, which the flow writes only when one of its own stages is done again.
+ECO_LAYOUT_INPUTS = $(wildcard eco/*.tcl) tools/eco_layout.mk flow/set_rc.tcl flow/fastroute.tcl flow/final_supplies.tcl \
+                    $(ECO_PATCHES)
 ECO_LAYOUT_FILES  = $(addprefix $(ECO_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef scan_chains.txt)
 
 .PHONY: eco-layout
 eco-layout: $(ECO_LAYOUT_FILES) $(ECO_RESULTS)/6_final.gds
 
-$(ECO_LAYOUT_FILES) &: $(call content_stamp,eco_layout,$(ECO_LAYOUT_INPUTS)) | $(ECO_SYNTH_NETLIST)
+$(ECO_LAYOUT_FILES) &: $(call content_stamp,eco_layout,$(ECO_LAYOUT_INPUTS)) $(ECO_START)/6_final.def $(ECO_START)/6_final.odb \
+                      | $(ECO_SYNTH_NETLIST)
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_TIMING)
 	ECO_START=$(abspath $(ECO_START)) ECO_RESULTS=$(abspath $(ECO_RESULTS)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	ECO_SLOW_LIBS="$(call corner_liberty,slow_1p08V_125C)" ECO_FAST_LIBS="$(call corner_liberty,fast_1p32V_m40C)" \
@@ -42,7 +45,7 @@ $(ECO_LAYOUT_FILES) &: $(call content_stamp,eco_layout,$(ECO_LAYOUT_INPUTS)) | $
 	  rm -rf $(ECO_TIMING)/$${layout}_$$corner; \
 	  grep -q '^figure .* hold_tns' $$log || { echo "ECO timing: $$log incomplete"; status=1; }; \
 	done; done; exit $$status
-	{ grep -h -o 'ECO: \(cells\|nets\|new cells\|full net\|repair\|hold round\).*' $(ECO_RESULTS)/eco_layout.log; \
+	{ grep -h -o 'ECO: \(cells\|nets\|new cells\|full net\|repair\|hold round\|[0-9]* routed nets held\|[0-9]* of the free nets\|[^ ]* carries\).*' $(ECO_RESULTS)/eco_layout.log; \
 	  grep -h -o 'Number of violations = [0-9]*' $(ECO_RESULTS)/eco_layout.log | tail -1; \
 	  for corner in $(ECO_CORNERS); do for layout in start eco; do \
 	    echo "$$layout $$(grep -h '^figure' $(ECO_TIMING)/$${layout}_$$corner.log | awk '{printf "%s %s %s  ", $$2, $$3, $$4}')"; \
