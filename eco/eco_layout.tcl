@@ -54,32 +54,22 @@ for {set chan 0} {$chan < 5} {incr chan} {
   set channel($chan) [eco_flops_like [list "gen_chan\[$chan\].u_chan."]]
 }
 
-# clr_lost[c] follows a write pulse to page 0x10+c, index 0x08, with data bit 5 set.
-set wr_addr     [lmap bit {15 14 13 12 11 10 9 8 7 6 5 4 3 2 1 0} {eco_q "u_ring.wr_addr\[$bit\]\$_DFFE_PP0P_"}]
-set wr_data_5   [eco_q "u_ring.wr_data\[5\]\$_DFFE_PP0P_"]
-set wr_req_sync [eco_q "$bank.u_wr_sync.q\$_DFF_PN0_"]
-set wr_ack      [eco_q "$bank.wr_ack\$_DFF_PN0_"]
+# clr_lost[c] follows a write to page 0x10+c, index 0x08, with data bit 5 set.
+# The clears of STATUS[2:0] decode the same write, so each takes that net.
+set wr_data_5 [eco_q "u_ring.wr_data\[5\]\$_DFFE_PP0P_"]
+set write_signals [dict create \
+  request [list "$bank.u_wr_sync.q\$_DFF_PN0_"] \
+  acknowledge [list "$bank.wr_ack\$_DFF_PN0_"] \
+  address [lmap bit {15 14 13 12 11 10 9 8 7 6 5 4 3 2 1 0} {string cat "u_ring.wr_addr\[$bit\]\$_DFFE_PP0P_"}]]
 
-eco_near [eco_center [eco_inst "$bank.wr_ack\$_DFF_PN0_"]] 0
-set wr_pulse     [eco_gate sg13g2_xor2_1 $bank.eco_wr_pulse A $wr_req_sync B $wr_ack]
-set status_write [eco_match $bank.eco_status_write \
-  [list $wr_pulse $wr_data_5 {*}[lrange $wr_addr 0 4] {*}[lrange $wr_addr 8 15]] 11[format %05b 0x02][format %08b 0x08]]
-
-# The page's low bits and their complements are shared by the five channels.
-set page_bits {}
-foreach bit {10 9 8} net [lrange $wr_addr 5 7] {
-  lappend page_bits [list [eco_not $bank.eco_page_${bit}_low $net] $net]
-}
-# The clears stand beside the decode: their inputs come from clk_ring under
-# the crossing's 6.4 ns bound, their outputs go to the channels in clk_core.
-eco_near [eco_center [eco_inst "$bank.wr_ack\$_DFF_PN0_"]] 0
 for {set chan 0} {$chan < 5} {incr chan} {
+  set sticky_clear [eco_inst "$bank.clr_sticky\[[expr {3 * $chan}]\]\$_DFF_PP0_"]
+  set page [expr {(0x10 + $chan) << 8 | 0x08}]
+  lassign [eco_find [eco_pin_net $sticky_clear D] $write_signals \
+    "(\$request ^ \$acknowledge) && \$address == $page" [dict create request 1 address $page]] write inverted
+  eco_near [eco_center $sticky_clear] 0
   set clear($chan) [eco_flop "$bank.clr_lost\[$chan\]" {$_DFF_PP0_} $core_bank $core_reference]
-  set terms [list $status_write]
-  foreach literal $page_bits value [split [format %03b $chan] {}] {
-    lappend terms [lindex $literal $value]
-  }
-  eco_drive $clear($chan) [eco_and $bank.eco_clr_lost_$chan $terms]
+  eco_drive $clear($chan) [eco_match $bank.eco_clr_lost_$chan [list $write $wr_data_5] [lindex {11 01} $inverted]]
 }
 
 # =============================================================================
@@ -88,8 +78,9 @@ for {set chan 0} {$chan < 5} {incr chan} {
 
 set clamps {}
 
-# lost = writing & ~restart & (~rate_valid | beat of this channel with Cm 0),
-# where a beat is the channel's own repeater's rep_valid with rep_chan == c.
+# lost = writing & ~restart & stop, where the packer's stop is restart, a loss
+# of rate valid or a beat of the channel's own repeater with rep_chan == c and
+# Cm 0. The packer's net of stop is found by its registers and function.
 for {set chan 0} {$chan < 5} {incr chan} {
   set unit   "gen_chan\[$chan\]"
   set pack   "$unit.u_chan.pack"
@@ -97,19 +88,22 @@ for {set chan 0} {$chan < 5} {incr chan} {
   set sticky [eco_inst "$status.sticky\[0\]\$_DFF_PP0_"]
   set switched($chan) [expr {[$sticky getGroup] eq $sw_group}]
 
-  set writing    [eco_q "$pack.writing\$_DFFE_PP0P_"]
-  set restart    [eco_q "$status.restart\$_DFF_PP0_"]
-  set rate_valid [eco_q "gen_rate\[$chan\].u_rate.rate_valid\$_DFF_PP0_"]
-  set rep_valid  [eco_q "$unit.rep_valid\$_DFF_PP0_"]
-  set rep_chan   [lmap bit {2 1 0} {eco_q "$unit.rep_chan\[$bit\]\$_DFF_PP0_"}]
-  set rep_cm     [lmap bit {13 12 11 10 9 8 7 6 5 4 3 2 1 0} {eco_q "$unit.rep_cm\[$bit\]\$_DFF_PP0_"}]
+  set writing_flop [eco_inst "$pack.writing\$_DFFE_PP0P_"]
+  set stop_signals [dict create \
+    restart    [list "$status.restart\$_DFF_PP0_"] \
+    rate_valid [list "gen_rate\[$chan\].u_rate.rate_valid\$_DFF_PP0_"] \
+    valid      [list "$unit.rep_valid\$_DFF_PP0_"] \
+    chan       [lmap bit {2 1 0} {string cat "$unit.rep_chan\[$bit\]\$_DFF_PP0_"}] \
+    cm         [lmap bit {13 12 11 10 9 8 7 6 5 4 3 2 1 0} {string cat "$unit.rep_cm\[$bit\]\$_DFF_PP0_"}]]
+  lassign [eco_find [eco_pin_net $writing_flop D] $stop_signals \
+    "\$restart || !\$rate_valid || (\$valid && \$chan == $chan && \$cm == 0)" \
+    [dict create rate_valid 1 valid 1 chan $chan]] stop inverted
+
+  eco_near [eco_center $writing_flop] $switched($chan)
+  set lost [eco_match $pack.eco_lost \
+    [list [eco_pin_net $writing_flop Q] [eco_q "$status.restart\$_DFF_PP0_"] $stop] [lindex {101 100} $inverted]]
 
   eco_near [eco_center $sticky] $switched($chan)
-  set stray_beat [eco_match $pack.eco_stray_beat [list $rep_valid {*}$rep_chan {*}$rep_cm] \
-    1[format %03b $chan][string repeat 0 14]]
-  set cause [eco_gate sg13g2_nand2b_1 $pack.eco_stop_cause A_N $stray_beat B $rate_valid]
-  set lost  [eco_match $pack.eco_lost [list $writing $restart $cause] 101]
-
   set reference "$status.sticky\[0\]\$_DFF_PP0_"
   set lost_sticky($chan) [eco_flop "$status.lost_sticky" {$_DFF_PP0_} $channel($chan) $reference]
   set lost_q [eco_q "$status.lost_sticky\$_DFF_PP0_"]

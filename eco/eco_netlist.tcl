@@ -156,12 +156,182 @@ proc eco_reaches {net pin} {
   return 0
 }
 
-# Copy of a signal with room for one more load whose pins come nearest the
-# given point, so that the existing net grows least. Where even that one
-# would grow by more than eco_reach, a buffer beside its nearest pin carries
-# the signal on, and the existing driver sees only the short stub.
-set ::eco_reach 100.0
+# =============================================================================
+# Existing logic by support and function
+# =============================================================================
 
+# Liberty function of an output pin as a Tcl expression over the array v
+proc eco_function {master pin} {
+  set key $master/$pin
+  if {![dict exists $::eco_functions $key]} {
+    set port [lindex [get_lib_pins -quiet */$master/$pin] 0]
+    if {$port eq "" || [set text [get_property $port function]] eq ""} {
+      utl::error FLW 964 "ECO: no function for $master/$pin in the libraries."
+    }
+    regsub -all {[A-Za-z_][A-Za-z_0-9]*} [string map {* && + ||} $text] {$v(&)} body
+    dict set ::eco_functions $key $body
+  }
+  dict get $::eco_functions $key
+}
+set ::eco_functions [dict create]
+
+proc eco_is_logic {inst} {
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master isBlock]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Registers, ports and tie cells behind a net, as sorted names
+proc eco_support {net} {
+  set key [$net getName]
+  if {[dict exists $::eco_supports $key]} {
+    return [dict get $::eco_supports $key]
+  }
+  set driver [eco_driver $net]
+  if {$driver eq "NULL"} {
+    set support [list [eco_plain $key]]
+  } elseif {![eco_is_logic [$driver getInst]]} {
+    set support [list [eco_plain [[$driver getInst] getName]]]
+  } else {
+    set support {}
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend support {*}[eco_support [$iterm getNet]]
+      }
+    }
+    set support [lsort -unique $support]
+  }
+  dict set ::eco_supports $key $support
+  return $support
+}
+set ::eco_supports [dict create]
+
+# Value of a net for the register values in ::eco_values
+proc eco_value {net} {
+  set key [$net getName]
+  if {[info exists ::eco_values($key)]} {
+    return $::eco_values($key)
+  }
+  set driver [eco_driver $net]
+  set inst [$driver getInst]
+  if {![eco_is_logic $inst]} {
+    return $::eco_values([eco_plain [$inst getName]])
+  }
+  array set v {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set v([[$iterm getMTerm] getName]) [eco_value [$iterm getNet]]
+    }
+  }
+  set ::eco_values($key) [expr {[expr [eco_function [[$inst getMaster] getName] [[$driver getMTerm] getName]]] ? 1 : 0}]
+}
+
+# Existing net in the logic cone of seed that depends on exactly the given
+# registers and computes expression or its complement. Signals map a name of
+# the expression to its registers, most significant first. The witness (names
+# and values, the rest 0) sets the expression, and it is tried with each
+# register flipped and on random values. Returns {net inverted}, a net with
+# room for a load first.
+proc eco_find {seed signals expression witness} {
+  set registers {}
+  dict for {name bits} $signals {
+    lappend registers {*}$bits
+  }
+  set support [lsort -unique $registers]
+
+  set cone [dict create [$seed getName] $seed]
+  set nets [list $seed]
+  for {set depth 0} {$depth < 12 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      set driver [eco_driver $net]
+      if {$driver eq "NULL" || ![eco_is_logic [$driver getInst]]} {
+        continue
+      }
+      foreach iterm [[$driver getInst] getITerms] {
+        set input [$iterm getNet]
+        if {[$iterm isInputSignal] && $input ne "NULL" && ![dict exists $cone [$input getName]]} {
+          dict set cone [$input getName] $input
+          lappend next $input
+        }
+      }
+    }
+    set nets $next
+  }
+
+  set start [dict create]
+  dict for {name bits} $signals {
+    set value [expr {[dict exists $witness $name] ? [dict get $witness $name] : 0}]
+    foreach register $bits index [lreverse [lsearch -all $bits *]] {
+      dict set start $register [expr {($value >> $index) & 1}]
+    }
+  }
+  set vectors [list $start]
+  foreach register $support {
+    lappend vectors [dict replace $start $register [expr {1 - [dict get $start $register]}]]
+  }
+  # A fixed seed, so that every run tries the same vectors
+  expr {srand(20261222)}
+  for {set count 0} {$count < 256} {incr count} {
+    set vector {}
+    foreach register $support {
+      lappend vector $register [expr {int(rand() * 2)}]
+    }
+    lappend vectors $vector
+  }
+  set names [dict keys $signals]
+  set body [list expr $expression]
+
+  set found {}
+  dict for {name net} $cone {
+    if {[eco_support $net] ne $support} {
+      continue
+    }
+    set same 1
+    set opposite 1
+    foreach vector $vectors {
+      set values {}
+      foreach bits [dict values $signals] {
+        set value 0
+        foreach register $bits {
+          set value [expr {2 * $value + [dict get $vector $register]}]
+        }
+        lappend values $value
+      }
+      set want [expr {[apply [list $names $body] {*}$values] ? 1 : 0}]
+      array unset ::eco_values
+      array set ::eco_values $vector
+      set have [eco_value $net]
+      set same     [expr {$same && $have == $want}]
+      set opposite [expr {$opposite && $have != $want}]
+      if {!$same && !$opposite} {
+        break
+      }
+    }
+    if {$same || $opposite} {
+      foreach copy [eco_copies $net] {
+        lappend found [list [eco_loads $copy] $copy $opposite]
+      }
+    }
+  }
+  if {[llength $found] == 0} {
+    utl::error FLW 965 "ECO: no net behind [eco_plain [$seed getName]] computes $expression."
+  }
+  set best [lindex [lsort -integer -index 0 $found] 0]
+  utl::info FLW 966 "ECO: [eco_plain [[lindex $best 1] getName]] carries [expr {[lindex $best 2] ? "the complement of " : ""}]$expression"
+  lrange $best 1 2
+}
+
+# Copy of a signal with room for one more load whose pins come nearest the
+# given point, so that the existing net grows least. New gates stand beside
+# the pins they tap, so no relay is put in; repair buffers a long tap.
 proc eco_tap {net {point {}}} {
   if {$point eq {}} {
     set point $::eco_anchor
@@ -181,11 +351,7 @@ proc eco_tap {net {point {}}} {
   if {$best eq "NULL"} {
     return [eco_split $net $point]
   }
-  if {[dict exists $::eco_new_nets [$best getName]]
-      || $best_distance <= $::eco_reach * [$::eco_block getDbUnitsPerMicron]} {
-    return $best
-  }
-  eco_relay $best $point
+  return $best
 }
 
 # Nearest pin of a net, optionally of one domain (1 switched)
@@ -212,26 +378,6 @@ proc eco_in_sw {inst} {
   set group [$inst getGroup]
   expr {$group ne "NULL" && [$group getName] eq "R_SW"}
 }
-
-# Relay buffer in the driver's domain
-proc eco_relay {copy point} {
-  set driver [eco_driver $copy]
-  set switched [expr {$driver ne "NULL" && [eco_in_sw [$driver getInst]]}]
-  set place [lindex [eco_nearest_pin $copy $point NULL $switched] 1]
-  set anchor $::eco_anchor
-  set domain $::eco_switched
-  eco_near $place $switched
-  set name "eco_relay_$::eco_relays"
-  incr ::eco_relays
-  set buffer [eco_new_inst sg13g2_buf_2 $name]
-  eco_near $anchor $domain
-  eco_connect [$buffer findITerm A] $copy
-  eco_set_anchor $buffer $place
-  set out [eco_new_net "${name}_net"]
-  [$buffer findITerm X] connect $out
-  return $out
-}
-set ::eco_relays 0
 
 # Where every copy of a signal is full, a buffer beside point takes over the
 # load of the nearest copy that lies nearest point, and has room for more.
@@ -346,14 +492,12 @@ proc eco_set_anchor {inst point} {
   lset ::eco_cells $index 1 $point
 }
 set ::eco_anchors  [dict create]
-set ::eco_new_nets [dict create]
 
 proc eco_new_net {name} {
   set net [odb::dbNet_create $::eco_block [eco_name $name]]
   if {$net eq "NULL"} {
     utl::error FLW 960 "ECO: net $name exists already."
   }
-  dict set ::eco_new_nets [$net getName] 1
   eco_touch $net
   return $net
 }
@@ -440,6 +584,9 @@ proc eco_match {name nets bits} {
     } else {
       lappend zeros $net
     }
+  }
+  if {[llength $ones] == 1 && [llength $zeros] == 1} {
+    return [eco_gate sg13g2_nor2b_1 $name A [lindex $zeros 0] B_N [lindex $ones 0]]
   }
   set terms $ones
   set groups [expr {([llength $zeros] + 3) / 4}]

@@ -143,6 +143,7 @@ proc eco_place {inst point switched} {
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  lappend ::eco_unrouted $inst
   set left  [list $x1 $x $run_switched $orient $site]
   set right [list [expr {$x + $width}] $x2 $run_switched $orient $site]
   dict set ::eco_rows $y [lreplace $runs $index $index $left $right]
@@ -211,8 +212,11 @@ proc eco_settle {insts} {
 }
 set ::eco_fill_removed [dict create]
 
-# Only the new nets and those whose pins changed lose their wires; the
-# router keeps the rest as routed, moving a neighbour only where it must.
+# Only the new nets and those whose pins changed lose their wires, and only
+# they are routed. The detailed router rips up and reroutes neighbours of a
+# new wire even when these are fixed or dont_touch, so every other routed
+# net is held meanwhile as a special net: its wire is detached and its
+# shapes stand in as special wires, which the router treats as obstacles.
 proc eco_route {out} {
   dict for {name net} $::eco_touched {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -231,9 +235,135 @@ proc eco_route {out} {
     }
   }
   global_route -end_incremental
+  set held [eco_hold_wires]
   detailed_route -output_drc [file join $out 6_route_drc.rpt] -verbose 1
+  eco_release_wires $held
+
+  # Free nets that the router took up and wired again
+  set moved 0
+  dict for {name shapes} $::eco_free {
+    set net [$::eco_block findNet $name]
+    if {[lsort $shapes] ne [lsort [eco_wire_shapes [$net getWire]]]} {
+      dict set ::eco_routed $name 1
+      incr moved
+    }
+  }
+  utl::info FLW 976 "ECO: $moved of the free nets routed again."
+  set ::eco_unrouted {}
 }
-set ::eco_routed [dict create]
+set ::eco_unrouted {}
+
+# Routed nets as special wires; returns {net wire} of each. A net with a
+# shape on Metal1 or Metal2 over a cell placed since the last route stays
+# free, since held it could block the access to that cell's pins;
+# ::eco_free keeps its shapes.
+proc eco_hold_wires {} {
+  set margin [expr {[$::eco_block getDbUnitsPerMicron] / 5}]
+  set grid   [expr {20 * [$::eco_block getDbUnitsPerMicron]}]
+  set cells [dict create]
+  foreach inst $::eco_unrouted {
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                   [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    foreach bucket [eco_buckets $area $grid] {
+      dict lappend cells $bucket $area
+    }
+  }
+
+  set held {}
+  set ::eco_free [dict create]
+  foreach net [$::eco_block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set near {}
+    set bounds [$wire getBBox]
+    foreach bucket [eco_buckets [list [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]] $grid] {
+      if {[dict exists $cells $bucket]} {
+        lappend near {*}[dict get $cells $bucket]
+      }
+    }
+    set shapes [eco_wire_shapes $wire]
+    set blocks 0
+    foreach shape $shapes {
+      lassign $shape object box layer
+      lassign $box x1 y1 x2 y2
+      foreach cell [expr {$layer in {Metal1 Metal2} ? $near : {}}] {
+        lassign $cell cx1 cy1 cx2 cy2
+        if {$x2 > $cx1 && $x1 < $cx2 && $y2 > $cy1 && $y1 < $cy2} {
+          set blocks 1
+          break
+        }
+      }
+    }
+    if {$blocks} {
+      dict set ::eco_free [$net getName] $shapes
+      continue
+    }
+    set special [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+      odb::dbSBox_create $special {*}[lindex $shape 0] NONE
+    }
+    $wire detach
+    $net setSpecial
+    lappend held [list $net $wire]
+  }
+  utl::info FLW 974 "ECO: [llength $held] routed nets held as special wires, [dict size $::eco_free] left free over new cells."
+  return $held
+}
+
+# Grid squares that a box {x1 y1 x2 y2} touches
+proc eco_buckets {box grid} {
+  lassign $box x1 y1 x2 y2
+  set buckets {}
+  for {set x [expr {$x1 / $grid}]} {$x <= $x2 / $grid} {incr x} {
+    for {set y [expr {$y1 / $grid}]} {$y <= $y2 / $grid} {incr y} {
+      lappend buckets $x,$y
+    }
+  }
+  return $buckets
+}
+
+# Shapes of a wire as {object box layer}, where object is {via x y} or
+# {layer x1 y1 x2 y2} and layer is the via's bottom layer
+proc eco_wire_shapes {wire} {
+  set shapes {}
+  if {$wire eq "NULL"} {
+    return $shapes
+  }
+  set walk [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $walk begin $wire
+  while {[$walk next $shape]} {
+    set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lappend shapes [list [list $via {*}[$shape getViaXY]] $box [[$via getBottomLayer] getName]]
+    } else {
+      set layer [$shape getTechLayer]
+      lappend shapes [list [list $layer {*}$box] $box [$layer getName]]
+    }
+  }
+  return $shapes
+}
+
+proc eco_release_wires {held} {
+  foreach pair $held {
+    lassign $pair net wire
+    foreach special [$net getSWires] {
+      odb::dbSWire_destroy $special
+    }
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      utl::error FLW 975 "ECO: held net [$net getName] was routed."
+    }
+    $wire attach $net
+  }
+}
 
 # Extraction at both corners
 proc eco_extract {spef} {
