@@ -21,7 +21,7 @@ content_stamp = $(shell mkdir -p $(STAMPS) \
 include tools/tools.mk
 include tools/views.mk
 
-.PHONY: eco-src eco-synth eco-equivalence eco-equivalence-synth eco-layout eco-gds signoff-frozen signoff-eco release-eco eco-views
+.PHONY: eco-src eco-synth eco-equivalence eco-equivalence-synth eco-layout eco-gds signoff-frozen signoff-eco release-l40 views-l40 layout-views eco-picture
 .PHONY: eco-scan-shift eco-scan-shift-fail eco-check-clamps eco-check-clamps-fail eco-check-floorplan eco-check-floorplan-fail
 .PHONY: eco-port-clocks eco-port-clocks-fail eco-four-state eco-overflow-meet eco-overflow-meet-fail eco-ir-scaled eco-ir-scaled-fail
 .PHONY: all synth floorplan place cts grt route finish gds views signoff release test ci-flow equivalence equivalence-synth early early-synth clean
@@ -166,7 +166,9 @@ VIEW_FILES = $(addprefix $(VIEWS)/,dsync.gds dsync.lef dsync.v dsync_pg.v dsync.
              $(VIEWS)/ir/dsync_ir_VDD.rpt $(VIEWS)/ir/dsync_ir_VDD_SW.rpt
 VIEW_CHECKS = check-views-source check-views-source-fail check-lef check-lef-fail check-liberty check-liberty-fail
 
-views: $(VIEW_FILES) $(VIEW_CHECKS)
+# The views of one finished layout, L40's by default; 'make views' takes them
+# from the ECO's layout of release 1.2 and 'make views-l40' from L40.
+layout-views: $(VIEW_FILES) $(VIEW_CHECKS)
 	cd $(VIEWS) && sha256sum $(patsubst $(VIEWS)/%,%,$(VIEW_FILES)) > SHA256SUMS
 
 .SECONDARY: $(VIEW_WORK)/model_func.sdc $(VIEW_WORK)/model_shift.sdc
@@ -319,6 +321,11 @@ pictures: $(FINAL).gds
 	  || { tail -20 $(PICTURE_DIR)/route_congestion.log; exit 1; }
 	$(PYTHON) scripts/congestion_picture.py --gcells $(PICTURE_DIR)/gcells.csv \
 	  --macros $(PICTURE_DIR)/macros.csv --out doc/images/dsync_congestion.png
+
+# The cells that the ECO of release 1.2 added to L40
+eco-picture: eco-layout
+	QT_QPA_PLATFORM=offscreen $(PYTHON) scripts/eco_cells.py --start $(RESULTS)/6_final.def --eco $(ECO_FINAL).def \
+	  $(addprefix --lef ,$(PICTURE_LEFS)) --out doc/images/dsync_eco_cells.png
 
 # Flow figures of the clock tree at the tree stage (placement estimate) and at
 # global route (its estimate), one corner a session, as the run records of the
@@ -475,11 +482,13 @@ OWN_CHECKS = scan-shift scan-shift-fail check-clamps check-clamps-fail check-flo
 # recorded run of the same layout whose figures are committed.
 SIGNOFF_FLAGS = --record
 
+# 'make release' judges release 1.2, the ECO on L40, by the release bars, and
+# 'make release-l40' the frozen layout L40 of release 1.1.
 release: SIGNOFF_FLAGS = --release
-release: signoff
+release: signoff-eco
 
-release-eco: SIGNOFF_FLAGS = --release
-release-eco: signoff-eco
+release-l40: SIGNOFF_FLAGS = --release
+release-l40: signoff-frozen
 
 # The frozen design L40 first, then the ECO on it; the target fails when either part did.
 signoff:
@@ -573,10 +582,12 @@ eco-ir-scaled-fail:
 # The ECO's layout with its merged GDS
 eco-gds: eco-layout
 
+views-l40: layout-views
+
 # The hand-off views of release 1.2, written by the rules of the frozen
 # design's views from the ECO's layout, sign-off run and power intent.
-eco-views: eco-gds
-	$(MAKE) --no-print-directory views FINAL=$(ECO_FINAL) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+views: eco-gds
+	$(MAKE) --no-print-directory layout-views FINAL=$(ECO_FINAL) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
 	  VIEWS=$(ECO_DIR)/views VIEW_WORK=$(ECO_DIR)/views_work VIEW_CONFIG=signoff/dsync_eco.toml VIEW_UPF=$(ECO_UPF)
 
 ECO_OWN_CHECKS = eco-scan-shift eco-scan-shift-fail eco-check-clamps eco-check-clamps-fail eco-check-floorplan \
