@@ -11,9 +11,17 @@ time and sequence it. Ports and registers are specified in the
 Qomolangma-DSYNC Interface Specification, and the floorplan and its sizes in
 the Qomolangma-DSYNC Specification.
 
+Release 1.2 is layout L40 with the ECO that adds the client-lost flag
+STATUS[5] (Qomolangma-DSYNC Interface Specification, section 6.3; run record
+r14). The ECO added 55 cells in free sites, moved no cell and changed no
+port, pin, outline, supply or tap, so every figure of this document holds for
+both releases unless a figure of release 1.2 is given beside it. Its views
+come from ``make views`` in ``build/dsync/eco/views``, those of release 1.1
+from ``make views-l40`` in ``build/dsync/views``.
+
 Figures marked L40 come from the recorded whole sign-off of layout L40, the
 layout of release 1.1 (run records r12 and r13), or from the views that
-``make views`` built from that layout and that run. Figures marked L38 are
+``make views-l40`` built from that layout and that run. Figures marked L38 are
 those of release 1.0 (run records r08 and r10) where they were not taken
 again on L40.
 
@@ -25,8 +33,11 @@ again on L40.
 ---------------------
 
 ``make views`` writes the views in the following table into
-``build/dsync/views``, from the finished layout and from a sign-off run of it
-(``SIGNOFF_OUT``, by default ``build/dsync/signoff_full``). A layout that has
+``build/dsync/eco/views``, from the finished layout of release 1.2 and from
+its sign-off run (``build/dsync/eco/signoff_full``), with the UPF of the
+patched RTL. ``make views-l40`` writes those of release 1.1 into
+``build/dsync/views``, from layout L40 and its run (``SIGNOFF_OUT``, by
+default ``build/dsync/signoff_full``). A layout that has
 no sign-off run yet gets the run's slack, power and ir checks first.
 ``SHA256SUMS`` beside the views lists every file.
 
@@ -296,8 +307,10 @@ SW_OFF     1.2 V   off       0 V     Channels 3 and 4 clamped and in reset, or a
 The library has no isolation cells, so isolation is done by clamps in the
 RTL, which the UPF names as its isolation strategy with no cell to insert.
 Every output of PD_SW passes a clamp, an sg13g2_and2_1 on VDD, 124 for each
-switched channel: ser_valid, ser_data[39:0] and ser_freq[31:0] of the
-channel and the status bits that the channel drives. The scan outputs of the
+switched channel in release 1.1 and 125 in release 1.2: ser_valid,
+ser_data[39:0] and ser_freq[31:0] of the channel and the status bits that
+the channel drives, with STATUS[5] through a clamp of its own
+(u_clamp_lost) from release 1.2. The scan outputs of the
 PD_SW chains are clamped as well. A clamped output is 0, so valid is low
 and a status read returns 0 in the channel's own fields. Each channel's
 clamps are enabled by u_pwr/clamp_pass[c], low while sw_iso is 1, and sw_iso
@@ -472,23 +485,25 @@ Scan is mux-D with the kit's sg13g2_sdfrbpq flops, swapped in after the
 floorplan and chained by location after placement. The 32 chains never cross
 a clock or a power domain, and no chain ends on a synchronizer's first stage.
 They are given in the following table (L38 and L40, which share their
-placement and chains).
+placement and chains, and release 1.2, whose ECO stitched each of its 20 new
+flip-flops into the nearest chain of its clock and domain).
 
-====================  ==========  ======  ======================  ===============
-Chains                Clock       Domain  Flops a chain           Flops
-====================  ==========  ======  ======================  ===============
-0 to 3                clk_ring    PD_AON  801 or 802              3,205
-4-8, 14-16, 18-31     clk_core    PD_AON  753 or 754              16,575
-9, 11, 12             clk_core    PD_SW   669 (channel 3)         2,007
-10, 13, 17            clk_core    PD_SW   669 (channel 4)         2,007
-====================  ==========  ======  ======================  ===============
+====================  ==========  ======  ======================  ===============  ======================  ===============
+Chains                Clock       Domain  Flops a chain, L40      Flops, L40       Flops a chain, 1.2      Flops, 1.2
+====================  ==========  ======  ======================  ===============  ======================  ===============
+0 to 3                clk_ring    PD_AON  801 or 802              3,205            801 or 802              3,205
+4-8, 14-16, 18-31     clk_core    PD_AON  753 or 754              16,575           753 to 758              16,591
+9, 11, 12             clk_core    PD_SW   669 (channel 3)         2,007            669 to 671 (channel 3)  2,009
+10, 13, 17            clk_core    PD_SW   669 (channel 4)         2,007            669 to 671 (channel 4)  2,009
+====================  ==========  ======  ======================  ===============  ======================  ===============
 
 Chain n runs from scan_in[n] to scan_out[n]. Shift needs test_mode = 1,
 scan_en = 1, both clocks at 40 ns (25 MHz) from one waveform, and VDD_SW on.
 While test_mode is 1 the clamps are open and every internal reset follows its
 reset pin. scan_out is 0 while test_mode is 0. Clock gates pass the clock
 while scan_en is 1. A shift through every chain of the final netlist is
-simulated by ``make scan-shift``.
+simulated by ``make scan-shift`` (L40) and ``make eco-scan-shift``
+(release 1.2), whose chain list is build/dsync/eco/results/scan_chains.txt.
 
 
 9 SRAM BIST pins

@@ -24,6 +24,8 @@ and above (channels 3 and 4 at five channels), are supplied from VDD_SW, which
 the board can remove. The ports, registers and all
 behaviour seen at them are specified in the Qomolangma-DSYNC Interface
 Specification. The limits stand in the block's sign-off limits file.
+Release 1.2 adds one status flag, STATUS[5], by an ECO on the routed layout
+of L40, and leaves the frozen RTL as it is (section 15).
 
 Cell counts marked as trial figures come from the trial synthesis at
 NUM_CHAN = 4. Figures for NUM_CHAN = 5 name the run record that made them, and
@@ -182,7 +184,10 @@ A channel that is stopped discards bytes and holds its pointers at 0. Once its
 rate code is valid and its Cm known it starts writing at the next frame start,
 and reading starts when the fill reaches TARGET (default 4,096). Overflow and
 underflow set a sticky flag, send valid low and restart the channel. A restart
-clears every unit of the channel in the same cycle. The fill, the channel
+clears every unit of the channel in the same cycle. A loss of rate valid, or a
+beat with Cm unknown or 0, stops a writing channel without a restart. From
+release 1.2 such a stop sets the client-lost flag STATUS[5], which the restart
+of an overflow or underflow never sets (section 15.1). The fill, the channel
 states and the points at which overflow and underflow are armed are defined in
 the Interface Specification, section 4.3. The demultiplexer keeps each
 channel's arrival within 1,792 bytes either side of its average rate
@@ -381,6 +386,8 @@ one by a toggle, the core captures every readable register in one cycle into
 a held bank and acknowledges. When the acknowledgement arrives the ring side
 copies the held bank into a bank of its own, and it answers reads from that
 copy through its address mux, so a read samples only clk_ring flip-flops.
+The snapshot carries every readable bit, so STATUS[5] of release 1.2 reaches
+the ring side with the rest of its word and needs no crossing of its own.
 Requests repeat back to back, about every 4 to 5 clk_ring cycles. Every
 crossing path has
 set_max_delay of at most 6.4 ns with the clock latency ignored, and a false
@@ -463,7 +470,10 @@ isolation cells.
 Every PD_SW output passes a dsync_clamp on VDD. The RTL has 124 clamps per
 switched channel: ser_valid, ser_data[39:0], ser_freq[31:0] and the bits of
 the status vector that the channel drives (status[63:32], [29:16] and [4:0]).
-The other bits of the status vector are tied to 0 on the always-on side. The
+Release 1.2 adds a 125th, u_clamp_lost, for status[5]. It is an instance of
+its own, so that the 124 clamps keep their names and places in the routed
+layout of L40. The other bits of the status vector are tied to 0 on the
+always-on side. The
 scan outputs of the PD_SW chains get their clamps when the chains are
 stitched. The clamp enable is sw_iso (reset value 1)
 synchronized into clk_core and forced to 0 in test mode. A clamped output is 0,
@@ -731,7 +741,10 @@ floorplan and stitched by location after global placement. No chain holds
 more than 1,000 flops, which keeps NUM_SCAN at 32 (section 14). No
 chain ends on a synchronizer's first stage. Clock gates pass the clock while
 scan_en is 1. In the RTL scan_out is tied to 0, and the stitched chains drive
-it through a gate on test_mode, so the functional modes see a constant.
+it through a gate on test_mode, so the functional modes see a constant. The
+ECO of release 1.2 stitches each flip-flop it adds into the nearest chain of
+the same clock and power domain, which lengthens that chain by one
+(section 15.2).
 
 
 11 Verification plan
@@ -875,6 +888,17 @@ Its self-test checks its own consistency and the window defaults at five
 channels.
 It can write the JC vectors and a short stream used by the testbench into
 tests/cases/.
+
+The model in model/ is that of releases 1.0 and 1.1. Release 1.2 changes it by
+a patch in eco/, applied to the copy with the RTL patch (section 15.2). The
+patch adds a channel status model: the states Disabled, Stopped, Filling and
+Running as far as the flags depend on them, the sticky flags STATUS[2:0] and
+STATUS[5] with write-1-to-clear and a set that wins over its clear, and the
+read-back through the clamps. Its self-test adds the cases of the Interface
+Specification, section 4.3, where a loss meets an overflow or underflow, and
+the clears and clamped reads of sections 8 and 9. The patched model is run as
+``python3 build/dsync/eco/src/model/dsync_model.py --selftest`` after
+``make eco-src``.
 
 
 13 Main sizes and margins
@@ -1077,3 +1101,140 @@ the current RTL closes (run record r03, section 6, and run record r02,
 section 2). Static timing of the trial netlist without wires put the worst
 clk_core path on the SRAM read path, from DOUT to its capture register, at
 +0.65 ns (section 13.2).
+
+The synthesis of the patched RTL of release 1.2 is given in section 15.3.
+
+
+15 Release 1.2
+==============
+
+15.1 Client-lost flag
+---------------------
+
+Release 1.2 adds the client-lost flag STATUS[5] (Interface Specification,
+sections 4.3 and 6.3). In releases 1.0 and 1.1 a channel that lost rate
+valid, or met a beat with Cm unknown or 0 while it wrote, returned to Stopped
+with no trace in its registers, so chip software could not tell a lost client
+from a disable. The flag is a (channel) field like STATUS[2:0]. It is held in
+the channel on the channel's clock and reset, passes a clamp on a switched
+channel, and is cleared by a write of 1 or by the channel reset.
+
+The RTL changes are listed in the following table.
+
+==============  ==============================================================================
+Module          Change in release 1.2
+==============  ==============================================================================
+dsync_pack      Forms lost = writing & ~restart & (~rate_valid | (beat_match & ~cm_known))
+                beside its stop term. writing is 1 in Filling and Running, and restart is 1
+                in the cycle in which an overflow or underflow restarts the channel.
+dsync_status    Holds the flag (lost_sticky), set by lost and cleared by clr_lost, with a set
+                winning over a clear in the same cycle as for the other sticky flags. The
+                flag is registered into status[5].
+dsync_chan      Carries lost from the packer to the status block and clr_lost in from the
+                register bank.
+dsync (top)     status[5] of a switched channel passes the clamp u_clamp_lost of its own.
+                On channels 0 to 2 it passes directly, as the other status bits do.
+dsync_regbank   Forms clr_lost from a write of 1 to bit 5 at index 0x08 of the channel's
+                page, registered as clr_sticky is, and registers the clamped status[5]
+                (stage_lost) into bit 5 of the readable STATUS word.
+dsync_ring      Carries clr_lost out of the register bank. The snapshot bank and the ring's
+                copy take the new bit as they take every readable bit.
+==============  ==============================================================================
+
+Because restart is a register loaded from the overflow or underflow, a loss in
+the cycle of the overflow or underflow sets both flags, and the stop in the
+following cycle, in which restart is 1, sets only the overflow or underflow
+flag. The patched RTL adds four flip-flops per channel (lost_sticky,
+status[5], clr_lost and stage_lost), 20 at five channels. Bit 5 of each
+channel's STATUS word in the snapshot bank and in the ring's copy is a
+register in release 1.1 already, since synthesis keeps every register: the
+snapshot bit took a constant 0 at each capture, and its copy and read path
+are those of every other bit. The patch adds no port, clock or crossing. The
+bit crosses to clk_ring with the snapshot, under the snapshot's existing
+entry in the crossing list.
+
+15.2 Build
+----------
+
+rtl/, tb/ and model/ keep the frozen sources of release 1.1, with the RTL of
+commit b7daf53, so that make rebuilds the routed database of layout L40 as
+before. The functional change of release 1.2 is held as patches in eco/, and
+release 1.2 is built from the routed database of L40 in the following steps.
+
+1. ``make eco-src`` copies rtl/, tb/ and model/ to build/dsync/eco/src,
+   applies the patches of eco/ to the copy, the RTL patch first, and writes
+   a design description that names the copy.
+2. ``make eco-synth`` synthesizes the patched RTL with the script and
+   constraints of the frozen design. This netlist is not laid out. It is the
+   reference of the equivalence proof.
+3. The ECO edits the routed database of L40. It finds the registers and nets
+   it needs by query on their names in the routed design, adds the new logic
+   and flip-flops, and routes again only what it touched.
+4. The ECO's netlist is proven equivalent to the patched RTL's synthesis and
+   to the patched RTL.
+5. The ECO's own sign-off configuration judges the result against the same
+   limits as release 1.1.
+
+The ECO adds its cells in the places below. The gate counts are estimates
+made before the ECO was written and corrected by its review
+(Qomolangma-DSYNC Design Review, section 4).
+
+- Per channel, the loss term from the packer's writing register, the status
+  block's restart register, the rate detector's rate valid and the channel's
+  own S4 repeater registers (valid, channel and Cm), about 10 gates. The
+  cells of channels 3 and 4 stand in R_SW on VDD_SW.
+- Per channel, lost_sticky and status[5] as scan flip-flops
+  (sg13g2_sdfrbpq_1), on the clock leaf and reset net of a neighbouring
+  flip-flop of the same status block.
+- One sg13g2_and2_1 per switched channel as u_clamp_lost, in the always-on
+  clamp row next to that channel's other clamps.
+- In the register bank, a write decode shared by the channels, made from the
+  held write address and data and the write handshake (about 6 gates), a
+  page compare per channel (2 gates), and the clr_lost and stage_lost
+  flip-flops on the clk_core leaves of neighbouring register-bank
+  flip-flops.
+- Per channel, one gate that loads stage_lost into the existing snapshot bit
+  at each capture. The ring node does not change.
+
+New cells take free sites. The fill cells under them are removed and the gaps
+filled again, and no cell of L40 moves. Each new flip-flop is stitched into
+the nearest scan chain of its clock and power domain, and takes scan enable
+and reset from the nets of its neighbours. Global and detailed routing run
+incrementally over the new nets and the nets that gained a pin. Repair (hold
+delay cells and sizing) changes only new cells and nets.
+
+15.3 Figures
+------------
+
+The ECO's sign-off configuration (signoff/dsync_eco.toml) holds the ECO to
+the finished layout of L40 as make rebuilds it. Ports, pin shapes, pin order,
+outline and the place of every cell of L40 must stay, no cell of L40 may
+move, and the cells added and nets routed again must stay within the estimate
+of the review before the ECO (Qomolangma-DSYNC Design Review, section 4, case
+E14). The figures of release 1.2 are given in the following table, from the
+recorded run of ``make signoff`` on a clean checkout of commit bec3282 (run
+record r14), beside the review's estimate.
+
+==========================================================  ================  ===================  ======================================
+Item                                                        Target            Estimate             Release 1.2
+==========================================================  ================  ===================  ======================================
+Patched RTL's synthesis, cells without synthesis buffers    at most 210,000   --                   94,157 (release 1.1: 94,039)
+Patched RTL's synthesis, registers                          --                23,794 + 20          23,814
+Cells of L40 moved                                          0                 0                    0
+Ports, pins, pin order, outline changed                     none              none                 none
+Cells added, fill aside                                     at most 150       133                  55
+Flip-flops added                                            --                20                   20
+Hold and delay cells added                                  --                20                   1
+Nets routed again                                           at most 450       379                  205
+Longest scan chain, flops                                   at most 1,000     --                   802 (clk_ring, unchanged)
+clk_core setup slack, slow corner, OCV                      at least 0 ns     --                   +0.363 ns (L40: +0.385 ns)
+Hold slack, fast corner                                     at least 0 ns     --                   +0.052 ns (L40: +0.054 ns)
+Equivalence with the patched RTL's synthesis                proven            --                   proven, 23,819 next states
+Equivalence with the patched RTL                            proven            --                   proven, 23,815 next states
+Sign-off of the ECO configuration                           SIGNOFF PASS      --                   SIGNOFF PASS, 30 checks
+==========================================================  ================  ===================  ======================================
+
+The ECO came out smaller than the estimate because it found and reused the
+packer's stop net and the register bank's STATUS write decode instead of
+building them again from registers, and because the router was kept off the
+untouched nets.
