@@ -701,3 +701,16 @@ cells are not in the table (E15). The patched synthesis builds the same
 function with 29 gates beyond those of release 1.1, because it reuses the
 packer's decode of the beat and of Cm and the register bank's write decode.
 An ECO that finds those nets would add about 80 cells.
+
+The ECO as applied followed E1, E4, E6, E10 and E16, and found and reused
+the packer's stop net and the register bank's write decode, as the last
+paragraph suggests. The recorded run of make signoff (run record r14) gave
+55 cells added, 0 moved and 205 nets routed again, with the frozen check
+seeing no fill cell, which settles E15. The covering runs of E2 to E4, E10
+and E13 passed there: the patched testbench, the equivalence proofs,
+scripts/check_clamps with 256 outputs through 256 clamps, the scan shift and
+the four-state domain run. E11 stays a listed miss of the testbench
+(tb:lost_clear_cycle in signoff/pending), and E7 was judged only by the
+sign-off's totals, hold +0.052 ns at the fast corner. The fix of E17 was not
+made: the patched four-state domain run still leaves clr_lost out of the
+inputs that it drives unknown while the domain is off.
