@@ -17,7 +17,10 @@ r12). runs/signoff.csv holds the figures of the last recorded whole sign-off
 run (L40), and runs/signoff_summary.txt its summary with the project's own
 checks. The release run of release 1.0 on L38 is in run record r10, with its
 summary in runs/release_summary.txt; that of release 1.1 on L40 is in run
-record r13, with its summary in runs/release_1.1_summary.txt.
+record r13, with its summary in runs/release_1.1_summary.txt. Release 1.2,
+the ECO of STATUS[5] on L40, is run E1 in run record r14. Since release 1.2,
+runs/signoff.csv holds two configurations, dsync (L40) and dsync_eco (the
+ECO on it), each under its own name.
 
 ===  ======  ==========================  =====  ===============  ========  ================  =====  =========
 Run  Record  Change                      Stage  WNS / TNS, ns    Hold, ns  Overflow          DRC    Area
@@ -67,4 +70,5 @@ B2   r11     overflow meeting watched    bench  --               --        --   
 L39  r12     trunk, taps of one arrival  grt    -0.451 / -4.0    +0.072    272               --     --
 L40  r12     balanced builder's tree     route  +0.385 / 0       +0.054    61                0      71.6% of L
 L40  r13     release run of L40          route  +0.385 / 0       +0.054    --                0      71.6% of L
+E1   r14     ECO of STATUS[5] on L40     route  +0.363 / 0       +0.052    --                0      71.6% of L
 ===  ======  ==========================  =====  ===============  ========  ================  =====  =========
