@@ -160,12 +160,27 @@ the new flip-flops put on 20 clock leaves, so the specification's target of
 - The 22 ps loss of slow-corner setup on an existing path and the hold of
   paths between existing registers on the 20 touched clock leaves were seen
   only in the sign-off's totals (Design Review, case E7): both stayed met.
-- ``make release`` for release 1.2 followed this run on its build folder
-  (section 6).
+- ``make release`` and ``make views`` of release 1.2 ran on the recorded
+  run's build folder, not on a clean checkout of their own (section 6).
 
 6 Release run
 =============
 
-``make release`` on the build folder of this run (section 3), with the
-committed figures of commit e5d17db, was started after it; its result is
-given in the README's table of releases.
+``make release THREADS=8`` ran on the build folder of the recorded run
+(section 3), a clean checkout of bec3282 brought to commit e5d17db, which
+adds the recorded figures, with an empty HOME, from 04:52 to 05:28 UTC. The
+layout was not built again: no input of the flow or of the ECO stage had
+changed. The ECO's own checks passed and each twin failed as in the recorded
+run, and the sign-off under the release bars gave ``SIGNOFF PASS dsync_eco:
+31 passed; not applicable: rebuilt, levels, faults``, the record check
+passing 20 of 20 figures. At this size the release leaves the kit's extra
+DRC rules out by the sign-off's own rule, which is why the recorded run
+applied them. The summary is runs/release_1.2_summary.txt.
+
+``make views THREADS=8`` on the same folder then wrote the hand-off views of
+release 1.2 in build/dsync/eco/views from the ECO's layout, the release run
+and the patched UPF (which names u_clamp_lost). Its first run failed the
+view source check, which took the start layout's 6_final.def among the ECO
+run's inputs, both being of that name; with the check pairing files by path
+(commit 92bd2e9) every view check passed and every twin failed (view
+source, LEF, Liberty), in 16 seconds on the views already written.

@@ -19,7 +19,7 @@ was built from.
 
 | Release | Layout | Change | Built from | Sign-off |
 |---|---|---|---|---|
-| 1.2 | L40 with the ECO of STATUS[5] | client-lost flag STATUS[5], by an ECO on the routed database of L40 (run record r14) | commit e5d17db | recorded `make signoff` on a clean checkout of bec3282 with the kit's extra DRC rules: SIGNOFF PASS for L40 (29 checks) and for the ECO configuration (30 checks) |
+| 1.2 | L40 with the ECO of STATUS[5] | client-lost flag STATUS[5], by an ECO on the routed database of L40 (run record r14) | commit e5d17db | recorded `make signoff` on a clean checkout of bec3282 with the kit's extra DRC rules: SIGNOFF PASS for L40 (29 checks) and for the ECO configuration (30 checks); `make release` on that build at e5d17db: SIGNOFF PASS (31 checks, record 20 of 20); `make views`: every check passed, every twin failed (run record r14) |
 | 1.1 | L40 | balanced clk_core tree (run record r12) | commit f28e145 | recorded run with the kit's extra DRC rules on commit e0071ff, `make release` on f28e145, SIGNOFF PASS (run record r13) |
 | 1.0 | L38 | first release | commit 173c7fa | `make release` on 173c7fa, SIGNOFF PASS (run record r10) |
 
@@ -71,8 +71,9 @@ run (runs/signoff_summary.txt and runs/signoff_eco_summary.txt).
 
 ## Open items
 
-- `make release` and `make views` of release 1.2: see the releases table
-  and run record r14, section 6, for what was run.
+- `make release` and `make views` of release 1.2 ran on the build folder of
+  the recorded run, not on a clean checkout of their own (run record r14,
+  section 6).
 - The specification's target of 2.0 ns of mean clk_core insertion at the slow
   corner is missed by 0.116 ns (release 1.1: 0.097 ns); the ECO's 20
   flip-flops on existing clock leaves added 19 ps (run records r12 and r14).
