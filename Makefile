@@ -21,43 +21,12 @@ content_stamp = $(shell mkdir -p $(STAMPS) \
 include tools/tools.mk
 include tools/views.mk
 
-.PHONY: eco-src eco-synth eco-equivalence eco-equivalence-synth eco-layout eco-gds signoff-frozen signoff-eco release-l40 views-l40 layout-views eco-picture
-.PHONY: eco-scan-shift eco-scan-shift-fail eco-check-clamps eco-check-clamps-fail eco-check-floorplan eco-check-floorplan-fail
-.PHONY: eco-port-clocks eco-port-clocks-fail eco-four-state eco-overflow-meet eco-overflow-meet-fail eco-ir-scaled eco-ir-scaled-fail
+.PHONY: layout-views
 .PHONY: all synth floorplan place cts grt route finish gds views signoff release test ci-flow equivalence equivalence-synth early early-synth clean
 .PHONY: check-floorplan check-floorplan-fail check-floorplan-final scan-shift scan-shift-fail check-clamps check-clamps-fail ci-layout four-state
 .PHONY: port-clocks port-clocks-fail ir-scaled ir-scaled-fail area pictures clock-figures overflow-meet overflow-meet-fail
 .PHONY: check-views-source check-views-source-fail check-lef check-lef-fail check-liberty check-liberty-fail
 all: route
-
-# -----------------------------------------------------------------------------
-# Release 1.2: the ECO's sources
-# -----------------------------------------------------------------------------
-
-# rtl/, tb/ and model/ keep the frozen design of release 1.1. The functional
-# change of release 1.2 (STATUS[5]) is a set of patches, applied to a copy of them
-# under build/dsync/eco/src, with a design description that names the copy.
-ECO_DIR    = $(BUILD)/eco
-ECO_SRC    = $(ECO_DIR)/src
-ECO_PATCHES = $(wildcard eco/rtl.patch eco/tb.patch eco/model.patch)
-ECO_DESIGN = $(ECO_DIR)/design.json
-ECO_RTL    = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-
-$(ECO_DIR)/.src: $(call content_stamp,eco_src,$(ECO_PATCHES) design.json $(wildcard rtl/* tb/* model/*))
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	python3 -c 'import json, sys; d = json.load(open("design.json")); \
-	  p = lambda f: "$(ECO_SRC)/" + f if f.startswith(("rtl/", "tb/", "model/")) else f; \
-	  d["files"] = [p(f) for f in d["files"]]; d["bench"]["files"] = [p(f) for f in d["bench"]["files"]]; \
-	  d["model"] = p(d["model"]); \
-	  json.dump(d, sys.stdout, indent=2)' > $(ECO_DESIGN)
-	touch $@
-
-eco-src: $(ECO_DIR)/.src
-
-include tools/eco.mk
-include tools/eco_layout.mk
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -166,8 +135,9 @@ VIEW_FILES = $(addprefix $(VIEWS)/,dsync.gds dsync.lef dsync.v dsync_pg.v dsync.
              $(VIEWS)/ir/dsync_ir_VDD.rpt $(VIEWS)/ir/dsync_ir_VDD_SW.rpt
 VIEW_CHECKS = check-views-source check-views-source-fail check-lef check-lef-fail check-liberty check-liberty-fail
 
-# The views of one finished layout, L40's by default; 'make views' takes them
-# from the ECO's layout of release 1.2 and 'make views-l40' from L40.
+# The views of the finished layout
+views: layout-views
+
 layout-views: $(VIEW_FILES) $(VIEW_CHECKS)
 	cd $(VIEWS) && sha256sum $(patsubst $(VIEWS)/%,%,$(VIEW_FILES)) > SHA256SUMS
 
@@ -322,11 +292,6 @@ pictures: $(FINAL).gds
 	$(PYTHON) scripts/congestion_picture.py --gcells $(PICTURE_DIR)/gcells.csv \
 	  --macros $(PICTURE_DIR)/macros.csv --out doc/images/dsync_congestion.png
 
-# The cells that the ECO of release 1.2 added to L40
-eco-picture: eco-layout
-	QT_QPA_PLATFORM=offscreen $(PYTHON) scripts/eco_cells.py --start $(RESULTS)/6_final.def --eco $(ECO_FINAL).def \
-	  $(addprefix --lef ,$(PICTURE_LEFS)) --out doc/images/dsync_eco_cells.png
-
 # Flow figures of the clock tree at the tree stage (placement estimate) and at
 # global route (its estimate), one corner a session, as the run records of the
 # clock structure compare them: build/dsync/clock_figures/STAGE_CORNER.log.
@@ -366,15 +331,9 @@ early: place
 early-synth: $(SYNTH_NETLIST)
 	signoff run signoff/dsync.toml --early $(SYNTH_NETLIST) -j $(THREADS)
 
-# The README's test command: specification lock, design, bench, coverage and
-# mutants of the frozen design, then the lock, design and bench of release 1.2
-# on the patched copy.
-test: eco-src
-	status=0; \
-	signoff run signoff/dsync.toml --only lock,design,bench,coverage,mutants -j $(THREADS) || status=1; \
-	signoff run signoff/dsync_eco.toml --only lock,design,bench -D build=$(BUILD) -j $(THREADS) \
-	  --out $(ECO_DIR)/signoff_test || status=1; \
-	exit $$status
+# The README's test command: specification lock, design, bench, coverage and mutants
+test:
+	signoff run signoff/dsync.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 # Floorplan and scan targets on the placed design; the twin must see a cell in the notch.
 DFT_DIR         = $(BUILD)/dft
@@ -417,10 +376,10 @@ check-clamps-fail: finish
 
 # CI: the flow through detailed routing, the early sign-off and the floorplan and
 # scan targets on the placed design, the finished layout's equivalence with the
-# RTL, the sign-off's router and slack checks on the finished layout, which
+# RTL, and the sign-off's router and slack checks on the finished layout, which
 # fail on a router violation or negative slack that signoff/pending does not
-# list, and the ECO of release 1.2 on it with its proof against the patched RTL.
-ci-flow: route early check-floorplan check-floorplan-fail equivalence ci-layout eco-equivalence
+# list.
+ci-flow: route early check-floorplan check-floorplan-fail equivalence ci-layout
 
 ci-layout: finish
 	signoff run signoff/dsync.toml --only routing,slack -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff_ci
@@ -482,128 +441,16 @@ OWN_CHECKS = scan-shift scan-shift-fail check-clamps check-clamps-fail check-flo
 # recorded run of the same layout whose figures are committed.
 SIGNOFF_FLAGS = --record
 
-# 'make release' judges release 1.2, the ECO on L40, by the release bars, and
-# 'make release-l40' the frozen layout L40 of release 1.1.
 release: SIGNOFF_FLAGS = --release
-release: signoff-eco
+release: signoff
 
-release-l40: SIGNOFF_FLAGS = --release
-release-l40: signoff-frozen
-
-# The frozen design L40 first, then the ECO on it; the target fails when either part did.
-signoff:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-frozen SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
-	$(MAKE) --no-print-directory signoff-eco SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
-	exit $$status
-
-signoff-frozen: gds
+signoff: gds
 	failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	signoff run signoff/dsync.toml $(SIGNOFF_FLAGS) -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	for check in ir-scaled ir-scaled-fail; do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi
-
-# -----------------------------------------------------------------------------
-# Release 1.2: the ECO's own checks and sign-off
-# -----------------------------------------------------------------------------
-
-# The ECO stage (tools/eco_layout.mk) writes the changed layout of L40 to
-# build/dsync/eco/results. Its own checks are those of the frozen design, on
-# the ECO's netlist, DEF, chains and the patched power intent.
-ECO_FINAL       = $(ECO_RESULTS)/6_final
-ECO_DFT_DIR     = $(ECO_DIR)/dft
-ECO_SIGNOFF_OUT = $(ECO_DIR)/signoff_full
-ECO_UPF         = $(ECO_SRC)/rtl/dsync.upf
-
-ECO_FLOORPLAN_ARGS  = --config flow/config.mk --chains $(ECO_RESULTS)/scan_chains.txt --upf $(ECO_UPF)
-ECO_SCAN_SHIFT_ARGS = --chains $(ECO_RESULTS)/scan_chains.txt \
-                      --liberty $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
-ECO_CLAMP_ARGS      = --def $(ECO_FINAL).def --upf $(ECO_UPF)
-ECO_PORT_CLOCK_ARGS = --def $(ECO_FINAL).def --sdc constraints/func.sdc --reference port \
-                      --limit clk_core=0.5 --limit clk_ring=1.2 --threads $(THREADS)
-
-eco-scan-shift: eco-layout
-	scripts/scan_shift_sim --netlist $(ECO_FINAL).v $(ECO_SCAN_SHIFT_ARGS) --work $(ECO_DFT_DIR)/scan_shift
-
-eco-scan-shift-fail: eco-layout
-	mkdir -p $(ECO_DFT_DIR)
-	sed -f tests/cases/scan_cut_chain.sed $(ECO_FINAL).v > $(ECO_DFT_DIR)/cut_chain.v
-	! scripts/scan_shift_sim --netlist $(ECO_DFT_DIR)/cut_chain.v $(ECO_SCAN_SHIFT_ARGS) --work $(ECO_DFT_DIR)/scan_cut
-
-eco-check-clamps: eco-layout
-	scripts/check_clamps --netlist $(ECO_FINAL).v $(ECO_CLAMP_ARGS)
-
-eco-check-clamps-fail: eco-layout
-	mkdir -p $(ECO_DFT_DIR)
-	awk -f tests/cases/clamp_bypass.awk $(ECO_FINAL).v > $(ECO_DFT_DIR)/clamp_bypass.v
-	! scripts/check_clamps --netlist $(ECO_DFT_DIR)/clamp_bypass.v $(ECO_CLAMP_ARGS)
-
-eco-check-floorplan: eco-layout
-	scripts/check_floorplan --def $(ECO_FINAL).def $(ECO_FLOORPLAN_ARGS)
-
-eco-check-floorplan-fail: eco-layout
-	mkdir -p $(ECO_DFT_DIR)
-	awk -f tests/cases/floorplan_into_notch.awk $(ECO_FINAL).def > $(ECO_DFT_DIR)/notch.def
-	! scripts/check_floorplan --def $(ECO_DFT_DIR)/notch.def $(ECO_FLOORPLAN_ARGS)
-
-eco-port-clocks: eco-layout
-	scripts/port_clocks --spef $(ECO_FINAL).spef $(ECO_PORT_CLOCK_ARGS) --work $(ECO_DIR)/port_clocks
-
-eco-port-clocks-fail: eco-layout
-	mkdir -p $(ECO_DIR)/port_clocks
-	awk -f tests/cases/clock_leaf_resistance.awk $(ECO_FINAL).spef > $(ECO_DIR)/port_clocks/late_leaf.spef
-	! scripts/port_clocks --spef $(ECO_DIR)/port_clocks/late_leaf.spef $(ECO_PORT_CLOCK_ARGS) --work $(ECO_DIR)/port_clocks/late_leaf
-
-# The four-state runs and the overflow run's last case on the patched RTL and bench
-eco-four-state: eco-src
-	DSYNC_DESIGN=$(ECO_DESIGN) DSYNC_RUN=eco_domain_x bash tools/sim_domain_x.sh
-	DSYNC_DESIGN=$(ECO_DESIGN) DSYNC_RUN=eco_reset_x bash tools/sim_reset_x.sh
-
-eco-overflow-meet: eco-src
-	DSYNC_DESIGN=$(ECO_DESIGN) DSYNC_RUN=eco_overflow_meet bash tools/sim_overflow_meet.sh
-
-eco-overflow-meet-fail: eco-src
-	! DSYNC_DESIGN=$(ECO_DESIGN) DSYNC_RUN=eco_overflow_meet_shift bash tools/sim_overflow_meet.sh +meet_shift=1
-
-eco-ir-scaled:
-	scripts/ir_scaled --signoff $(ECO_SIGNOFF_OUT) $(IR_SCALED_ARGS)
-
-eco-ir-scaled-fail:
-	mkdir -p $(ECO_DIR)/ir_scaled
-	awk -f tests/cases/ir_switched_drop.awk $(ECO_SIGNOFF_OUT)/report.json > $(ECO_DIR)/ir_scaled/report.json
-	ln -sfn $(abspath $(ECO_SIGNOFF_OUT))/ir $(ECO_DIR)/ir_scaled/ir
-	! scripts/ir_scaled --signoff $(ECO_DIR)/ir_scaled $(IR_SCALED_ARGS)
-
-# The ECO's layout with its merged GDS
-eco-gds: eco-layout
-
-views-l40: layout-views
-
-# The hand-off views of release 1.2, written by the rules of the frozen
-# design's views from the ECO's layout, sign-off run and power intent.
-views: eco-gds
-	$(MAKE) --no-print-directory layout-views FINAL=$(ECO_FINAL) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
-	  VIEWS=$(ECO_DIR)/views VIEW_WORK=$(ECO_DIR)/views_work VIEW_CONFIG=signoff/dsync_eco.toml VIEW_UPF=$(ECO_UPF)
-
-ECO_OWN_CHECKS = eco-scan-shift eco-scan-shift-fail eco-check-clamps eco-check-clamps-fail eco-check-floorplan \
-                 eco-check-floorplan-fail eco-port-clocks eco-port-clocks-fail eco-four-state eco-overflow-meet \
-                 eco-overflow-meet-fail
-
-# The ECO configuration alone: its own checks, its whole sign-off and the IR
-# drop at 1.25 times the power. 'make signoff' runs this after the frozen
-# design's part.
-signoff-eco: eco-gds
-	failed=""; \
-	for check in $(ECO_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	signoff run signoff/dsync_eco.toml $(SIGNOFF_FLAGS) -D build=$(BUILD) -j $(THREADS) --out $(ECO_SIGNOFF_OUT) || failed="$$failed signoff-eco"; \
-	for check in eco-ir-scaled eco-ir-scaled-fail; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi

@@ -98,6 +98,7 @@ module dsync #(
   logic [NUM_CHAN-1:0][15:0]      cfg_gain;
   logic [NUM_CHAN-1:0][31:0]      cfg_lockwin;
   logic [NUM_CHAN-1:0][2:0]       clr_sticky;
+  logic [NUM_CHAN-1:0]            clr_lost;
 
   // channel outputs, before and after the clamps
   logic [NUM_CHAN-1:0]            chan_valid;
@@ -292,6 +293,7 @@ module dsync #(
       .cfg_gain    (cfg_gain[c]),
       .cfg_lockwin (cfg_lockwin[c]),
       .clr_sticky  (clr_sticky[c]),
+      .clr_lost    (clr_lost[c]),
       .ser_valid   (chan_valid[c]),
       .ser_data    (chan_data[c]),
       .ser_freq    (chan_freq[c]),
@@ -329,8 +331,17 @@ module dsync #(
                 status_out[c][4:0]})
       );
 
+      // STATUS[5] of release 1.2 has a clamp of its own, so that the clamps above keep their bits
+      dsync_clamp #(
+        .WIDTH (1)
+      ) u_clamp_lost (
+        .pass (clamp_pass[c]),
+        .d    (chan_status[c][5]),
+        .q    (status_out[c][5])
+      );
+
       assign status_out[c][31:30] = '0;
-      assign status_out[c][15:5]  = '0;
+      assign status_out[c][15:6]  = '0;
     end
 
     assign ser_freq[32*c +: 32] = freq_out[c];
@@ -380,7 +391,8 @@ module dsync #(
     .cfg_target      (cfg_target),
     .cfg_gain        (cfg_gain),
     .cfg_lockwin     (cfg_lockwin),
-    .clr_sticky      (clr_sticky)
+    .clr_sticky      (clr_sticky),
+    .clr_lost        (clr_lost)
   );
 
   // Scan chains are stitched after placement; the ports are tied off until then

@@ -40,8 +40,9 @@ add_pst_state SW_OFF -pst dsync_pst -state {ON  OFF GND}
 
 # Isolation
 # The library has no isolation cells, so the RTL instantiates the clamps. Every PD_SW output passes a
-# dsync_clamp in the top (gen_out[c].g_clamp.u_clamp, one sg13g2_and2_1 per bit on VDD). Each switched
-# channel has its own enable, u_pwr/clamp_pass[c], low while sw_iso is set. No cell is to be inserted.
+# dsync_clamp in the top (gen_out[c].g_clamp.u_clamp, one sg13g2_and2_1 per bit on VDD, and from
+# release 1.2 gen_out[c].g_clamp.u_clamp_lost for STATUS[5]). Each switched channel has its own
+# enable, u_pwr/clamp_pass[c], low while sw_iso is set. No cell is to be inserted.
 set_isolation ISO_SW3 -domain PD_SW \
   -elements {gen_chan[3].u_chan} \
   -applies_to outputs \

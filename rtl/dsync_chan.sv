@@ -22,6 +22,7 @@ module dsync_chan #(
     input  logic [15:0]  cfg_gain,
     input  logic [31:0]  cfg_lockwin,
     input  logic [2:0]   clr_sticky,
+    input  logic         clr_lost,
 
     output logic         ser_valid,
     output logic [39:0]  ser_data,
@@ -31,6 +32,7 @@ module dsync_chan #(
 
     logic        restart;
     logic        writing;
+    logic        lost;
     logic [4:0]  accept_count;
     logic [1:0]  write_valid;
     logic [9:0]  write_word;
@@ -74,6 +76,7 @@ module dsync_chan #(
         .rate_valid   (rate_valid),
         .restart      (restart),
         .writing      (writing),
+        .lost         (lost),
         .accept_count (accept_count),
         .write_valid  (write_valid),
         .write_word   (write_word),
@@ -167,6 +170,8 @@ module dsync_chan #(
         .underflow   (underflow),
         .lock_lost   (lock_lost),
         .clr_sticky  (clr_sticky),
+        .lost        (lost),
+        .clr_lost    (clr_lost),
         .running     (running),
         .locked      (locked),
         .fill        (fill),

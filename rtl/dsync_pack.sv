@@ -19,6 +19,7 @@ module dsync_pack #(
     input  logic         restart,
 
     output logic         writing,
+    output logic         lost,
     output logic [4:0]   accept_count,
     output logic [1:0]   write_valid,
     output logic [9:0]   write_word,
@@ -64,6 +65,10 @@ module dsync_pack #(
     assign stop         = restart | ~rate_valid | (beat_match & ~cm_known);
     assign accept       = beat_match & (writing | start) & ~stop;
     assign accept_count = accept ? bus_count : 5'd0;
+
+    // A writing channel stopped by a loss of rate valid or by a beat with Cm unknown or 0, and not
+    // by the restart of an overflow or underflow (release 1.2)
+    assign lost         = writing & ~restart & (~rate_valid | (beat_match & ~cm_known));
 
     // Complete words
     assign write_valid[0] = combine_count[4] | combine_count[3];

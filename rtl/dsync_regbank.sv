@@ -43,7 +43,8 @@ module dsync_regbank #(
   output logic [NUM_CHAN-1:0][13:0]     cfg_target,
   output logic [NUM_CHAN-1:0][15:0]     cfg_gain,
   output logic [NUM_CHAN-1:0][31:0]     cfg_lockwin,
-  output logic [NUM_CHAN-1:0][2:0]      clr_sticky
+  output logic [NUM_CHAN-1:0][2:0]      clr_sticky,
+  output logic [NUM_CHAN-1:0]           clr_lost
 );
 
   localparam int FIRST_SW = NUM_CHAN - NUM_CHAN / 2;
@@ -97,6 +98,7 @@ module dsync_regbank #(
   logic [NUM_CHAN-1:0]     crc5_hit;
 
   logic [NUM_CHAN-1:0][4:0]  stage_flags;
+  logic [NUM_CHAN-1:0]       stage_lost;
   logic [NUM_CHAN-1:0][13:0] stage_fill;
   logic [NUM_CHAN-1:0][15:0] stage_length;
   logic [NUM_CHAN-1:0][15:0] stage_restarts;
@@ -219,6 +221,23 @@ module dsync_regbank #(
       end
     end
 
+    // STATUS[5], stopped without a flag, cleared by a write of 1 (release 1.2)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        clr_lost[c] <= 1'b0;
+      end else begin
+        clr_lost[c] <= wr_chan && wr_index == 8'h08 && wr_data[5];
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage_lost[c] <= 1'b0;
+      end else begin
+        stage_lost[c] <= chan_status[c][5];
+      end
+    end
+
     // JC errors registered per channel ahead of the flags and counters
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -327,6 +346,7 @@ module dsync_regbank #(
       readable[16 * c + 24][2:0]   = stage_flags[c][2:0];
       readable[16 * c + 24][3]     = crc8_flag[c];
       readable[16 * c + 24][4]     = crc5_flag[c];
+      readable[16 * c + 24][5]     = stage_lost[c];
       readable[16 * c + 24][9:8]   = stage_flags[c][4:3];
       readable[16 * c + 24][10]    = stage_rate_valid[c];
       readable[16 * c + 24][12:11] = stage_rate_code[c];

@@ -46,7 +46,8 @@ module dsync_ring #(
   output logic [NUM_CHAN-1:0][13:0]     cfg_target,
   output logic [NUM_CHAN-1:0][15:0]     cfg_gain,
   output logic [NUM_CHAN-1:0][31:0]     cfg_lockwin,
-  output logic [NUM_CHAN-1:0][2:0]      clr_sticky
+  output logic [NUM_CHAN-1:0][2:0]      clr_sticky,
+  output logic [NUM_CHAN-1:0]           clr_lost
 );
 
   localparam int WORDS = (NUM_CHAN + 1) * 16;
@@ -330,7 +331,8 @@ module dsync_ring #(
     .cfg_target      (cfg_target),
     .cfg_gain        (cfg_gain),
     .cfg_lockwin     (cfg_lockwin),
-    .clr_sticky      (clr_sticky)
+    .clr_sticky      (clr_sticky),
+    .clr_lost        (clr_lost)
   );
 
 endmodule

@@ -10,6 +10,8 @@ module dsync_status (
     input  logic        underflow,
     input  logic        lock_lost,
     input  logic [2:0]  clr_sticky,
+    input  logic        lost,
+    input  logic        clr_lost,
 
     input  logic        running,
     input  logic        locked,
@@ -22,6 +24,7 @@ module dsync_status (
 
     logic [2:0]  event_set;
     logic [2:0]  sticky;
+    logic        lost_sticky;
     logic        error;
     logic [15:0] restarts;
 
@@ -46,6 +49,16 @@ module dsync_status (
         end
     end
 
+    // Stop without a flag: loss of rate valid or a beat with Cm unknown or 0 (release 1.2); a new
+    // event wins over its clear
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lost_sticky <= 1'b0;
+        end else begin
+            lost_sticky <= lost | (lost_sticky & ~clr_lost);
+        end
+    end
+
     // Status vector
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -54,7 +67,8 @@ module dsync_status (
             status[2:0]   <= sticky;
             status[3]     <= running;
             status[4]     <= locked;
-            status[15:5]  <= 11'd0;
+            status[5]     <= lost_sticky;
+            status[15:6]  <= 10'd0;
             status[29:16] <= fill;
             status[31:30] <= 2'd0;
             status[47:32] <= line_length;
