@@ -160,6 +160,7 @@ module dsync #(
     .NUM_CHAN (NUM_CHAN)
   ) u_jc (
     .clk         (clk_core),
+    .scan_en     (scan_en),
     .rst_n       (core_rst_n),
     .beat_valid  (beat_valid),
     .beat_fp     (beat_fp),
@@ -186,6 +187,7 @@ module dsync #(
     .NUM_CHAN (NUM_CHAN)
   ) u_sigma (
     .clk        (clk_core),
+    .scan_en    (scan_en),
     .rst_n      (core_rst_n),
     .beat_valid (beat_valid),
     .beat_fp    (beat_fp),
@@ -229,6 +231,7 @@ module dsync #(
       .CHAN (c)
     ) u_rate (
       .clk             (clk_core),
+      .scan_en         (scan_en),
       .rst_n           (core_rst_n),
       .jc_event        (jc_event),
       .jc_chan         (jc_chan),
@@ -280,6 +283,7 @@ module dsync #(
       .CHAN (c)
     ) u_chan (
       .clk         (chan_clk[c]),
+      .scan_en     (scan_en),
       .rst_n       (chan_rst_n[c]),
       .bus_valid   (rep_valid),
       .bus_chan    (rep_chan),
@@ -359,6 +363,7 @@ module dsync #(
     .ring_link_rst_n (ring_link_rst_n),
     .core_ready      (core_ready),
     .clk_core        (clk_core),
+    .scan_en         (scan_en),
     .core_rst_n      (core_rst_n),
     .core_link_rst_n (core_link_rst_n),
     .ring_in_valid   (ring_in_valid),

@@ -6,6 +6,7 @@ module dsync_chan #(
     parameter int CHAN = 0
 ) (
     input  logic         clk,
+    input  logic         scan_en,
     input  logic         rst_n,
 
     input  logic         bus_valid,
@@ -66,6 +67,7 @@ module dsync_chan #(
         .CHAN (CHAN)
     ) pack (
         .clk          (clk),
+        .scan_en      (scan_en),
         .rst_n        (rst_n),
         .bus_valid    (bus_valid),
         .bus_chan     (bus_chan),
@@ -92,6 +94,7 @@ module dsync_chan #(
     // Line buffer
     dsync_linebuf linebuf (
         .clk          (clk),
+        .scan_en      (scan_en),
         .rst_n        (rst_n),
         .restart      (restart),
         .writing      (writing),
@@ -115,6 +118,7 @@ module dsync_chan #(
     // Output
     dsync_readout readout (
         .clk          (clk),
+        .scan_en      (scan_en),
         .rst_n        (rst_n),
         .restart      (restart),
         .reading      (reading),
@@ -133,6 +137,7 @@ module dsync_chan #(
     // Line timing from the output stream
     dsync_trs trs (
         .clk         (clk),
+        .scan_en     (scan_en),
         .rst_n       (rst_n),
         .running     (running),
         .pair_valid  (ser_valid),
@@ -144,6 +149,7 @@ module dsync_chan #(
     // Jitter filter
     dsync_loop loop (
         .clk         (clk),
+        .scan_en     (scan_en),
         .rst_n       (rst_n),
         .writing     (writing),
         .running     (running),
@@ -165,6 +171,7 @@ module dsync_chan #(
     // Status
     dsync_status status_block (
         .clk         (clk),
+        .scan_en     (scan_en),
         .rst_n       (rst_n),
         .overflow    (overflow),
         .underflow   (underflow),

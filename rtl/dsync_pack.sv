@@ -6,6 +6,7 @@ module dsync_pack #(
     parameter int CHAN = 0
 ) (
     input  logic         clk,
+    input  logic         scan_en,
     input  logic         rst_n,
 
     input  logic         bus_valid,

@@ -5,6 +5,7 @@ module dsync_rate #(
   parameter int CHAN = 0
 ) (
   input  logic                 clk,
+  input  logic                 scan_en,
   input  logic                 rst_n,
 
   input  logic                 jc_event,

@@ -4,6 +4,7 @@
 
 module dsync_readout (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        rst_n,
     input  logic        restart,
 

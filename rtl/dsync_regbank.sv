@@ -6,6 +6,7 @@ module dsync_regbank #(
   parameter int WORDS    = (NUM_CHAN + 1) * 16
 ) (
   input  logic                          clk,
+  input  logic                          scan_en,
   input  logic                          rst_n,
   input  logic                          link_rst_n,
 

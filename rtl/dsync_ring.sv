@@ -11,6 +11,7 @@ module dsync_ring #(
   input  logic                          core_ready,
 
   input  logic                          clk_core,
+  input  logic                          scan_en,
   input  logic                          core_rst_n,
   input  logic                          core_link_rst_n,
 
@@ -298,6 +299,7 @@ module dsync_ring #(
     .NUM_CHAN (NUM_CHAN)
   ) u_regbank (
     .clk             (clk_core),
+    .scan_en         (scan_en),
     .rst_n           (core_rst_n),
     .link_rst_n      (core_link_rst_n),
     .wr_req          (wr_req),

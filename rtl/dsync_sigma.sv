@@ -5,6 +5,7 @@ module dsync_sigma #(
   parameter int NUM_CHAN = 4
 ) (
   input  logic                 clk,
+  input  logic                 scan_en,
   input  logic                 rst_n,
 
   input  logic                 beat_valid,
