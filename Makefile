@@ -21,7 +21,7 @@ content_stamp = $(shell mkdir -p $(STAMPS) \
 include tools/tools.mk
 include tools/views.mk
 
-.PHONY: layout-views
+.PHONY: layout-views frozen-abstract
 .PHONY: all synth floorplan place cts grt route finish gds views signoff release test ci-flow equivalence equivalence-synth early early-synth clean
 .PHONY: check-floorplan check-floorplan-fail check-floorplan-final scan-shift scan-shift-fail check-clamps check-clamps-fail ci-layout four-state
 .PHONY: port-clocks port-clocks-fail ir-scaled ir-scaled-fail area pictures clock-figures overflow-meet overflow-meet-fail
@@ -268,6 +268,16 @@ check-liberty-fail: $(TIMING_VIEWS)
 	  > $(VIEW_WORK)/liberty_twin/dsync_func_slow_1p08V_125C.lib
 	! scripts/check_liberty --views $(VIEW_WORK)/liberty_twin --corner slow_1p08V_125C $(LIBERTY_CHECK_ARGS) \
 	  --work $(VIEW_WORK)/liberty_twin/check
+
+# The abstract of release 1.2's finished layout that the sign-off's frozen check
+# compares with. It is written from a build of release 1.2 (make signoff at its
+# commit) in RELEASE_1_2_BUILD.
+RELEASE_1_2_BUILD ?= build-1.2/dsync
+
+frozen-abstract:
+	scripts/def_abstract --def $(RELEASE_1_2_BUILD)/eco/results/6_final.def --macro $(SRAM) \
+	  --name "the finished layout of release 1.2 (build/dsync/eco/results/6_final.def of make signoff at commit bec3282)" \
+	  --out signoff/frozen/dsync_release_1.2.def
 
 # -----------------------------------------------------------------------------
 # Pictures

@@ -48,6 +48,12 @@ export NUM_CORES = 8
 # The flow's own floorplan only seeds the rows: the floorplan hook draws the L
 # outline from the netlist's area and replaces them.
 export CORE_UTILIZATION    = 40
+
+# Outline and switched region of releases 1.0 to 1.2, which the chip's
+# floorplan holds: the serializer pins of the switched channels lie under
+# their tiles, so R_SW's west edge fixes them too.
+export DSYNC_DIE_SIDE = 2842.56
+export DSYNC_SW_X1    = 1266.24
 export POST_FLOORPLAN_TCL  = $(DSYNC_ROOT)/flow/floorplan.tcl
 export IO_CONSTRAINTS      = $(DSYNC_ROOT)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(DSYNC_ROOT)/flow/macros.tcl

@@ -64,6 +64,17 @@ set l_area [expr {($cell_area + $macro_area) / $utilization}]
 set sum    [expr {$margin_x + $margin_y}]
 set side   [expr {(2.0 * $sum + sqrt(4.0 * $sum * $sum - 3.0 * (4.0 * $margin_x * $margin_y - $l_area))) / 1.5}]
 set side   [expr {round($side / $side_step) * $side_step}]
+
+# The chip's floorplan holds the outline, the switched region and so every
+# pin since release 1.0, whose netlist sized them. A smaller netlist keeps them
+# and runs at a lower utilization.
+set sized_side $side
+if {[env_var_exists_and_non_empty DSYNC_DIE_SIDE]} {
+  set side $::env(DSYNC_DIE_SIDE)
+  if {$sized_side > $side} {
+    utl::error FLW 104 [format "The netlist needs a side of %.2f um, more than the held %.2f um." $sized_side $side]
+  }
+}
 set half   [expr {$side / 2.0}]
 
 set die_outline [list \
@@ -138,6 +149,13 @@ if {$sw_y2 - $sw_y1 < $block_long + 2 * $tile_edge} {
 }
 set sw_width [expr {max($sw_need / ($sw_y2 - $sw_y1), $num_switched * ($block_short + 2 * $tile_edge))}]
 set sw_x1 [expr {$core_x1 + [snap [expr {$sw_x2 - $sw_width - $core_x1}] $site_x]}]
+set sized_sw_x1 $sw_x1
+if {[env_var_exists_and_non_empty DSYNC_SW_X1]} {
+  set sw_x1 $::env(DSYNC_SW_X1)
+  if {$sized_sw_x1 < $sw_x1} {
+    utl::error FLW 105 [format "The switched channels need R_SW from x %.2f um, west of the held %.2f um." $sized_sw_x1 $sw_x1]
+  }
+}
 if {$sw_x1 - $strip_x < $core_x1 + $block_short + 2 * $tile_edge} {
   utl::error FLW 102 "R_SW leaves no room for the always-on tiles west of it."
 }
@@ -290,6 +308,7 @@ foreach inst [$block getInsts] {
 puts [format "Floorplan: side %.2f um, L %.3f mm2 (core %.3f mm2), cells %.3f mm2, SRAMs %.3f mm2" \
   $side [expr {0.75 * $side * $side / 1e6}] [expr {$core_l_area / 1e6}] \
   [expr {$cell_area / 1e6}] [expr {$macro_area / 1e6}]]
+puts [format "Floorplan: the netlist alone would give a side of %.2f um and R_SW from x %.2f um" $sized_side $sized_sw_x1]
 puts [format "Floorplan: utilization over the core L %.1f %%, logic density outside SRAM keep-outs %.1f %%" \
   [expr {100.0 * ($cell_area + $macro_area) / $core_l_area}] [expr {100.0 * $logic_density}]]
 set sw_free [expr {($sw_x2 - $sw_x1) * ($sw_y2 - $sw_y1) - $num_switched * $tile_keepout}]

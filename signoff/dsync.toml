@@ -151,3 +151,26 @@ sources.VSS = [
 # follows a recorded run of the same layout.
 [decks]
 extra_rules = true
+
+# -----------------------------------------------------------------------------
+# Floorplan held by the chip, and goals of release 1.3
+# -----------------------------------------------------------------------------
+
+# The chip's floorplan holds the block's outline, pin shapes and pin order. The
+# start is an abstract (header, die, rows and pins) of release 1.2's finished
+# DEF, written by scripts/def_abstract, since that layout is an ECO that make
+# no longer rebuilds.
+[frozen]
+start  = "signoff/frozen/dsync_release_1.2.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.3 is a new layout of changed RTL inside the outline and pins of release 1.2"
+
+# Clock gating of the enable-loaded registers: power and cell area at least 10%
+# and 5% below release 1.2's 227.745 mW and 2,474,272 um2.
+[[goal]]
+figure = "power_mw"
+max    = 205
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 2350000
