@@ -24,7 +24,7 @@ include tools/views.mk
 .PHONY: layout-views frozen-abstract
 .PHONY: all synth floorplan place cts grt route finish gds views signoff release test ci-flow equivalence equivalence-synth early early-synth clean
 .PHONY: check-floorplan check-floorplan-fail check-floorplan-final scan-shift scan-shift-fail check-clamps check-clamps-fail ci-layout four-state
-.PHONY: port-clocks port-clocks-fail ir-scaled ir-scaled-fail area pictures clock-figures overflow-meet overflow-meet-fail
+.PHONY: port-clocks port-clocks-fail ir-scaled ir-scaled-fail clock-gates clock-gates-fail area pictures clock-figures overflow-meet overflow-meet-fail
 .PHONY: check-views-source check-views-source-fail check-lef check-lef-fail check-liberty check-liberty-fail
 all: route
 
@@ -422,6 +422,24 @@ ir-scaled-fail:
 	ln -sfn $(abspath $(SIGNOFF_OUT))/ir $(IR_SCALED_DIR)/ir
 	! scripts/ir_scaled --signoff $(IR_SCALED_DIR) $(IR_SCALED_ARGS)
 
+# Flip-flops behind a clock gate, the gates' enable duty in the workload window,
+# power by group and cells by kind, from the finished netlist and the whole
+# sign-off's power run; the twin must see a gate without enable activity.
+CLOCK_GATE_DIR  = $(BUILD)/clock_gates
+CLOCK_GATE_ARGS = --netlist $(FINAL).v --min-gated-share $(MIN_GATED_SHARE)
+MIN_GATED_SHARE = 60
+
+clock-gates:
+	mkdir -p $(CLOCK_GATE_DIR)
+	scripts/clock_gates --signoff $(SIGNOFF_OUT) $(CLOCK_GATE_ARGS) --out $(CLOCK_GATE_DIR)/report.txt
+
+clock-gates-fail:
+	mkdir -p $(CLOCK_GATE_DIR)/no_enable/activity
+	awk -f tests/cases/clock_gates_no_enable.awk $(SIGNOFF_OUT)/activity/activity.tcl > $(CLOCK_GATE_DIR)/no_enable/activity/activity.tcl
+	ln -sfn $(abspath $(SIGNOFF_OUT))/power $(CLOCK_GATE_DIR)/no_enable/power
+	ln -sfn $(abspath $(SIGNOFF_OUT))/report.json $(CLOCK_GATE_DIR)/no_enable/report.json
+	! scripts/clock_gates --signoff $(CLOCK_GATE_DIR)/no_enable $(CLOCK_GATE_ARGS)
+
 # Cell area by class of cell, from synthesis to the finished layout
 area: finish
 	scripts/area_by_class --synth $(SYNTH_NETLIST) --def $(RESULTS)/6_final.def
@@ -460,7 +478,7 @@ signoff: gds
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	signoff run signoff/dsync.toml $(SIGNOFF_FLAGS) -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
-	for check in ir-scaled ir-scaled-fail; do \
+	for check in ir-scaled ir-scaled-fail clock-gates clock-gates-fail; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi
