@@ -150,10 +150,19 @@ if {$sw_y2 - $sw_y1 < $block_long + 2 * $tile_edge} {
 set sw_width [expr {max($sw_need / ($sw_y2 - $sw_y1), $num_switched * ($block_short + 2 * $tile_edge))}]
 set sw_x1 [expr {$core_x1 + [snap [expr {$sw_x2 - $sw_width - $core_x1}] $site_x]}]
 set sized_sw_x1 $sw_x1
+# A held R_SW may run denser than the common density, up to the limit below
+# the placer's target density.
+set sw_density_limit 0.60
 if {[env_var_exists_and_non_empty DSYNC_SW_X1]} {
   set sw_x1 $::env(DSYNC_SW_X1)
-  if {$sized_sw_x1 < $sw_x1} {
-    utl::error FLW 105 [format "The switched channels need R_SW from x %.2f um, west of the held %.2f um." $sized_sw_x1 $sw_x1]
+  set sw_cells 0.0
+  for {set chan $first_switched} {$chan < $num_chan} {incr chan} {
+    set sw_cells [expr {$sw_cells + $chan_cells($chan)}]
+  }
+  set sw_density [expr {$sw_cells / (($sw_x2 - $sw_x1) * ($sw_y2 - $sw_y1) - $num_switched * $tile_keepout)}]
+  if {$sw_density > $sw_density_limit} {
+    utl::error FLW 105 [format "The switched channels fill the held R_SW to %.1f %%, over %.0f %%." \
+      [expr {100.0 * $sw_density}] [expr {100.0 * $sw_density_limit}]]
   }
 }
 if {$sw_x1 - $strip_x < $core_x1 + $block_short + 2 * $tile_edge} {
