@@ -49,6 +49,7 @@ module dsync_jc #(
   logic                         check_inc;
   logic                         check_dec;
   logic [9:0]                   check_cnd;
+  logic                         check_clk;
 
   // Decode stage
   logic [NUM_CHAN-1:0][13:0]    next_cm;
@@ -60,6 +61,7 @@ module dsync_jc #(
   logic [13:0]                  decode_cm;
   logic                         decode_ok;
   logic                         decode_err;
+  logic                         result_clk;
 
   // Table builder
   logic [NUM_CHAN-1:0]          pending;
@@ -76,6 +78,10 @@ module dsync_jc #(
   logic [13:0]                  acc_wrapped;
   logic [13:0]                  acc_next;
   logic [4:0]                   quot_next;
+  logic [2:0]                   start_chan;
+  logic [13:0]                  start_cm;
+  logic                         start_clk;
+  logic                         step_clk;
 
   // ---------------------------------------------------------------------------
   // CRC
@@ -116,7 +122,14 @@ module dsync_jc #(
   end
 
   // JC1 in [47:40], JC2 in [39:32], ..., JC6 in [7:0]
-  always_ff @(posedge clk or negedge rst_n) begin
+  dsync_cgate u_check_gate (
+    .clk     (clk),
+    .en      ((beat_valid && beat_fp) || !rst_n),
+    .test_en (scan_en),
+    .gclk    (check_clk)
+  );
+
+  always_ff @(posedge check_clk or negedge rst_n) begin
     if (!rst_n) begin
       check_chan    <= '0;
       check_crc8_ok <= 1'b0;
@@ -125,7 +138,7 @@ module dsync_jc #(
       check_inc     <= 1'b0;
       check_dec     <= 1'b0;
       check_cnd     <= '0;
-    end else if (beat_valid && beat_fp) begin
+    end else begin
       check_chan    <= beat_chan;
       check_crc8_ok <= crc8(beat_jc[47:32]) == beat_jc[31:24];
       check_crc5_ok <= crc5({beat_jc[23:19], beat_jc[15:11]}) == beat_jc[7:3];
@@ -178,7 +191,21 @@ module dsync_jc #(
   // Events
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      jc_event    <= 1'b0;
+      jc_event <= 1'b0;
+    end else begin
+      jc_event <= check_event;
+    end
+  end
+
+  dsync_cgate u_result_gate (
+    .clk     (clk),
+    .en      (check_event || !rst_n),
+    .test_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
       jc_chan     <= '0;
       jc_crc8_err <= 1'b0;
       jc_crc5_err <= 1'b0;
@@ -186,41 +213,54 @@ module dsync_jc #(
       jc_cm_ok    <= 1'b0;
       jc_cnd      <= '0;
     end else begin
-      jc_event <= check_event;
-      if (check_event) begin
-        jc_chan     <= check_chan;
-        jc_crc8_err <= decode_err;
-        jc_crc5_err <= !check_crc5_ok;
-        jc_cm_next  <= decode_cm;
-        jc_cm_ok    <= decode_ok;
-        jc_cnd      <= check_cnd;
-      end
+      jc_chan     <= check_chan;
+      jc_crc8_err <= decode_err;
+      jc_crc5_err <= !check_crc5_ok;
+      jc_cm_next  <= decode_cm;
+      jc_cm_ok    <= decode_ok;
+      jc_cnd      <= check_cnd;
     end
   end
 
   // Channel state
   for (genvar c = 0; c < NUM_CHAN; c++) begin : g_chan
     logic hit;
+    logic cm_clk;
+    logic cur_cnd_clk;
 
     assign hit            = check_event && check_chan == 3'(c);
     assign pending_set[c] = hit;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    dsync_cgate u_cm_gate (
+      .clk     (clk),
+      .en      (hit || !rst_n),
+      .test_en (scan_en),
+      .gclk    (cm_clk)
+    );
+
+    dsync_cgate u_cur_cnd_gate (
+      .clk     (clk),
+      .en      ((hit && check_crc5_ok) || !rst_n),
+      .test_en (scan_en),
+      .gclk    (cur_cnd_clk)
+    );
+
+    always_ff @(posedge cm_clk or negedge rst_n) begin
       if (!rst_n) begin
         next_cm[c] <= '0;
         next_ok[c] <= 1'b0;
         cur_cm[c]  <= '0;
-      end else if (hit) begin
+      end else begin
         next_cm[c] <= decode_cm;
         next_ok[c] <= decode_ok;
         cur_cm[c]  <= prev_cm;
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge cur_cnd_clk or negedge rst_n) begin
       if (!rst_n) begin
         cur_cnd[c] <= '0;
-      end else if (hit && check_crc5_ok) begin
+      end else begin
         cur_cnd[c] <= check_cnd;
       end
     end
@@ -259,13 +299,49 @@ module dsync_jc #(
   assign acc_next    = acc_sum[14] ? acc_wrapped : acc_sum[13:0];
   assign quot_next   = build_quot + {4'd0, acc_sum[14]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Channel and Cm at the start of a table
+  always_comb begin
+    start_chan = '0;
+    start_cm   = '0;
+    for (int c = 0; c < NUM_CHAN; c++) begin
+      if (grant[c]) begin
+        start_chan = 3'(c);
+        start_cm   = next_cm[c];
+      end
+    end
+  end
+
+  dsync_cgate u_start_gate (
+    .clk     (clk),
+    .en      ((|grant) || !rst_n),
+    .test_en (scan_en),
+    .gclk    (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy       <= 1'b0;
       build_chan <= '0;
-      build_lane <= '0;
       build_cm   <= '0;
       build_wrap <= '0;
+    end else begin
+      build_chan <= start_chan;
+      build_cm   <= start_cm;
+      build_wrap <= start_cm - FRAME_BYTES;
+    end
+  end
+
+  // Lane steps
+  dsync_cgate u_step_gate (
+    .clk     (clk),
+    .en      ((|grant || busy) || !rst_n),
+    .test_en (scan_en),
+    .gclk    (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy       <= 1'b0;
+      build_lane <= '0;
       build_acc  <= '0;
       build_quot <= '0;
     end else if (|grant) begin
@@ -273,14 +349,7 @@ module dsync_jc #(
       build_lane <= '0;
       build_acc  <= LANE_BIAS;
       build_quot <= '0;
-      for (int c = 0; c < NUM_CHAN; c++) begin
-        if (grant[c]) begin
-          build_chan <= 3'(c);
-          build_cm   <= next_cm[c];
-          build_wrap <= next_cm[c] - FRAME_BYTES;
-        end
-      end
-    end else if (busy) begin
+    end else begin
       busy       <= build_lane != 4'd15;
       build_lane <= build_lane + 4'd1;
       build_acc  <= acc_next;

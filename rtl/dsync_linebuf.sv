@@ -76,26 +76,56 @@ module dsync_linebuf (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int b = 0; b < 4; b++) begin
-                sram_men[b]  <= 1'b0;
-                sram_wen[b]  <= 1'b0;
-                sram_ren[b]  <= 1'b0;
-                sram_addr[b] <= 8'd0;
-                sram_din[b]  <= 64'd0;
+                sram_men[b] <= 1'b0;
+                sram_wen[b] <= 1'b0;
+                sram_ren[b] <= 1'b0;
             end
         end else begin
             for (int b = 0; b < 4; b++) begin
                 sram_men[b] <= bank_write[b] | bank_fetch[b];
                 sram_wen[b] <= bank_write[b];
                 sram_ren[b] <= bank_fetch[b];
-                if (first_bank[b]) begin
-                    sram_addr[b] <= write_word[9:2];
-                    sram_din[b]  <= write_data0;
-                end else if (second_bank[b]) begin
-                    sram_addr[b] <= write_second;
-                    sram_din[b]  <= write_data1;
-                end else if (bank_fetch[b]) begin
-                    sram_addr[b] <= read_word[9:2];
-                end
+            end
+        end
+    end
+
+    // Address and write data per bank
+    for (genvar b = 0; b < 4; b++) begin : g_input
+        logic address_clk;
+        logic data_clk;
+
+        dsync_cgate u_address_gate (
+            .clk     (clk),
+            .en      ((bank_write[b] | bank_fetch[b]) || !rst_n),
+            .test_en (scan_en),
+            .gclk    (address_clk)
+        );
+        dsync_cgate u_data_gate (
+            .clk     (clk),
+            .en      (bank_write[b] || !rst_n),
+            .test_en (scan_en),
+            .gclk    (data_clk)
+        );
+
+        always_ff @(posedge address_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                sram_addr[b] <= 8'd0;
+            end else if (first_bank[b]) begin
+                sram_addr[b] <= write_word[9:2];
+            end else if (second_bank[b]) begin
+                sram_addr[b] <= write_second;
+            end else begin
+                sram_addr[b] <= read_word[9:2];
+            end
+        end
+
+        always_ff @(posedge data_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                sram_din[b] <= 64'd0;
+            end else if (first_bank[b]) begin
+                sram_din[b] <= write_data0;
+            end else begin
+                sram_din[b] <= write_data1;
             end
         end
     end
@@ -168,23 +198,35 @@ module dsync_linebuf (
     end
 
     // Read pointer and its bank
+    logic pointer_clk;
+
+    dsync_cgate u_pointer_gate (
+        .clk     (clk),
+        .en      ((restart | ~writing | fetch) || !rst_n),
+        .test_en (scan_en),
+        .gclk    (pointer_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            reading   <= 1'b0;
+            reading <= 1'b0;
+        end else if (restart | ~writing) begin
+            reading <= 1'b0;
+        end else if (fill_count >= {1'b0, cfg_target}) begin
+            reading <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge pointer_clk or negedge rst_n) begin
+        if (!rst_n) begin
             read_word <= 10'd0;
             read_bank <= 4'b0001;
         end else if (restart | ~writing) begin
-            reading   <= 1'b0;
             read_word <= 10'd0;
             read_bank <= 4'b0001;
         end else begin
-            if (fill_count >= {1'b0, cfg_target}) begin
-                reading <= 1'b1;
-            end
-            if (fetch) begin
-                read_word <= read_word + 10'd1;
-                read_bank <= {read_bank[2:0], read_bank[3]};
-            end
+            read_word <= read_word + 10'd1;
+            read_bank <= {read_bank[2:0], read_bank[3]};
         end
     end
 

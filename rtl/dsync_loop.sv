@@ -104,6 +104,19 @@ module dsync_loop (
     logic [14:0]  digit_sum;
     logic [2:0]   hits;
 
+    logic         average_load;
+    logic         cm_load;
+    logic         work_low_load;
+    logic         work_high_load;
+    logic         partial_load;
+    logic         fill_load;
+    logic         remainder_load;
+    logic         error_load;
+    logic         integral_load;
+    logic         frequency_load;
+    logic         total_load;
+    logic         addend_load;
+
     // Nominal frequency words
     always_comb begin
         case (rate_code)
@@ -139,30 +152,24 @@ module dsync_loop (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            elapsed    <= 16'd0;
-            span       <= 19'd0;
-            frames     <= 3'd0;
-            started    <= 1'b0;
-            settled    <= 1'b0;
-            averaged   <= 1'b0;
-            average    <= 16'd0;
-            cm_current <= 14'd0;
+            elapsed  <= 16'd0;
+            span     <= 19'd0;
+            frames   <= 3'd0;
+            started  <= 1'b0;
+            settled  <= 1'b0;
+            averaged <= 1'b0;
         end else if (!writing) begin
-            elapsed    <= 16'd0;
-            span       <= 19'd0;
-            frames     <= 3'd0;
-            started    <= 1'b0;
-            settled    <= 1'b0;
-            averaged   <= 1'b0;
-            average    <= 16'd0;
-            cm_current <= 14'd0;
+            elapsed  <= 16'd0;
+            span     <= 19'd0;
+            frames   <= 3'd0;
+            started  <= 1'b0;
+            settled  <= 1'b0;
+            averaged <= 1'b0;
         end else begin
-            started    <= started | frame_pulse;
-            settled    <= settled | block_end;
-            frames     <= frames_now;
-            averaged   <= averaged_now;
-            average    <= average_now;
-            cm_current <= cm_now;
+            started  <= started | frame_pulse;
+            settled  <= settled | block_end;
+            frames   <= frames_now;
+            averaged <= averaged_now;
             if (elapsed_now != 16'hFFFF) begin
                 elapsed <= elapsed_now + 16'd1;
             end
@@ -171,6 +178,50 @@ module dsync_loop (
             end else if (span != 19'h7FFFF) begin
                 span <= span + 19'd1;
             end
+        end
+    end
+
+    // Mean period
+    logic average_clk;
+
+    assign average_load = ~writing | take;
+
+    dsync_cgate u_average_gate (
+        .clk     (clk),
+        .en      (average_load || !rst_n),
+        .test_en (scan_en),
+        .gclk    (average_clk)
+    );
+
+    always_ff @(posedge average_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            average <= 16'd0;
+        end else if (!writing) begin
+            average <= 16'd0;
+        end else begin
+            average <= span_mean;
+        end
+    end
+
+    // Cm of the frame
+    logic cm_clk;
+
+    assign cm_load = ~writing | frame_pulse;
+
+    dsync_cgate u_cm_gate (
+        .clk     (clk),
+        .en      (cm_load || !rst_n),
+        .test_en (scan_en),
+        .gclk    (cm_clk)
+    );
+
+    always_ff @(posedge cm_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cm_current <= 14'd0;
+        end else if (!writing) begin
+            cm_current <= 14'd0;
+        end else begin
+            cm_current <= frame_cm;
         end
     end
 
@@ -208,73 +259,41 @@ module dsync_loop (
     // Sample sequence
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            step          <= IDLE;
-            after         <= IDLE;
-            count         <= 5'd0;
-            sampled       <= 1'b0;
-            sample_fill   <= 14'd0;
-            offset        <= 15'd0;
-            sample_bytes  <= 16'd0;
-            divided       <= 1'b0;
-            kp            <= 4'd0;
-            ki            <= 4'd0;
-            multiplicand  <= 16'd0;
-            work          <= 30'd0;
-            divisor       <= 16'd0;
-            remainder     <= 17'd0;
-            partial_carry <= 16'd0;
-            saturated     <= 1'b0;
-            error         <= 19'd0;
-            magnitude     <= 19'd0;
-            integral      <= 40'd0;
-            total         <= 42'd0;
-            addend        <= 42'd0;
-            carry         <= 1'b0;
-            hits          <= 3'd0;
-            locked        <= 1'b0;
-            lock_lost     <= 1'b0;
-            frequency     <= 32'd0;
-        end else if (!running) begin
             step      <= IDLE;
+            after     <= IDLE;
+            count     <= 5'd0;
             sampled   <= 1'b0;
-            integral  <= 40'd0;
+            offset    <= 15'd0;
+            saturated <= 1'b0;
             hits      <= 3'd0;
             locked    <= 1'b0;
             lock_lost <= 1'b0;
-            frequency <= rate_valid ? nominal : 32'd0;
+        end else if (!running) begin
+            step      <= IDLE;
+            sampled   <= 1'b0;
+            hits      <= 3'd0;
+            locked    <= 1'b0;
+            lock_lost <= 1'b0;
         end else begin
             lock_lost <= 1'b0;
 
             // The fill comes from registered counts one cycle behind the bytes. Its offset from
             // the target is registered, ready well before the OFFSET step.
             sampled <= sample;
-            if (sampled) begin
-                sample_fill <= fill;
-            end
-            offset <= {1'b0, sample_fill} - {1'b0, cfg_target};
+            offset  <= {1'b0, sample_fill} - {1'b0, cfg_target};
 
             case (step)
                 IDLE: begin
                     if (sample) begin
-                        sample_bytes  <= frame_bytes;
-                        kp            <= locked ? cfg_gain[11:8] : cfg_gain[3:0];
-                        ki            <= locked ? cfg_gain[15:12] : cfg_gain[7:4];
-                        multiplicand  <= elapsed_now;
-                        divisor       <= average_now;
-                        work          <= {16'd0, cm_now};
-                        partial_carry <= 16'd0;
-                        saturated     <= 1'b0;
-                        divided       <= averaged_now;
-                        count         <= 5'd0;
-                        step          <= averaged_now ? MULTIPLY : QUOTIENT;
+                        saturated <= 1'b0;
+                        count     <= 5'd0;
+                        step      <= averaged_now ? MULTIPLY : QUOTIENT;
                     end
                 end
 
                 // Cm times elapsed cycles, one multiplier bit a cycle
                 MULTIPLY: begin
-                    work          <= {1'b0, product_sum[15:1], product_sum[0], work[13:1]};
-                    partial_carry <= product_carry;
-                    count         <= count + 5'd1;
+                    count <= count + 5'd1;
                     if (count == 5'd13) begin
                         count <= 5'd0;
                         step  <= RESOLVE;
@@ -283,24 +302,19 @@ module dsync_loop (
 
                 // Carry-save high half resolved
                 RESOLVE: begin
-                    work[29:14] <= work[29:14] + partial_carry;
-                    step        <= PREPARE;
+                    step <= PREPARE;
                 end
 
                 // A quotient of 16 bits or more shows in the top 14 bits alone,
                 // and otherwise they are the remainder before the last 16 bits.
                 PREPARE: begin
                     saturated <= {2'd0, work[29:16]} >= divisor;
-                    remainder <= {3'd0, work[29:16]};
-                    work      <= {work[15:0], 14'd0};
                     step      <= DIVIDE;
                 end
 
                 // Divided by the mean frame period, one quotient bit a cycle
                 DIVIDE: begin
-                    remainder <= difference[16:0];
-                    work      <= {work[28:0], ~difference[17]};
-                    count     <= count + 5'd1;
+                    count <= count + 5'd1;
                     if (count == 5'd15) begin
                         count <= 5'd0;
                         step  <= QUOTIENT;
@@ -309,38 +323,23 @@ module dsync_loop (
 
                 // e = expected - bytes + fill - target
                 QUOTIENT: begin
-                    total    <= {26'd0, divided ? quotient : sample_bytes};
-                    addend   <= ~{26'd0, sample_bytes};
-                    carry    <= 1'b1;
-                    after    <= OFFSET;
-                    step     <= ADD;
+                    after <= OFFSET;
+                    step  <= ADD;
                 end
 
                 OFFSET: begin
-                    addend <= {{27{offset[14]}}, offset};
-                    carry  <= 1'b0;
-                    after  <= ERROR;
-                    step   <= ADD;
+                    after <= ERROR;
+                    step  <= ADD;
                 end
 
                 // Error, its magnitude and the integral step
                 ERROR: begin
-                    error     <= total[18:0];
-                    magnitude <= total[18] ? 19'd0 - total[18:0] : total[18:0];
-                    total     <= {{2{integral[39]}}, integral};
-                    addend    <= error_total <<< ki;
-                    carry     <= 1'b0;
-                    after     <= SATURATE;
-                    step      <= ADD;
+                    after <= SATURATE;
+                    step  <= ADD;
                 end
 
                 // Integral saturates at 40 bits, lock detector, proportional step
                 SATURATE: begin
-                    if (total[41:39] != {3{total[41]}}) begin
-                        integral <= total[41] ? INTEGRAL_MIN : INTEGRAL_MAX;
-                    end else begin
-                        integral <= total[39:0];
-                    end
                     if (!locked) begin
                         if (magnitude <= {3'd0, cfg_lockwin[15:0]}) begin
                             hits <= hits + 3'd1;
@@ -355,46 +354,311 @@ module dsync_loop (
                         lock_lost <= 1'b1;
                         hits      <= 3'd0;
                     end
-                    total  <= {10'd0, nominal};
-                    addend <= error_wide <<< kp;
-                    carry  <= 1'b0;
-                    after  <= INTEGRAL;
-                    step   <= ADD;
+                    after <= INTEGRAL;
+                    step  <= ADD;
                 end
 
                 INTEGRAL: begin
-                    addend <= {{10{integral[39]}}, integral[39:8]};
-                    carry  <= 1'b0;
-                    after  <= UPDATE;
-                    step   <= ADD;
+                    after <= UPDATE;
+                    step  <= ADD;
                 end
 
                 // Three digits, total and addend shift down
                 ADD: begin
-                    total  <= {digit_sum[13:0], total[41:14]};
-                    addend <= {14'd0, addend[41:14]};
-                    carry  <= digit_sum[14];
-                    count  <= count + 5'd1;
+                    count <= count + 5'd1;
                     if (count == 5'd2) begin
                         count <= 5'd0;
                         step  <= after;
                     end
                 end
 
-                // Frequency word held within 32 bits
                 UPDATE: begin
-                    if (total[41]) begin
-                        frequency <= 32'd0;
-                    end else if (total[40:32] != 9'd0) begin
-                        frequency <= 32'hFFFF_FFFF;
-                    end else begin
-                        frequency <= total[31:0];
-                    end
                     step <= IDLE;
                 end
 
                 default: begin
                     step <= IDLE;
+                end
+            endcase
+        end
+    end
+
+    // Step enables
+    // Each group below loads only in the steps of its enable, so the last arm of its choice
+    // stands for the one step left (the sample in IDLE, DIVIDE or ADD).
+    assign fill_load      = running & sampled;
+    assign partial_load   = sample | (running & (step == MULTIPLY));
+    assign work_low_load  = sample | (running & (step == MULTIPLY || step == PREPARE || step == DIVIDE));
+    assign work_high_load = work_low_load | (running & (step == RESOLVE));
+    assign remainder_load = running & (step == PREPARE || step == DIVIDE);
+    assign error_load     = running & (step == ERROR);
+    assign integral_load  = ~running | (step == SATURATE);
+    assign frequency_load = ~running | (step == UPDATE);
+    assign total_load     = running & (step == QUOTIENT || step == ERROR || step == SATURATE || step == ADD);
+    assign addend_load    = running & (step == QUOTIENT || step == OFFSET || step == ERROR
+                                       || step == SATURATE || step == INTEGRAL || step == ADD);
+
+    // Frequency word held within 32 bits
+    logic frequency_clk;
+
+    dsync_cgate u_frequency_gate (
+        .clk     (clk),
+        .en      (frequency_load || !rst_n),
+        .test_en (scan_en),
+        .gclk    (frequency_clk)
+    );
+
+    always_ff @(posedge frequency_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frequency <= 32'd0;
+        end else if (!running) begin
+            frequency <= rate_valid ? nominal : 32'd0;
+        end else if (total[41]) begin
+            frequency <= 32'd0;
+        end else if (total[40:32] != 9'd0) begin
+            frequency <= 32'hFFFF_FFFF;
+        end else begin
+            frequency <= total[31:0];
+        end
+    end
+
+    // Sample inputs
+    logic sample_clk;
+
+    dsync_cgate u_sample_gate (
+        .clk     (clk),
+        .en      (sample || !rst_n),
+        .test_en (scan_en),
+        .gclk    (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sample_bytes <= 16'd0;
+            kp           <= 4'd0;
+            ki           <= 4'd0;
+            multiplicand <= 16'd0;
+            divisor      <= 16'd0;
+            divided      <= 1'b0;
+        end else begin
+            sample_bytes <= frame_bytes;
+            kp           <= locked ? cfg_gain[11:8] : cfg_gain[3:0];
+            ki           <= locked ? cfg_gain[15:12] : cfg_gain[7:4];
+            multiplicand <= elapsed_now;
+            divisor      <= average_now;
+            divided      <= averaged_now;
+        end
+    end
+
+    // Fill at the sample
+    logic fill_clk;
+
+    dsync_cgate u_fill_gate (
+        .clk     (clk),
+        .en      (fill_load || !rst_n),
+        .test_en (scan_en),
+        .gclk    (fill_clk)
+    );
+
+    always_ff @(posedge fill_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sample_fill <= 14'd0;
+        end else begin
+            sample_fill <= fill;
+        end
+    end
+
+    // Partial carries
+    logic partial_clk;
+
+    dsync_cgate u_partial_gate (
+        .clk     (clk),
+        .en      (partial_load || !rst_n),
+        .test_en (scan_en),
+        .gclk    (partial_clk)
+    );
+
+    always_ff @(posedge partial_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            partial_carry <= 16'd0;
+        end else if (step == MULTIPLY) begin
+            partial_carry <= product_carry;
+        end else begin
+            partial_carry <= 16'd0;
+        end
+    end
+
+    // Work register, low half
+    logic work_low_clk;
+
+    dsync_cgate u_work_low_gate (
+        .clk     (clk),
+        .en      (work_low_load || !rst_n),
+        .test_en (scan_en),
+        .gclk    (work_low_clk)
+    );
+
+    always_ff @(posedge work_low_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            work[13:0] <= 14'd0;
+        end else begin
+            case (step)
+                MULTIPLY: work[13:0] <= {product_sum[0], work[13:1]};
+                PREPARE:  work[13:0] <= 14'd0;
+                DIVIDE:   work[13:0] <= {work[12:0], ~difference[17]};
+                default:  work[13:0] <= cm_now;
+            endcase
+        end
+    end
+
+    // Work register, high half
+    logic work_high_clk;
+
+    dsync_cgate u_work_high_gate (
+        .clk     (clk),
+        .en      (work_high_load || !rst_n),
+        .test_en (scan_en),
+        .gclk    (work_high_clk)
+    );
+
+    always_ff @(posedge work_high_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            work[29:14] <= 16'd0;
+        end else begin
+            case (step)
+                MULTIPLY: work[29:14] <= {1'b0, product_sum[15:1]};
+                RESOLVE:  work[29:14] <= work[29:14] + partial_carry;
+                PREPARE:  work[29:14] <= work[15:0];
+                DIVIDE:   work[29:14] <= work[28:13];
+                default:  work[29:14] <= 16'd0;
+            endcase
+        end
+    end
+
+    // Remainder
+    logic remainder_clk;
+
+    dsync_cgate u_remainder_gate (
+        .clk     (clk),
+        .en      (remainder_load || !rst_n),
+        .test_en (scan_en),
+        .gclk    (remainder_clk)
+    );
+
+    always_ff @(posedge remainder_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            remainder <= 17'd0;
+        end else if (step == PREPARE) begin
+            remainder <= {3'd0, work[29:16]};
+        end else begin
+            remainder <= difference[16:0];
+        end
+    end
+
+    // Error and its magnitude
+    logic error_clk;
+
+    dsync_cgate u_error_gate (
+        .clk     (clk),
+        .en      (error_load || !rst_n),
+        .test_en (scan_en),
+        .gclk    (error_clk)
+    );
+
+    always_ff @(posedge error_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            error     <= 19'd0;
+            magnitude <= 19'd0;
+        end else begin
+            error     <= total[18:0];
+            magnitude <= total[18] ? 19'd0 - total[18:0] : total[18:0];
+        end
+    end
+
+    // Integral, saturating at 40 bits
+    logic integral_clk;
+
+    dsync_cgate u_integral_gate (
+        .clk     (clk),
+        .en      (integral_load || !rst_n),
+        .test_en (scan_en),
+        .gclk    (integral_clk)
+    );
+
+    always_ff @(posedge integral_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            integral <= 40'd0;
+        end else if (!running) begin
+            integral <= 40'd0;
+        end else if (total[41:39] != {3{total[41]}}) begin
+            integral <= total[41] ? INTEGRAL_MIN : INTEGRAL_MAX;
+        end else begin
+            integral <= total[39:0];
+        end
+    end
+
+    // Sum, shifting down a digit in ADD
+    logic total_clk;
+
+    dsync_cgate u_total_gate (
+        .clk     (clk),
+        .en      (total_load || !rst_n),
+        .test_en (scan_en),
+        .gclk    (total_clk)
+    );
+
+    always_ff @(posedge total_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            total <= 42'd0;
+        end else begin
+            case (step)
+                QUOTIENT: total <= {26'd0, divided ? quotient : sample_bytes};
+                ERROR:    total <= {{2{integral[39]}}, integral};
+                SATURATE: total <= {10'd0, nominal};
+                default:  total <= {digit_sum[13:0], total[41:14]};
+            endcase
+        end
+    end
+
+    // Addend and digit carry
+    logic addend_clk;
+
+    dsync_cgate u_addend_gate (
+        .clk     (clk),
+        .en      (addend_load || !rst_n),
+        .test_en (scan_en),
+        .gclk    (addend_clk)
+    );
+
+    always_ff @(posedge addend_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            addend <= 42'd0;
+            carry  <= 1'b0;
+        end else begin
+            case (step)
+                QUOTIENT: begin
+                    addend <= ~{26'd0, sample_bytes};
+                    carry  <= 1'b1;
+                end
+                OFFSET: begin
+                    addend <= {{27{offset[14]}}, offset};
+                    carry  <= 1'b0;
+                end
+                ERROR: begin
+                    addend <= error_total <<< ki;
+                    carry  <= 1'b0;
+                end
+                SATURATE: begin
+                    addend <= error_wide <<< kp;
+                    carry  <= 1'b0;
+                end
+                INTEGRAL: begin
+                    addend <= {{10{integral[39]}}, integral[39:8]};
+                    carry  <= 1'b0;
+                end
+                default: begin
+                    addend <= {14'd0, addend[41:14]};
+                    carry  <= digit_sum[14];
                 end
             endcase
         end

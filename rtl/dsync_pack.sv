@@ -58,6 +58,14 @@ module dsync_pack #(
     logic [10:0]  frame_high;
     logic [11:0]  frame_high_next;
     logic [15:0]  frame_take;
+    logic         combine_load;
+    logic         word_load;
+    logic         cm_load;
+    logic         bytes_load;
+    logic         combine_clk;
+    logic         word_clk;
+    logic         cm_clk;
+    logic         bytes_clk;
 
     // Beat selection
     assign beat_match   = bus_valid & (bus_chan == CHAN_ID);
@@ -121,47 +129,106 @@ module dsync_pack #(
     // Word pointer, its successor and its bank kept ahead for the line buffer
     assign word_step = combine_count[4:3];
 
+    // Load conditions
+    assign combine_load = ~stop & (accept | write_valid[0]);
+    assign word_load    = stop | write_valid[0];
+    assign cm_load      = accept & bus_fp;
+    assign bytes_load   = stop | accept;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             writing       <= 1'b0;
-            combine       <= 184'd0;
             combine_count <= 5'd0;
-            word_pointer  <= 10'd0;
-            word_second   <= 10'd1;
-            word_bank     <= 4'b0001;
             frame_pulse   <= 1'b0;
-            frame_cm      <= 14'd0;
-            frame_bytes   <= 16'd0;
         end else if (stop) begin
             writing       <= 1'b0;
             combine_count <= 5'd0;
-            word_pointer  <= 10'd0;
-            word_second   <= 10'd1;
-            word_bank     <= 4'b0001;
             frame_pulse   <= 1'b0;
-            frame_bytes   <= 16'd0;
         end else begin
             if (start) begin
                 writing <= 1'b1;
             end
-            if (accept | write_valid[0]) begin
-                combine <= combine_next;
-            end
             combine_count <= count_next;
-            word_pointer  <= word_pointer + {8'd0, word_step};
-            word_second   <= word_second + {8'd0, word_step};
+            frame_pulse   <= accept & bus_fp;
+        end
+    end
+
+    // Combining register
+    dsync_cgate u_combine_gate (
+        .clk     (clk),
+        .en      (combine_load || !rst_n),
+        .test_en (scan_en),
+        .gclk    (combine_clk)
+    );
+
+    always_ff @(posedge combine_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            combine <= 184'd0;
+        end else begin
+            combine <= combine_next;
+        end
+    end
+
+    // Word pointers, clocked on a stop or a completed word
+    dsync_cgate u_word_gate (
+        .clk     (clk),
+        .en      (word_load || !rst_n),
+        .test_en (scan_en),
+        .gclk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            word_pointer <= 10'd0;
+            word_second  <= 10'd1;
+            word_bank    <= 4'b0001;
+        end else if (stop) begin
+            word_pointer <= 10'd0;
+            word_second  <= 10'd1;
+            word_bank    <= 4'b0001;
+        end else begin
+            word_pointer <= word_pointer + {8'd0, word_step};
+            word_second  <= word_second + {8'd0, word_step};
             case (word_step)
-                2'd0:    word_bank <= word_bank;
                 2'd1:    word_bank <= {word_bank[2:0], word_bank[3]};
                 default: word_bank <= {word_bank[1:0], word_bank[3:2]};
             endcase
-            frame_pulse   <= accept & bus_fp;
-            if (accept & bus_fp) begin
-                frame_cm    <= bus_cm;
-                frame_bytes <= {11'd0, bus_count};
-            end else if (accept) begin
-                frame_bytes <= frame_take;
-            end
+        end
+    end
+
+    // Frame Cm
+    dsync_cgate u_cm_gate (
+        .clk     (clk),
+        .en      (cm_load || !rst_n),
+        .test_en (scan_en),
+        .gclk    (cm_clk)
+    );
+
+    always_ff @(posedge cm_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_cm <= 14'd0;
+        end else begin
+            frame_cm <= bus_cm;
+        end
+    end
+
+    // Frame bytes
+    dsync_cgate u_bytes_gate (
+        .clk     (clk),
+        .en      (bytes_load || !rst_n),
+        .test_en (scan_en),
+        .gclk    (bytes_clk)
+    );
+
+    always_ff @(posedge bytes_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_bytes <= 16'd0;
+        end else if (stop) begin
+            frame_bytes <= 16'd0;
+        end else if (bus_fp) begin
+            frame_bytes <= {11'd0, bus_count};
+        end else begin
+            frame_bytes <= frame_take;
         end
     end
 

@@ -31,6 +31,7 @@ module dsync_rate #(
   logic [2:0]  log2;
   logic [6:0]  frame_goal;
   logic [13:0] cm_low;
+  logic [14:0] low_sum;
   logic        cm_carry;
   logic [5:0]  cm_high;
   logic [5:0]  cm_high_next;
@@ -42,6 +43,10 @@ module dsync_rate #(
   logic [1:0]  found_code;
   logic        detect_valid;
   logic [1:0]  detect_code;
+  logic        decide;
+  logic        taken_cm_clk;
+  logic        sum_clk;
+  logic        mean_clk;
 
   assign take       = jc_event && jc_chan == 3'(CHAN) && jc_cm_ok;
   assign log2       = cfg_rate_log2 > 3'd6 ? 3'd6 : cfg_rate_log2;
@@ -51,46 +56,87 @@ module dsync_rate #(
   // detector across the die. The decision comes one cycle later for it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      taken    <= 1'b0;
-      taken_cm <= '0;
+      taken <= 1'b0;
     end else begin
       taken <= take;
-      if (take) begin
-        taken_cm <= jc_cm_next;
-      end
+    end
+  end
+
+  dsync_cgate u_taken_cm_gate (
+    .clk     (clk),
+    .en      (take || !rst_n),
+    .test_en (scan_en),
+    .gclk    (taken_cm_clk)
+  );
+
+  always_ff @(posedge taken_cm_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken_cm <= '0;
+    end else begin
+      taken_cm <= jc_cm_next;
     end
   end
 
   // Accumulate in two halves: the low half's carry enters the high half in the check cycle after.
   assign cm_high_next = cm_high + {5'd0, cm_carry};
   assign cm_sum       = {cm_high_next, cm_low};
+  assign low_sum      = {1'b0, cm_low} + {1'b0, taken_cm};
+  assign decide       = !taken && check && frames >= frame_goal;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cm_low   <= '0;
       cm_carry <= 1'b0;
       cm_high  <= '0;
-      frames   <= '0;
       check    <= 1'b0;
       judge    <= 1'b0;
-      cm_mean  <= '0;
     end else begin
       check <= taken;
-      judge <= 1'b0;
+      judge <= decide;
       if (check) begin
         cm_high  <= cm_high_next;
         cm_carry <= 1'b0;
       end
       if (taken) begin
-        {cm_carry, cm_low} <= {1'b0, cm_low} + {1'b0, taken_cm};
-        frames             <= frames + 7'd1;
-      end else if (check && frames >= frame_goal) begin
-        cm_low   <= '0;
+        cm_carry <= low_sum[14];
+      end else if (decide) begin
         cm_high  <= '0;
-        frames   <= '0;
-        cm_mean  <= 14'(cm_sum >> log2);
-        judge    <= 1'b1;
       end
+    end
+  end
+
+  // Low half and frame count
+  dsync_cgate u_sum_gate (
+    .clk     (clk),
+    .en      ((taken || decide) || !rst_n),
+    .test_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cm_low <= '0;
+      frames <= '0;
+    end else if (taken) begin
+      cm_low <= low_sum[13:0];
+      frames <= frames + 7'd1;
+    end else begin
+      cm_low <= '0;
+      frames <= '0;
+    end
+  end
+
+  dsync_cgate u_mean_gate (
+    .clk     (clk),
+    .en      (decide || !rst_n),
+    .test_en (scan_en),
+    .gclk    (mean_clk)
+  );
+
+  always_ff @(posedge mean_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cm_mean <= '0;
+    end else begin
+      cm_mean <= 14'(cm_sum >> log2);
     end
   end
 

@@ -70,9 +70,6 @@ module dsync_readout (
             tail    <= 2'd0;
             stored  <= 3'd0;
             pending <= 3'd0;
-            for (int i = 0; i < 4; i++) begin
-                prefetch[i] <= 64'd0;
-            end
         end else if (restart | ~reading) begin
             head    <= 2'd0;
             tail    <= 2'd0;
@@ -80,14 +77,33 @@ module dsync_readout (
             pending <= 3'd0;
         end else begin
             if (read_valid) begin
-                prefetch[tail] <= read_data;
-                tail           <= tail + 2'd1;
+                tail <= tail + 2'd1;
             end
             if (load) begin
                 head <= head + 2'd1;
             end
             stored  <= stored + {2'd0, read_valid} - {2'd0, load};
             pending <= pending + {2'd0, fetch} - {2'd0, load};
+        end
+    end
+
+    // Prefetch words
+    for (genvar i = 0; i < 4; i++) begin : g_prefetch
+        logic word_clk;
+
+        dsync_cgate u_word_gate (
+            .clk     (clk),
+            .en      ((~restart & reading & read_valid & (tail == 2'(i))) || !rst_n),
+            .test_en (scan_en),
+            .gclk    (word_clk)
+        );
+
+        always_ff @(posedge word_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                prefetch[i] <= 64'd0;
+            end else begin
+                prefetch[i] <= read_data;
+            end
         end
     end
 
@@ -127,7 +143,6 @@ module dsync_readout (
     // Level after a pair and short flag kept ahead of use
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            gear        <= 104'd0;
             level       <= 4'd0;
             level_fired <= 4'd0;
             short       <= 1'b1;
@@ -136,12 +151,27 @@ module dsync_readout (
             level_fired <= 4'd0;
             short       <= 1'b1;
         end else begin
-            if (fire | load_kept) begin
-                gear <= gear_next;
-            end
             level       <= level_next;
             level_fired <= level_next - 4'd5;
             short       <= level_next < 4'd5;
+        end
+    end
+
+    // Gearbox register
+    logic gear_clk;
+
+    dsync_cgate u_gear_gate (
+        .clk     (clk),
+        .en      ((~restart & reading & (fire | load_kept)) || !rst_n),
+        .test_en (scan_en),
+        .gclk    (gear_clk)
+    );
+
+    always_ff @(posedge gear_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gear <= 104'd0;
+        end else begin
+            gear <= gear_next;
         end
     end
 

@@ -140,23 +140,44 @@ module dsync_regbank #(
       cfg_chan_en <= '0;
       cfg_sw_iso  <= 1'b1;
       cfg_sw_rst  <= 1'b1;
-      scratch     <= '0;
-    end else begin
-      if (wr_global && wr_index == 8'h01) begin
-        cfg_chan_en <= wr_data[NUM_CHAN-1:0];
-        cfg_sw_iso  <= wr_data[8];
-        cfg_sw_rst  <= wr_data[9];
-      end
-      if (wr_global && wr_index == 8'h04) begin
-        scratch <= wr_data;
-      end
+    end else if (wr_global && wr_index == 8'h01) begin
+      cfg_chan_en <= wr_data[NUM_CHAN-1:0];
+      cfg_sw_iso  <= wr_data[8];
+      cfg_sw_rst  <= wr_data[9];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic scratch_clk;
+
+  dsync_cgate u_scratch_gate (
+    .clk     (clk),
+    .en      ((wr_global && wr_index == 8'h04) || !rst_n),
+    .test_en (scan_en),
+    .gclk    (scratch_clk)
+  );
+
+  always_ff @(posedge scratch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scratch <= '0;
+    end else begin
+      scratch <= wr_data;
+    end
+  end
+
+  // drop counter
+  logic drops_clk;
+
+  dsync_cgate u_drops_gate (
+    .clk     (clk),
+    .en      ((drop && drops != 16'hFFFF) || !rst_n),
+    .test_en (scan_en),
+    .gclk    (drops_clk)
+  );
+
+  always_ff @(posedge drops_clk or negedge rst_n) begin
     if (!rst_n) begin
       drops <= '0;
-    end else if (drop && drops != 16'hFFFF) begin
+    end else begin
       drops <= drops + 16'd1;
     end
   end
@@ -176,39 +197,83 @@ module dsync_regbank #(
         cfg_rate_log2[c]   <= LOG2_RESET;
         cfg_preset_en[c]   <= 1'b0;
         cfg_preset_code[c] <= 2'd0;
-        cfg_target[c]      <= TARGET_RESET;
-        cfg_gain[c]        <= GAIN_RESET;
-        cfg_lockwin[c]     <= LOCKWIN_RESET;
-        cfg_win_lo[c]      <= WIN_LO_RESET;
-        cfg_win_hi[c]      <= WIN_HI_RESET;
-      end else if (wr_chan) begin
-        case (wr_index)
-          8'h00: begin
-            cfg_rate_log2[c]   <= wr_data[2:0];
-            cfg_preset_en[c]   <= wr_data[4];
-            cfg_preset_code[c] <= wr_data[6:5];
-          end
-          8'h01: cfg_target[c]  <= wr_data[13:0];
-          8'h02: cfg_gain[c]    <= wr_data[15:0];
-          8'h03: cfg_lockwin[c] <= wr_data;
-          8'h04: begin
-            cfg_win_lo[c][0] <= wr_data[13:0];
-            cfg_win_hi[c][0] <= wr_data[29:16];
-          end
-          8'h05: begin
-            cfg_win_lo[c][1] <= wr_data[13:0];
-            cfg_win_hi[c][1] <= wr_data[29:16];
-          end
-          8'h06: begin
-            cfg_win_lo[c][2] <= wr_data[13:0];
-            cfg_win_hi[c][2] <= wr_data[29:16];
-          end
-          8'h07: begin
-            cfg_win_lo[c][3] <= wr_data[13:0];
-            cfg_win_hi[c][3] <= wr_data[29:16];
-          end
-          default: ;
-        endcase
+      end else if (wr_chan && wr_index == 8'h00) begin
+        cfg_rate_log2[c]   <= wr_data[2:0];
+        cfg_preset_en[c]   <= wr_data[4];
+        cfg_preset_code[c] <= wr_data[6:5];
+      end
+    end
+
+    // Settings with non-zero defaults also clock while in reset. A reset held from time zero has no
+    // edge, so a two-state simulation would otherwise leave them at 0 until their first write.
+    logic target_clk;
+    logic gain_clk;
+    logic lockwin_clk;
+
+    dsync_cgate u_target_gate (
+      .clk     (clk),
+      .en      ((wr_chan && wr_index == 8'h01) || !rst_n),
+      .test_en (scan_en),
+      .gclk    (target_clk)
+    );
+
+    dsync_cgate u_gain_gate (
+      .clk     (clk),
+      .en      ((wr_chan && wr_index == 8'h02) || !rst_n),
+      .test_en (scan_en),
+      .gclk    (gain_clk)
+    );
+
+    dsync_cgate u_lockwin_gate (
+      .clk     (clk),
+      .en      ((wr_chan && wr_index == 8'h03) || !rst_n),
+      .test_en (scan_en),
+      .gclk    (lockwin_clk)
+    );
+
+    always_ff @(posedge target_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg_target[c] <= TARGET_RESET;
+      end else begin
+        cfg_target[c] <= wr_data[13:0];
+      end
+    end
+
+    always_ff @(posedge gain_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg_gain[c] <= GAIN_RESET;
+      end else begin
+        cfg_gain[c] <= wr_data[15:0];
+      end
+    end
+
+    always_ff @(posedge lockwin_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg_lockwin[c] <= LOCKWIN_RESET;
+      end else begin
+        cfg_lockwin[c] <= wr_data;
+      end
+    end
+
+    // rate windows, one address each
+    for (genvar k = 0; k < 4; k++) begin : g_window
+      logic window_clk;
+
+      dsync_cgate u_window_gate (
+        .clk     (clk),
+        .en      ((wr_chan && wr_index == 8'(8'h04 + k)) || !rst_n),
+        .test_en (scan_en),
+        .gclk    (window_clk)
+      );
+
+      always_ff @(posedge window_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          cfg_win_lo[c][k] <= WIN_LO_RESET[14 * k +: 14];
+          cfg_win_hi[c][k] <= WIN_HI_RESET[14 * k +: 14];
+        end else begin
+          cfg_win_lo[c][k] <= wr_data[13:0];
+          cfg_win_hi[c][k] <= wr_data[29:16];
+        end
       end
     end
 
@@ -269,17 +334,37 @@ module dsync_regbank #(
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // error counters
+    logic crc8_count_clk;
+    logic crc5_count_clk;
+
+    dsync_cgate u_crc8_count_gate (
+      .clk     (clk),
+      .en      ((crc8_hit[c] && crc8_count[c] != 16'hFFFF) || !rst_n),
+      .test_en (scan_en),
+      .gclk    (crc8_count_clk)
+    );
+
+    dsync_cgate u_crc5_count_gate (
+      .clk     (clk),
+      .en      ((crc5_hit[c] && crc5_count[c] != 16'hFFFF) || !rst_n),
+      .test_en (scan_en),
+      .gclk    (crc5_count_clk)
+    );
+
+    always_ff @(posedge crc8_count_clk or negedge rst_n) begin
       if (!rst_n) begin
         crc8_count[c] <= '0;
+      end else begin
+        crc8_count[c] <= crc8_count[c] + 16'd1;
+      end
+    end
+
+    always_ff @(posedge crc5_count_clk or negedge rst_n) begin
+      if (!rst_n) begin
         crc5_count[c] <= '0;
       end else begin
-        if (crc8_hit[c] && crc8_count[c] != 16'hFFFF) begin
-          crc8_count[c] <= crc8_count[c] + 16'd1;
-        end
-        if (crc5_hit[c] && crc5_count[c] != 16'hFFFF) begin
-          crc5_count[c] <= crc5_count[c] + 16'd1;
-        end
+        crc5_count[c] <= crc5_count[c] + 16'd1;
       end
     end
 
@@ -385,14 +470,21 @@ module dsync_regbank #(
   end
 
   // The bank holds from one capture to the next request, which the ring side sends only after its copy
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      snap_bank <= '0;
-    end else begin
-      for (int p = 0; p < PAGES; p++) begin
-        if (snap_take[p]) begin
-          snap_bank[16 * p +: 16] <= readable[16 * p +: 16];
-        end
+  for (genvar p = 0; p < PAGES; p++) begin : g_page
+    logic snap_bank_clk;
+
+    dsync_cgate u_snap_bank_gate (
+      .clk     (clk),
+      .en      (snap_take[p] || !rst_n),
+      .test_en (scan_en),
+      .gclk    (snap_bank_clk)
+    );
+
+    always_ff @(posedge snap_bank_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        snap_bank[16 * p +: 16] <= '0;
+      end else begin
+        snap_bank[16 * p +: 16] <= readable[16 * p +: 16];
       end
     end
   end

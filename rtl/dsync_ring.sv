@@ -51,7 +51,8 @@ module dsync_ring #(
   output logic [NUM_CHAN-1:0]           clr_lost
 );
 
-  localparam int WORDS = (NUM_CHAN + 1) * 16;
+  localparam int PAGES = NUM_CHAN + 1;
+  localparam int WORDS = PAGES * 16;
 
   // header commands and answers
   localparam logic [1:0] CMD_READ       = 2'b01;
@@ -172,21 +173,37 @@ module dsync_ring #(
 
   always_ff @(posedge clk_ring or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      op_read    <= 1'b0;
-      op_write   <= 1'b0;
-      op_beat    <= '0;
-      read_value <= '0;
+      op_read  <= 1'b0;
+      op_write <= 1'b0;
+      op_beat  <= '0;
     end else if (hdr_hit) begin
-      op_read    <= hdr_cmd == CMD_READ;
-      op_write   <= post;
-      op_beat    <= 2'd1;
-      read_value <= hdr_cmd == CMD_READ && answer == ST_DONE ? lookup : '0;
+      op_read  <= hdr_cmd == CMD_READ;
+      op_write <= post;
+      op_beat  <= 2'd1;
     end else if (!beat_ok || op_beat == 2'd3) begin
-      op_read    <= 1'b0;
-      op_write   <= 1'b0;
-      op_beat    <= '0;
+      op_read  <= 1'b0;
+      op_write <= 1'b0;
+      op_beat  <= '0;
     end else if (op_read || op_write) begin
-      op_beat    <= op_beat + 2'd1;
+      op_beat  <= op_beat + 2'd1;
+    end
+  end
+
+  // read answer
+  logic read_value_clk;
+
+  dsync_cgate u_read_value_gate (
+    .clk     (clk_ring),
+    .en      (hdr_hit || !ring_rst_n),
+    .test_en (scan_en),
+    .gclk    (read_value_clk)
+  );
+
+  always_ff @(posedge read_value_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      read_value <= '0;
+    end else begin
+      read_value <= hdr_cmd == CMD_READ && answer == ST_DONE ? lookup : '0;
     end
   end
 
@@ -216,17 +233,41 @@ module dsync_ring #(
   always_ff @(posedge clk_ring or negedge core_ready) begin
     if (!core_ready) begin
       wr_addr <= '0;
-      wr_data <= '0;
+    end else if (post) begin
+      wr_addr <= ring_in_data;
+    end
+  end
+
+  logic wr_data_high_clk;
+  logic wr_data_low_clk;
+
+  dsync_cgate u_wr_data_high_gate (
+    .clk     (clk_ring),
+    .en      ((op_write && beat_ok && op_beat == 2'd2) || !core_ready),
+    .test_en (scan_en),
+    .gclk    (wr_data_high_clk)
+  );
+
+  dsync_cgate u_wr_data_low_gate (
+    .clk     (clk_ring),
+    .en      ((op_write && beat_ok && op_beat == 2'd3) || !core_ready),
+    .test_en (scan_en),
+    .gclk    (wr_data_low_clk)
+  );
+
+  always_ff @(posedge wr_data_high_clk or negedge core_ready) begin
+    if (!core_ready) begin
+      wr_data[31:16] <= '0;
     end else begin
-      if (post) begin
-        wr_addr <= ring_in_data;
-      end
-      if (op_write && beat_ok && op_beat == 2'd2) begin
-        wr_data[31:16] <= s1_data;
-      end
-      if (op_write && beat_ok && op_beat == 2'd3) begin
-        wr_data[15:0] <= s1_data;
-      end
+      wr_data[31:16] <= s1_data;
+    end
+  end
+
+  always_ff @(posedge wr_data_low_clk or negedge core_ready) begin
+    if (!core_ready) begin
+      wr_data[15:0] <= '0;
+    end else begin
+      wr_data[15:0] <= s1_data;
     end
   end
 
@@ -286,11 +327,23 @@ module dsync_ring #(
     end
   end
 
-  always_ff @(posedge clk_ring or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
-      copy_bank <= '0;
-    end else if (snap_copy) begin
-      copy_bank <= snap_bank;
+  // snapshot copy, one gate per page
+  for (genvar p = 0; p < PAGES; p++) begin : g_page
+    logic copy_bank_clk;
+
+    dsync_cgate u_copy_bank_gate (
+      .clk     (clk_ring),
+      .en      (snap_copy || !ring_rst_n),
+      .test_en (scan_en),
+      .gclk    (copy_bank_clk)
+    );
+
+    always_ff @(posedge copy_bank_clk or negedge ring_rst_n) begin
+      if (!ring_rst_n) begin
+        copy_bank[16 * p +: 16] <= '0;
+      end else begin
+        copy_bank[16 * p +: 16] <= snap_bank[16 * p +: 16];
+      end
     end
   end
 

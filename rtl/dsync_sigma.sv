@@ -95,23 +95,43 @@ module dsync_sigma #(
     // A bank left at reset reads as Cm = 0, so no lane carries data.
     for (genvar b = 0; b < 2; b++) begin : g_bank
       logic bank_write;
+      logic cm_clk;
 
       assign bank_write = tbl_write && tbl_chan == 3'(c) && write_bank == 1'(b);
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      dsync_cgate u_cm_gate (
+        .clk     (clk),
+        .en      (bank_write || !rst_n),
+        .test_en (scan_en),
+        .gclk    (cm_clk)
+      );
+
+      always_ff @(posedge cm_clk or negedge rst_n) begin
         if (!rst_n) begin
           bank_cm[c][b] <= '0;
-        end else if (bank_write) begin
+        end else begin
           bank_cm[c][b] <= tbl_cm;
         end
       end
 
       for (genvar p = 0; p < 16; p++) begin : g_entry
-        always_ff @(posedge clk or negedge rst_n) begin
+        logic entry_write;
+        logic entry_clk;
+
+        assign entry_write = bank_write && tbl_lane == 4'(p);
+
+        dsync_cgate u_entry_gate (
+          .clk     (clk),
+          .en      (entry_write || !rst_n),
+          .test_en (scan_en),
+          .gclk    (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk or negedge rst_n) begin
           if (!rst_n) begin
             bank_bias[c][b][p] <= '0;
             bank_quot[c][b][p] <= '0;
-          end else if (bank_write && tbl_lane == 4'(p)) begin
+          end else begin
             bank_bias[c][b][p] <= tbl_bias;
             bank_quot[c][b][p] <= tbl_quot;
           end
@@ -194,6 +214,8 @@ module dsync_sigma #(
   assign phase_plain = s1_phase + s1_step;
   assign phase_next  = phase_sum[14] ? phase_sum[13:0] : phase_plain;
 
+  // The phase contexts keep their load multiplexer on the ungated clock. Fed
+  // straight to their D pins, phase_next gets a buffer inside the phase loop.
   for (genvar c = 0; c < NUM_CHAN; c++) begin : g_phase
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

@@ -38,15 +38,29 @@ module dsync_status (
     // Sticky flags, a new event wins over its clear
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sticky   <= 3'd0;
-            restart  <= 1'b0;
-            restarts <= 16'd0;
+            sticky  <= 3'd0;
+            restart <= 1'b0;
         end else begin
             sticky  <= event_set | (sticky & ~clr_sticky);
             restart <= error;
-            if (error && restarts != 16'hFFFF) begin
-                restarts <= restarts + 16'd1;
-            end
+        end
+    end
+
+    // Restart counter
+    logic restarts_clk;
+
+    dsync_cgate u_restarts_gate (
+        .clk     (clk),
+        .en      ((error && restarts != 16'hFFFF) || !rst_n),
+        .test_en (scan_en),
+        .gclk    (restarts_clk)
+    );
+
+    always_ff @(posedge restarts_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            restarts <= 16'd0;
+        end else begin
+            restarts <= restarts + 16'd1;
         end
     end
 

@@ -30,6 +30,19 @@ module dsync_trs (
 
     logic [15:0]  pair_count;
     logic         eav_seen;
+    logic         line_end;
+
+    // Load conditions and gated clocks
+    logic         decode_load;
+    logic         descrambled_load;
+    logic         history_load;
+    logic         count_load;
+    logic         length_load;
+    logic         decode_clk;
+    logic         descrambled_clk;
+    logic         history_clk;
+    logic         count_clk;
+    logic         length_clk;
 
     // NRZI decode, bit 0 first in time
     assign scrambled[0] = pair_data[0] ^ previous_bit;
@@ -45,23 +58,51 @@ module dsync_trs (
         assign descrambled_next[k] = scrambled_wide[k + 9] ^ scrambled_wide[k + 5] ^ scrambled_wide[k];
     end
 
+    assign decode_load      = ~running | pair_valid;
+    assign descrambled_load = running & pair_valid;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            previous_bit      <= 1'b0;
-            scrambled_history <= 9'd0;
-            descrambled       <= 40'd0;
             descrambled_valid <= 1'b0;
         end else if (!running) begin
-            previous_bit      <= 1'b0;
-            scrambled_history <= 9'd0;
             descrambled_valid <= 1'b0;
         end else begin
             descrambled_valid <= pair_valid;
-            if (pair_valid) begin
-                previous_bit      <= pair_data[39];
-                scrambled_history <= scrambled[39:31];
-                descrambled       <= descrambled_next;
-            end
+        end
+    end
+
+    dsync_cgate u_decode_gate (
+        .clk     (clk),
+        .en      (decode_load || !rst_n),
+        .test_en (scan_en),
+        .gclk    (decode_clk)
+    );
+
+    always_ff @(posedge decode_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            previous_bit      <= 1'b0;
+            scrambled_history <= 9'd0;
+        end else if (!running) begin
+            previous_bit      <= 1'b0;
+            scrambled_history <= 9'd0;
+        end else begin
+            previous_bit      <= pair_data[39];
+            scrambled_history <= scrambled[39:31];
+        end
+    end
+
+    dsync_cgate u_descrambled_gate (
+        .clk     (clk),
+        .en      (descrambled_load || !rst_n),
+        .test_en (scan_en),
+        .gclk    (descrambled_clk)
+    );
+
+    always_ff @(posedge descrambled_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            descrambled <= 40'd0;
+        end else begin
+            descrambled <= descrambled_next;
         end
     end
 
@@ -72,42 +113,82 @@ module dsync_trs (
         assign match[p] = (&window[p +: 20]) & ~(|window[p + 20 +: 40]) & window[p + 66];
     end
 
-    assign found = |match;
+    assign found        = |match;
+    assign line_end     = descrambled_valid & found;
+    assign history_load = ~running | descrambled_valid;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            eav <= 1'b0;
+        end else if (!running) begin
+            eav <= 1'b0;
+        end else begin
+            eav <= line_end;
+        end
+    end
+
+    dsync_cgate u_history_gate (
+        .clk     (clk),
+        .en      (history_load || !rst_n),
+        .test_en (scan_en),
+        .gclk    (history_clk)
+    );
+
+    always_ff @(posedge history_clk or negedge rst_n) begin
+        if (!rst_n) begin
             history <= 66'd0;
-            eav     <= 1'b0;
         end else if (!running) begin
             history <= 66'd0;
-            eav     <= 1'b0;
         end else begin
-            eav <= descrambled_valid & found;
-            if (descrambled_valid) begin
-                history <= window[105:40];
-            end
+            history <= window[105:40];
         end
     end
 
     // Pairs from one EAV to the next
+    assign count_load  = ~running | line_end | (descrambled_valid & pair_count != 16'hFFFF);
+    assign length_load = running & line_end & eav_seen;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pair_count  <= 16'd0;
-            eav_seen    <= 1'b0;
-            line_length <= 16'd0;
+            eav_seen <= 1'b0;
         end else if (!running) begin
-            pair_count  <= 16'd0;
-            eav_seen    <= 1'b0;
-        end else if (descrambled_valid) begin
-            if (found) begin
-                pair_count <= 16'd0;
-                eav_seen   <= 1'b1;
-                if (eav_seen) begin
-                    line_length <= pair_count + 16'd1;
-                end
-            end else if (pair_count != 16'hFFFF) begin
-                pair_count <= pair_count + 16'd1;
-            end
+            eav_seen <= 1'b0;
+        end else if (line_end) begin
+            eav_seen <= 1'b1;
+        end
+    end
+
+    dsync_cgate u_count_gate (
+        .clk     (clk),
+        .en      (count_load || !rst_n),
+        .test_en (scan_en),
+        .gclk    (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pair_count <= 16'd0;
+        end else if (!running) begin
+            pair_count <= 16'd0;
+        end else if (found) begin
+            pair_count <= 16'd0;
+        end else begin
+            pair_count <= pair_count + 16'd1;
+        end
+    end
+
+    dsync_cgate u_length_gate (
+        .clk     (clk),
+        .en      (length_load || !rst_n),
+        .test_en (scan_en),
+        .gclk    (length_clk)
+    );
+
+    always_ff @(posedge length_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            line_length <= 16'd0;
+        end else begin
+            line_length <= pair_count + 16'd1;
         end
     end
 
