@@ -144,6 +144,14 @@ if {$dsync_mode eq "flow"} {
     set_false_path -from [get_clocks clk_core] -through $scan_enable -to [get_clocks clk_ring]
     # nor its clk_ring arrival a crossing into the clk_core registers and clock gates
     set_false_path -from [get_clocks clk_ring] -through $scan_enable -to [get_clocks clk_core]
+    # Every clock gate's test enable is scan_en, which func holds at 0 and shift at 1, so no
+    # sign-off mode times it. Its setup to the gates, early on the clock tree, is left out
+    # here so that repair does not chase it.
+    set gate_test_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_slgcp_1"] \
+                          -filter "lib_pin_name == SCE"]
+    if {[llength $gate_test_pins] > 0} {
+        set_false_path -setup -from $scan_enable -to $gate_test_pins
+    }
 }
 
 # -----------------------------------------------------------------------------

@@ -191,7 +191,9 @@ proc scan_sw_key { inst } {
 }
 
 # A synchronizer's first stage takes its D straight from another clock's flop,
-# or from a constant (reset synchronizer).
+# or from a constant (reset synchronizer), and its Q straight into a second
+# stage of its own clock. A register that takes a qualified crossing's data
+# straight from the other clock, such as a gated copy, drives logic instead.
 proc scan_is_first_stage { flop clock } {
   set source [scan_source [[$flop findITerm D] getNet]]
   if { $source == "NULL" || [string match *dbBTerm $source] } {
@@ -200,10 +202,42 @@ proc scan_is_first_stage { flop clock } {
   set inst   [$source getInst]
   set master [[$inst getMaster] getName]
   if { [string match sg13g2_tie* $master] } {
-    return 1
+    return [scan_feeds_stage $flop $clock]
   }
-  if { [string match sg13g2_*df* $master] } {
-    return [expr { [scan_clock_root [$inst findITerm CLK]] != $clock }]
+  if { [string match sg13g2_*df* $master] && [scan_clock_root [$inst findITerm CLK]] != $clock } {
+    return [scan_feeds_stage $flop $clock]
+  }
+  return 0
+}
+
+# Whether a flop's Q reaches, through buffers only, the D pin of a flop of the same clock
+proc scan_feeds_stage { flop clock } {
+  set nets [list [[$flop findITerm Q] getNet]]
+  for { set depth 0 } { $depth < 8 && [llength $nets] > 0 } { incr depth } {
+    set next {}
+    foreach net $nets {
+      if { $net == "NULL" } {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set load [$iterm getInst]
+        if { [scan_is_buffer $load] } {
+          foreach output [$load getITerms] {
+            if { [$output isOutputSignal] } {
+              lappend next [$output getNet]
+            }
+          }
+        } elseif { [string match sg13g2_*df* [[$load getMaster] getName]] \
+                     && [[$iterm getMTerm] getName] == "D" \
+                     && [scan_clock_root [$load findITerm CLK]] == $clock } {
+          return 1
+        }
+      }
+    }
+    set nets $next
   }
   return 0
 }
