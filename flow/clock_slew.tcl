@@ -6,11 +6,13 @@
 # it read 149.1 ps at a few leaf nets of the sigma-delta registers, where the
 # tree builder had sized the leaf buffer for its load alone; the same pins
 # read 245 ps at the slow corner, 1.65 times the typical figure. Every buffer
-# or inverter of a clock network whose loads see more than 210 ps at the slow
-# corner (about 127 ps typical) is set one strength higher, up to 16x, in up
-# to three rounds. The caller estimates or extracts the parasitics first, and
+# or inverter of a clock network whose loads see more than 170 ps at the slow
+# corner is set one strength higher, up to 16x, in up to three rounds. With
+# the gated branches of release 1.3 a leaf at 210 ps slow read 161 ps at the
+# typical corner in sign-off, so the slow limit leaves more room than the
+# corners' ratio of 1.65 would need. The caller estimates or extracts the parasitics first, and
 # names the command that estimates them again after a round, if any.
-set ::clock_slew_limit 0.210
+set ::clock_slew_limit 0.170
 
 proc clock_slew_drivers {} {
   set block [ord::get_db_block]

@@ -121,16 +121,20 @@ while {[llength $reset_front] > 0} {
 remove_buffers $reset_buffers
 
 # Trees: switched and always-on registers get subtrees of their own, so that
-# no always-on register hangs behind a buffer in R_SW.
+# no always-on register hangs behind a buffer in R_SW. The other loads of a
+# reset net (the clock gates' enables, which the reset opens) get subtrees of
+# their own as well: their setup is timed against the gates' early clock, and
+# repair that shared one tree with the RESET_B pins strung the recovery paths
+# behind 30 buffers.
 set reset_sw_group [lindex [[$::reset_block findRegion R_SW] getGroups] 0]
 set reset_nets 0
 set reset_sinks 0
+set reset_logic 0
 foreach net [dict values $reset_roots] {
   if {[llength [$net getITerms]] <= $::reset_fanout + 1} {
     continue
   }
-  set aon {}
-  set sw {}
+  set parts [dict create]
   set resets 0
   set loads 0
   foreach iterm [$net getITerms] {
@@ -138,30 +142,31 @@ foreach net [dict values $reset_roots] {
       continue
     }
     incr loads
+    set kind logic
     if {[[$iterm getMTerm] getName] eq "RESET_B"} {
       incr resets
+      set kind reset
     }
     set inst [$iterm getInst]
     set box [$inst getBBox]
     set sink [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
-    if {[$inst getGroup] eq $reset_sw_group} {
-      lappend sw $sink
-    } else {
-      lappend aon $sink
-    }
+    set domain [expr {[$inst getGroup] eq $reset_sw_group ? "sw" : "aon"}]
+    dict lappend parts ${kind}_$domain $sink
   }
   if {$loads <= $::reset_fanout || $resets < 0.5 * $loads} {
     continue
   }
   set name "reset_tree_[incr reset_nets]"
-  if {[llength $sw] == 0} {
-    reset_tree_build $net $aon $name
-  } elseif {[llength $aon] == 0} {
-    reset_tree_build $net $sw $name
+  if {[dict size $parts] == 1} {
+    reset_tree_build $net [lindex [dict values $parts] 0] $name
   } else {
-    reset_tree_build [reset_tree_buffer $net $aon ${name}_aon] $aon ${name}_aon
-    reset_tree_build [reset_tree_buffer $net $sw ${name}_sw] $sw ${name}_sw
+    dict for {part sinks} $parts {
+      reset_tree_build [reset_tree_buffer $net $sinks ${name}_$part] $sinks ${name}_$part
+      if {[string match logic_* $part]} {
+        incr reset_logic [llength $sinks]
+      }
+    }
   }
   incr reset_sinks $loads
 }
-utl::info FLW 901 "Reset trees: [llength $reset_buffers] buffers taken out, $reset_nets nets rebuilt over $reset_sinks pins."
+utl::info FLW 901 "Reset trees: [llength $reset_buffers] buffers taken out, $reset_nets nets rebuilt over $reset_sinks pins, $reset_logic of them logic."
