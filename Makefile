@@ -427,7 +427,7 @@ ir-scaled-fail:
 # sign-off's power run; the twin must see a gate without enable activity.
 CLOCK_GATE_DIR  = $(BUILD)/clock_gates
 CLOCK_GATE_ARGS = --netlist $(FINAL).v --min-gated-share $(MIN_GATED_SHARE)
-MIN_GATED_SHARE = 60
+MIN_GATED_SHARE = 80
 
 clock-gates:
 	mkdir -p $(CLOCK_GATE_DIR)
