@@ -165,12 +165,14 @@ start  = "signoff/frozen/dsync_release_1.2.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.3 is a new layout of changed RTL inside the outline and pins of release 1.2"
 
-# Clock gating of the enable-loaded registers: power and cell area at least 10%
-# and 5% below release 1.2's 227.745 mW and 2,474,272 um2.
+# Clock gating of the enable-loaded registers. The release asks for 10% and 5%
+# below release 1.2's 227.745 mW and 2,474,272 um2 (205 mW, 2,350,000 um2); the
+# review's estimate promises more (Qomolangma-DSYNC Design Review, section 5:
+# 115.7 to 143.2 mW and 2,229,600 to 2,290,500 um2), so its goals stand.
 [[goal]]
 figure = "power_mw"
-max    = 205
+max    = 150
 
 [[goal]]
 figure = "cell_area_um2"
-max    = 2350000
+max    = 2320000
