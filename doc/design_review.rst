@@ -714,3 +714,104 @@ the four-state domain run. E11 stays a listed miss of the testbench
 sign-off's totals, hold +0.052 ns at the fast corner. The fix of E17 was not
 made: the patched four-state domain run still leaves clr_lost out of the
 inputs that it drives unknown while the domain is off.
+
+
+5 Review of the release 1.3 clock gating
+========================================
+
+Release 1.3 gates the clocks of the enable-loaded registers. A reviewer
+outside the change read the gating plan before the RTL was changed, with the
+Qomolangma-DSYNC Specification, the Interface Specification, the RTL of
+release 1.2 and an inventory of its enable-loaded register groups. The
+review worked its cases on release 1.2's finished netlist and the files of
+its sign-off run: per-instance power, the activity of every pin in the
+workload window, the timing tables of the func and shift modes and the
+Liberty. It built, timed and simulated nothing, so its timing figures are
+projections from release 1.2. The findings are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - G1
+     - The plan priced every gated flip-flop at release 1.2's mean register
+       and clock-tree power a flip-flop, 5.95 and 2.56 uW at full clock. The
+       largest group, the ring's copy (3,072 flip-flops), runs on clk_ring at
+       25 MHz and takes 1.08 uW a flip-flop and 0.23 uW of leaf clock. At its
+       duty of 0.25 the plan's method gives 19.6 mW for the copy against
+       3.0 mW from the run. The 2.56 uW also holds the trunk (19.0 of the
+       60.9 mW), which stays on, and the gates' own power was left out.
+     - high
+     - The estimate is made per group from its own clock: the power of a
+       flip-flop with a static output (6.65 uW on clk_core, 1.08 uW on
+       clk_ring), the leaf share of its clock, its duty and the gate's own
+       power. It gives 84.5 to 112.0 mW saved.
+     - Sign-off power of the release 1.3 layout against the estimate
+   * - G2
+     - Hold after gating. Chains are stitched by location and most hops will
+       cross a gate's branch. In release 1.2 the 749 hops from an ungated
+       clk_core leaf to a channel-gated one had fast-corner shift hold of
+       0.106 ns at the lowest, and 7.6% of them took a delay cell, against
+       0.03% of hops inside one leaf. Removing the multiplexer also takes
+       about 0.06 ns from direct paths near the aim (frame Cm 0.126 ns,
+       kp and ki 0.117 ns, the snapshot 0.151 ns).
+     - medium
+     - Budget 15,000 to 29,000 um2 of delay cells in the area estimate.
+       Ordering chains inside gate groups was not done.
+     - Shift and func hold at the fast and slow corners in the sign-off
+       against the +0.05 ns aim, the scan shift run, the count of delay
+       cells
+   * - G3
+     - The group list came from an inventory that differs from synthesis.
+       The snapshot bank has 3,072 flip-flops, 512 a page, not about 326,
+       since synthesis keeps constant bits. The loop's mean period and
+       current Cm (150 bits) were missing, and kp and ki share the sample's
+       term with 49 other bits.
+     - low
+     - The specification's list is taken from the synthesis of the gated
+       RTL, by unit.
+     - Specification section 16.1, from the synthesis
+   * - G4
+     - The plan gave the gate's clock pin 0.3 to 0.6 ns ahead of its
+       registers. That holds for small groups only. Release 1.2's channel
+       gate (2,009 sinks) leads its registers by about 1.2 ns at the slow
+       corner, and the 512-bit pages will lead by 0.8 to 1.2 ns. Their
+       enables are registers, so no check fails.
+     - low
+     - The lead is stated as the gate's delay and the tree behind it.
+     - Clock-gating setup checks at the slow corner in every mode
+   * - G5
+     - The rule selected the readout's ser_data (40 bits a channel, duty
+       0.479), which are port registers, so one serializer port would sit
+       on two clock paths. The saving is 0.85 mW.
+     - low
+     - Every port register stays on the ungated clock.
+     - Port-register skew in the sign-off and scripts/port_clocks
+
+The review also worked resets of each domain alone, the snapshot's capture in
+one clk_core cycle and its copy, channels 3 and 4 off and restored, scan
+shift, and the enables' setup at the slow corner, and found no fault there.
+Its estimate of the savings is given in the following table. It rests on
+release 1.2's power by instance, the duty of each hold multiplexer's select
+in the workload window, which agrees with the event rates (0.479 of the
+cycles a pair, 0.075 a bank write, 0.040 a snapshot, four EAVs and two frame
+pulses a channel, no ring access), and the multiplexer area in the netlist.
+
+================================  ===========  ============================  ==============
+Item                              Release 1.2  Estimate                      Goal
+================================  ===========  ============================  ==============
+Power, workload, typical corner   227.7 mW     115.7 to 143.2 mW             at most 150 mW
+Cell area without SRAMs           2,474,272    2,229,600 to 2,290,500 um2    at most
+                                  um2                                        2,320,000 um2
+Flip-flops behind a unit gate     0            17,995 in 573 gates           --
+================================  ===========  ============================  ==============
+
+The goals keep 6.8 mW and about 30,000 um2 below the low end of the
+estimate, for the repair and tree of a new layout. They stand in place of
+the release's own 205 mW and 2,350,000 um2, which the estimate beats.

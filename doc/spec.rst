@@ -24,8 +24,10 @@ and above (channels 3 and 4 at five channels), are supplied from VDD_SW, which
 the board can remove. The ports, registers and all
 behaviour seen at them are specified in the Qomolangma-DSYNC Interface
 Specification. The limits stand in the block's sign-off limits file.
-Release 1.2 adds one status flag, STATUS[5], by an ECO on the routed layout
-of L40, and leaves the frozen RTL as it is (section 15).
+Release 1.2 added one status flag, STATUS[5], by an ECO on the routed layout
+of L40 (section 15). Release 1.3 takes that function into the RTL and gates
+the clocks of the enable-loaded registers, on a new layout inside the outline
+and pins of release 1.2 (section 16).
 
 Cell counts marked as trial figures come from the trial synthesis at
 NUM_CHAN = 4. Figures for NUM_CHAN = 5 name the run record that made them, and
@@ -889,16 +891,13 @@ channels.
 It can write the JC vectors and a short stream used by the testbench into
 tests/cases/.
 
-The model in model/ is that of releases 1.0 and 1.1. Release 1.2 changes it by
-a patch in eco/, applied to the copy with the RTL patch (section 15.2). The
-patch adds a channel status model: the states Disabled, Stopped, Filling and
-Running as far as the flags depend on them, the sticky flags STATUS[2:0] and
-STATUS[5] with write-1-to-clear and a set that wins over its clear, and the
-read-back through the clamps. Its self-test adds the cases of the Interface
-Specification, section 4.3, where a loss meets an overflow or underflow, and
-the clears and clamped reads of sections 8 and 9. The patched model is run as
-``python3 build/dsync/eco/src/model/dsync_model.py --selftest`` after
-``make eco-src``.
+Release 1.2 added a channel status model to it: the states Disabled,
+Stopped, Filling and Running as far as the flags depend on them, the sticky
+flags STATUS[2:0] and STATUS[5] with write-1-to-clear and a set that wins
+over its clear, and the read-back through the clamps. Its self-test adds the
+cases of the Interface Specification, section 4.3, where a loss meets an
+overflow or underflow, and the clears and clamped reads of sections 8 and 9.
+It is run as ``python3 model/dsync_model.py --selftest``.
 
 
 13 Main sizes and margins
@@ -1156,26 +1155,19 @@ entry in the crossing list.
 15.2 Build
 ----------
 
-rtl/, tb/ and model/ keep the frozen sources of release 1.1, with the RTL of
-commit b7daf53, so that make rebuilds the routed database of layout L40 as
-before. The functional change of release 1.2 is held as patches in eco/, and
-release 1.2 is built from the routed database of L40 in the following steps.
+Release 1.2 was built from commit e5d17db. There, rtl/, tb/ and model/ held
+the frozen sources of release 1.1, so that make rebuilt the routed database
+of layout L40, and the change of release 1.2 was held as patches in eco/.
+``make signoff`` at that commit applied the patches to a copy of the
+sources, synthesized the patched RTL as the reference of the equivalence
+proof, edited the routed database of L40 by the ECO scripts of eco/, proved
+the ECO's netlist equivalent to the patched RTL and its synthesis, and judged
+the result with a sign-off configuration of its own against the same limits
+as release 1.1. From release 1.3 on, rtl/, tb/ and model/ hold release 1.2's
+function, and the patches and the ECO's configuration have left make. The
+ECO scripts stay in eco/ as the base of later ECOs.
 
-1. ``make eco-src`` copies rtl/, tb/ and model/ to build/dsync/eco/src,
-   applies the patches of eco/ to the copy, the RTL patch first, and writes
-   a design description that names the copy.
-2. ``make eco-synth`` synthesizes the patched RTL with the script and
-   constraints of the frozen design. This netlist is not laid out. It is the
-   reference of the equivalence proof.
-3. The ECO edits the routed database of L40. It finds the registers and nets
-   it needs by query on their names in the routed design, adds the new logic
-   and flip-flops, and routes again only what it touched.
-4. The ECO's netlist is proven equivalent to the patched RTL's synthesis and
-   to the patched RTL.
-5. The ECO's own sign-off configuration judges the result against the same
-   limits as release 1.1.
-
-The ECO adds its cells in the places below. The gate counts are estimates
+The ECO added its cells in the places below. The gate counts are estimates
 made before the ECO was written and corrected by its review
 (Qomolangma-DSYNC Design Review, section 4).
 
@@ -1206,7 +1198,7 @@ delay cells and sizing) changes only new cells and nets.
 15.3 Figures
 ------------
 
-The ECO's sign-off configuration (signoff/dsync_eco.toml) holds the ECO to
+The ECO's sign-off configuration of commit e5d17db held the ECO to
 the finished layout of L40 as make rebuilds it. Ports, pin shapes, pin order,
 outline and the place of every cell of L40 must stay, no cell of L40 may
 move, and the cells added and nets routed again must stay within the estimate
@@ -1238,3 +1230,69 @@ The ECO came out smaller than the estimate because it found and reused the
 packer's stop net and the register bank's STATUS write decode instead of
 building them again from registers, and because the router was kept off the
 untouched nets.
+
+
+16 Release 1.3
+==============
+
+16.1 Clock gating
+-----------------
+
+The kit has no flip-flop with an enable, so a register that loads on a
+condition holds its value through a recirculating multiplexer in front of its
+scan flip-flop. In release 1.2 only the five channel clocks were gated, and
+the registers took 141.6 mW of the 227.7 mW at the peak workload, most of it
+in the clock pins of registers that hold (Qomolangma-DSYNC Design Review,
+section 5). Release 1.3 gives every such group its clock through the clock
+gate wrapper dsync_cgate (sg13g2_slgcp_1, 30.8 um2, latch-based). The
+function at the ports is that of release 1.2.
+
+The rule is as follows.
+
+- A group is the registers of one module instance that load on one term. A
+  group of 8 bits or more whose term is true in fewer than three quarters of
+  the clk_core cycles of the workload window gets one gate enabled by that
+  term, and its multiplexers go. A multiplexer costs 7 to 16 um2 a bit, so a
+  gate and about one clock buffer pay from 4 bits on, and 8 is the clock
+  tree's cluster size.
+- Groups of fewer than 8 bits, groups that load nearly every cycle and every
+  register that drives an output port or takes an input port straight keep
+  the ungated clock, so that the port registers stay on the balanced tree.
+- The gate's enable is the group's load term OR the inverse of the group's
+  own reset. A gate is therefore open while its reset is asserted, and the
+  group takes its reset value at the reset's edge and at every clock edge in
+  reset, whatever its term. Simulators that start with the reset already
+  asserted see no reset edge.
+- The test enable of every gate is scan_en, so every gate passes the clock in
+  shift and the chains are those of release 1.2.
+- A gate lies in the module of its registers. The gates of channels 3 and 4
+  are in R_SW on VDD_SW, behind the channel's own gate, and the clamps do not
+  change.
+- Register names, ports and resets stay as in release 1.2.
+
+The gates by unit are given in the following table, from the synthesis of
+commit d8c21ff. Duties are those of the gates' enables in the workload window.
+
+=================  =====  ======  =================================================================  ==============
+Unit               Gates  Bits    Groups                                                             Duty
+=================  =====  ======  =================================================================  ==============
+dsync_sigma        170    3,180   lane table entries (19 bits each, 160), bank Cm (10)               0.0001 to 0.002
+dsync_regbank      56     3,997   snapshot pages (512 bits each, 6), configuration per address,     0 to 0.04
+                                  error and drop counters
+dsync_ring         9      3,104   ring copy of the snapshot (512 bits a page, clk_ring),             0 to 0.25 of
+                                  read value, write data halves                                      clk_ring
+dsync_loop (5)     65     1,795   sample inputs, multiply, divide and add steps, integral,           0.0003 to 0.013
+                                  frequency word
+dsync_linebuf (5)  45     1,510   SRAM write data and address per bank, read pointer                 0.075 to 0.30
+dsync_readout (5)  25     1,800   prefetch words, gearbox                                            0.075 to 0.48
+dsync_pack (5)     20     1,190   word combine, word pointers, frame Cm and bytes                    0.0002 to 0.4
+dsync_trs (5)      25     740     descrambler, TRS history, pair count, line length                  0.0004 to 0.48
+dsync_jc           14     288     check stage, results, per-channel Cm and CnD, table build          0.0002 to 0.02
+dsync_rate (5)     15     245     accepted Cm, sum and frame count, mean                             below 0.001
+dsync_status (5)   5      80      restart counters                                                   0
+=================  =====  ======  =================================================================  ==============
+
+The sigma-delta phase contexts (14 bits a channel, duty 0.2) stay on their
+multiplexers: gated, synthesis lengthened the byte-position loop by 0.28 ns.
+The loop's offset, span and elapsed registers load every cycle while running,
+and the line buffer's SRAM output capture registers on every cycle.
