@@ -815,3 +815,16 @@ Flip-flops behind a unit gate     0            17,995 in 573 gates           --
 The goals keep 6.8 mW and about 30,000 um2 below the low end of the
 estimate, for the repair and tree of a new layout. They stand in place of
 the release's own 205 mW and 2,350,000 um2, which the estimate beats.
+
+The gating as built followed G3 and G5: the specification's list is taken
+from the gates and the flip-flops behind them in the finished netlist of L42
+(446 gates, 18,127 flip-flops, within 1% of the review's 17,995), and every
+port register stays on the ungated clock, with the clk_core port registers
+within 0.392 ns of their mean at the slow corner. On G1, the sign-off's power
+of L42 is 116.2 mW (clock tree 32.3 mW, registers 60.5 mW), at the low end of
+the review's range. On G2, the layout holds 2,980 delay cells (46,053 um2)
+against release 1.2's 1,081, above the review's budget of 15,000 to
+29,000 um2, and hold at the fast corner is +0.003 ns, below the aim of
++0.05 ns (run record r15). Chains were not ordered inside gate groups. On G4,
+no gate's enable check is among the eight worst setup paths of L42, whose worst
+path is the byte-position loop at +0.301 ns.

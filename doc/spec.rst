@@ -18,7 +18,9 @@ cells, so NUM_CHAN is 5, the value that comes nearest the planned size. The
 synthesis of the frozen RTL for layouts L38 and L40, the layouts of releases
 1.0 and 1.1, gives
 94,039 cells without synthesis buffers, 23,794 flip-flops and twenty 256x64
-SRAMs (section 14). The upper half of
+SRAMs (section 14). The gated RTL of release 1.3 gives 65,407 cells with
+23,814 flip-flops, since the clock gates take the place of the hold
+multiplexers (section 16). The upper half of
 the channels and their SRAMs, the floor(N/2) channels of index N - floor(N/2)
 and above (channels 3 and 4 at five channels), are supplied from VDD_SW, which
 the board can remove. The ports, registers and all
@@ -1270,16 +1272,18 @@ The rule is as follows.
   change.
 - Register names, ports and resets stay as in release 1.2.
 
-The gates by unit are given in the following table, from the synthesis of
-commit d8c21ff. Duties are those of the gates' enables in the workload window.
+The gates by unit are given in the following table, with the flip-flops
+behind them traced in the finished netlist of layout L42 (446 gates, 18,127
+flip-flops; with the channel gates 21,057 of 23,814 flip-flops are behind a
+gate). Duties are those of the gates' enables in the workload window.
 
 =================  =====  ======  =================================================================  ==============
 Unit               Gates  Bits    Groups                                                             Duty
 =================  =====  ======  =================================================================  ==============
 dsync_sigma        170    3,180   lane table entries (19 bits each, 160), bank Cm (10)               0.0001 to 0.002
-dsync_regbank      56     3,997   snapshot pages (512 bits each, 6), configuration per address,     0 to 0.04
+dsync_regbank      53     4,150   snapshot pages (512 bits each, 6), configuration per address,     0 to 0.04
                                   error and drop counters
-dsync_ring         9      3,104   ring copy of the snapshot (512 bits a page, clk_ring),             0 to 0.25 of
+dsync_ring         9      3,136   ring copy of the snapshot (512 bits a page, clk_ring),             0 to 0.25 of
                                   read value, write data halves                                      clk_ring
 dsync_loop (5)     65     1,795   sample inputs, multiply, divide and add steps, integral,           0.0003 to 0.013
                                   frequency word
@@ -1287,7 +1291,7 @@ dsync_linebuf (5)  45     1,510   SRAM write data and address per bank, read poi
 dsync_readout (5)  25     1,800   prefetch words, gearbox                                            0.075 to 0.48
 dsync_pack (5)     20     1,190   word combine, word pointers, frame Cm and bytes                    0.0002 to 0.4
 dsync_trs (5)      25     740     descrambler, TRS history, pair count, line length                  0.0004 to 0.48
-dsync_jc           14     288     check stage, results, per-channel Cm and CnD, table build          0.0002 to 0.02
+dsync_jc           14     301     check stage, results, per-channel Cm and CnD, table build          0.0002 to 0.02
 dsync_rate (5)     15     245     accepted Cm, sum and frame count, mean                             below 0.001
 dsync_status (5)   5      80      restart counters                                                   0
 =================  =====  ======  =================================================================  ==============
@@ -1296,3 +1300,65 @@ The sigma-delta phase contexts (14 bits a channel, duty 0.2) stay on their
 multiplexers: gated, synthesis lengthened the byte-position loop by 0.28 ns.
 The loop's offset, span and elapsed registers load every cycle while running,
 and the line buffer's SRAM output capture registers on every cycle.
+
+16.2 Layout
+-----------
+
+Release 1.3 is layout L42. The chip's floorplan holds the outline, the pin
+shapes, the pin order and the taps of releases 1.0 to 1.2, so the floorplan
+hook takes the side of 2,842.56 um and the west edge of R_SW at x =
+1,266.24 um from the flow settings in place of deriving them from the
+netlist's area, which would now give a side of 2,721.60 um. It stops if the
+netlist needs more, or if the switched channels fill the held R_SW beyond
+60% (48.5% on L42). The sign-off's frozen check compares ports, pin shapes,
+pin order and outline with an abstract of release 1.2's finished DEF
+(header, die, rows, SRAMs and pins) that scripts/def_abstract wrote and that
+is committed as signoff/frozen/dsync_release_1.2.def.
+
+The gates are placed by the placer with their registers, and those of
+channels 3 and 4 join R_SW with their channel's cells. The tree builder
+builds a tree behind every gate and balances all leaves, gated or not, under
+its skew aim of 0.25 ns. The ungated leaves are delayed to the latest gated
+branch, so the mean clk_core insertion rose from 2.116 ns to about 3.13 ns
+at the slow corner against the target of 2.0 ns of section 6.1. The reset
+tree hook builds the loads of a reset net that are not RESET_B pins, the
+gates' reset terms, as subtrees of their own, since the gates' enables are
+timed against the gates' early clock pins. The clock slew hook upsizes clock
+drivers whose loads see more than 170 ps at the slow corner.
+
+The flow's constraints leave scan_en free, so that shift paths get hold
+repair. Its setup into the gates' test enables, which func holds at 0 and
+shift at 1, is left out of the flow's timing so that repair does not chase
+it. The sign-off times every gate's enable against its clock pin in func and
+func_off at every corner, with no exception; the test enable is a constant in every
+sign-off mode.
+
+16.3 Figures
+------------
+
+The figures of release 1.3 are given in the following table, from the
+recorded run of ``make signoff`` on a clean checkout of commit 8ed26db (run
+record r15), beside those of release 1.2.
+
+==========================================  ====================  ==================  ==================
+Item                                        Target                Release 1.3 (L42)   Release 1.2
+==========================================  ====================  ==================  ==================
+Power, workload window, typical corner      at most 150 mW        116.2 mW            227.7 mW
+Cell area without SRAMs                     at most 2,320,000     2,309,742 um2       2,474,272 um2
+                                            um2
+Clock gates, flip-flops behind a gate       at least 80%          451, 88.4%          5, 42.2%
+Setup, slow corner, every mode              at least +0.30 ns     +0.301 ns           +0.363 ns
+Hold, fast corner                           0 ns (aim +0.05 ns)   +0.003 ns           +0.052 ns
+Port-register skew, clk_core, slow corner   at most 0.5 ns        0.392 ns            0.220 ns
+Mean clk_core insertion, slow corner        target 2.0 ns         3.127 ns            2.116 ns
+Clock-pin slew, typical corner              at most 150 ps        124.7 ps            115.9 ps
+Cells without synthesis buffers             at most 210,000       65,407              94,157
+Utilization over the L, finished            at most 72%           68.9%               71.6%
+Ports, pins, pin order, outline             unchanged             unchanged           unchanged
+==========================================  ====================  ==================  ==================
+
+The setup margin of +0.30 ns is met by 1 ps, on the byte-position path
+from u_ingress.beat_fp to u_sigma.s1_step. Hold at the fast corner meets its
+limit and misses the aim, on u_jc.tbl_cm into the gated bank Cm registers
+of the sigma-delta unit. The insertion target is missed by 1.127 ns
+(section 16.2).

@@ -11,7 +11,7 @@ Each run that decided something has a record in this folder. The table below
 gives the stage it reached and its figures. Timing is at the slow corner for
 setup and at the fast corner for hold. Layout figures up to L16 are the flow's
 own, with the router's estimate or extraction, and not sign-off figures; those
-of L17 to L19, L22, L23, L27, L31, L34, L38 and L40 are the sign-off command's. L24 to L26
+of L17 to L19, L22, L23, L27, L31, L34, L38, L40, L41 and L42 are the sign-off command's. L24 to L26
 and L39 are the flow's timer on the stage databases (run records r07 and
 r12). runs/signoff.csv holds the figures of the last recorded whole sign-off
 run (L40), and runs/signoff_summary.txt its summary with the project's own
@@ -19,8 +19,10 @@ checks. The release run of release 1.0 on L38 is in run record r10, with its
 summary in runs/release_summary.txt; that of release 1.1 on L40 is in run
 record r13, with its summary in runs/release_1.1_summary.txt. Release 1.2,
 the ECO of STATUS[5] on L40, is run E1 in run record r14. Since release 1.2,
-runs/signoff.csv holds two configurations, dsync (L40) and dsync_eco (the
-ECO on it), each under its own name.
+runs/signoff.csv held two configurations, dsync (L40) and dsync_eco (the
+ECO on it), each under its own name. Release 1.3, the clock gates on a new
+layout L42, is in run record r15, and runs/signoff.csv holds its recorded
+run alone.
 
 ===  ======  ==========================  =====  ===============  ========  ================  =====  =========
 Run  Record  Change                      Stage  WNS / TNS, ns    Hold, ns  Overflow          DRC    Area
@@ -71,4 +73,6 @@ L39  r12     trunk, taps of one arrival  grt    -0.451 / -4.0    +0.072    272  
 L40  r12     balanced builder's tree     route  +0.385 / 0       +0.054    61                0      71.6% of L
 L40  r13     release run of L40          route  +0.385 / 0       +0.054    --                0      71.6% of L
 E1   r14     ECO of STATUS[5] on L40     route  +0.363 / 0       +0.052    --                0      71.6% of L
+L41  r15     clock gates, shared resets  route  +0.053 / 0       +0.030    --                0      --
+L42  r15     reset subtrees for gates    route  +0.301 / 0       +0.003    41                0      68.9% of L
 ===  ======  ==========================  =====  ===============  ========  ================  =====  =========
