@@ -216,9 +216,11 @@ $(VIEWS)/dsync.lef: $(FINAL).def scripts/view_abstract.tcl scripts/lef_abstract
 	scripts/lef_abstract --lef $(VIEW_WORK)/abstract.lef --def $(FINAL).def --block "$(VIEW_BLOCKED)" \
 	  --clearance 0.6 --out $@
 
-# A layout without a sign-off run gets the groups that the views rest on.
+# A layout without a sign-off run gets the groups that the views rest on, and
+# lvs, which reads the merged GDS, so that the run records the GDS that the
+# view source check compares.
 $(SIGNOFF_OUT)/report.json: | $(FINAL).def $(FINAL).gds
-	signoff run $(VIEW_CONFIG) --only slack,power,ir -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)
+	signoff run $(VIEW_CONFIG) --only slack,power,ir,lvs -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)
 
 # IR reports of VDD and VDD_SW, each with VSS, at the workload's power and at
 # 1.25 times it, from the sign-off run's own analysis.
