@@ -11,19 +11,19 @@ time and sequence it. Ports and registers are specified in the
 Qomolangma-DSYNC Interface Specification, and the floorplan and its sizes in
 the Qomolangma-DSYNC Specification.
 
-Release 1.2 is layout L40 with the ECO that adds the client-lost flag
-STATUS[5] (Qomolangma-DSYNC Interface Specification, section 6.3; run record
-r14). The ECO added 55 cells in free sites, moved no cell and changed no
-port, pin, outline, supply or tap, so every figure of this document holds for
-both releases unless a figure of release 1.2 is given beside it. Its views
-come from ``make views`` in ``build/dsync/eco/views``, those of release 1.1
-from ``make views-l40`` in ``build/dsync/views``.
+Release 1.3 is layout L42, a new layout of the RTL with clock gates on the
+enable-loaded registers (Qomolangma-DSYNC Specification, section 16; run
+record r15). Its function at the ports, its outline, pin shapes, pin order,
+supplies and taps are those of release 1.2, which was layout L40 with the
+ECO of STATUS[5] (run record r14). Its views come from ``make views`` in
+``build/dsync/views``. Releases 1.2 and 1.1 rebuild from their commits, as
+the README gives them.
 
-Figures marked L40 come from the recorded whole sign-off of layout L40, the
-layout of release 1.1 (run records r12 and r13), or from the views that
-``make views-l40`` built from that layout and that run. Figures marked L38 are
-those of release 1.0 (run records r08 and r10) where they were not taken
-again on L40.
+Figures marked L42 come from the recorded whole sign-off of layout L42 (run
+record r15) or from the views that ``make views`` built from that layout on
+a clean checkout. Figures marked L40 are those of releases 1.1 and 1.2 (run
+records r12 to r14), and figures marked L38 those of release 1.0, where they
+were not taken again.
 
 
 1 Hand-off views
@@ -33,11 +33,8 @@ again on L40.
 ---------------------
 
 ``make views`` writes the views in the following table into
-``build/dsync/eco/views``, from the finished layout of release 1.2 and from
-its sign-off run (``build/dsync/eco/signoff_full``), with the UPF of the
-patched RTL. ``make views-l40`` writes those of release 1.1 into
-``build/dsync/views``, from layout L40 and its run (``SIGNOFF_OUT``, by
-default ``build/dsync/signoff_full``). A layout that has
+``build/dsync/views``, from the finished layout and from its sign-off run
+(``SIGNOFF_OUT``, by default ``build/dsync/signoff_full``). A layout that has
 no sign-off run yet gets the run's slack, power and ir checks first.
 ``SHA256SUMS`` beside the views lists every file.
 
@@ -205,7 +202,7 @@ The abstract gives it as the OVERLAP layer, and the notch holds no
 obstruction, pin or wire of the block. Coordinates are in um from the
 south-west corner of the L.
 
-The pins lie on the edges in the following table (L38 and L40, which share
+The pins lie on the edges in the following table (L38, L40 and L42, which share
 their floorplan). The payload pins lie
 on both inner edges of the notch within 300 um of its inner corner, where
 clk_core and rst_core_n also enter. The serializer pins run along the south
@@ -260,31 +257,32 @@ and a side of 2,842.56 um. Each VSS tap stands 11.24 um west of its supply
 tap at the same height, and every x lies on a TopMetal1 strap of its net. The
 positions are those of the floorplan as built (Qomolangma-DSYNC
 Specification, sections 8.2 and 9). The currents are those that the static
-analysis of L40 gives at the peak workload's power, one TopMetal1 feed box of
+analysis of L42 gives at the peak workload's power, one TopMetal1 feed box of
 6 um by 6 um at each tap. At 1.25 times the power they are 1.25 times these.
 
 =====  ======  ========  ========  ========  =============  =============  =================================================
 Tap    Net     x, um     y, um     VSS x     Supply, mA     VSS, mA        Area served
-                                             (L40)          (L40)
+                                             (L42)          (L42)
 =====  ======  ========  ========  ========  =============  =============  =================================================
-1      VDD     423.48    2,400.0   412.24    24.3           23.9           Tiles 0 and 1
-2      VDD     2,042.04  30.0      2,030.80  2.2            6.2            Always-on strip south of R_SW (clamps, output
+1      VDD     423.48    2,400.0   412.24    13.2           13.3           Tiles 0 and 1
+2      VDD     2,042.04  30.0      2,030.80  1.0            3.5            Always-on strip south of R_SW (clamps, output
                                                                            stage)
-3      VDD     423.48    430.0     412.24    25.1           23.7           Tiles 1 and 2
-4      VDD     1,120.36  1,500.0   1,109.12  44.5           34.5           Demapper at the notch's inner corner
-5      VDD     1,030.44  550.0     1,019.20  35.2           27.4           Shared area between tile 2 and R_SW
-6      VDD     2,109.48  1,270.0   2,098.24  20.4           10.6           Shared area in the south arm above R_SW
-7      VDD_SW  1,457.56  550.0     1,446.32  10.2           25.3           Channel 3, west pair of SRAMs
-8      VDD_SW  1,862.20  550.0     1,850.96  9.6            13.1           Channel 3, east pair of SRAMs
-9      VDD_SW  2,244.36  550.0     2,233.12  8.5            12.0           Channel 4, west pair of SRAMs
-10     VDD_SW  2,649.00  550.0     2,637.76  9.4            12.9           Channel 4, east pair of SRAMs
+3      VDD     423.48    430.0     412.24    14.1           13.5           Tiles 1 and 2
+4      VDD     1,120.36  1,500.0   1,109.12  20.4           16.1           Demapper at the notch's inner corner
+5      VDD     1,030.44  550.0     1,019.20  16.1           12.7           Shared area between tile 2 and R_SW
+6      VDD     2,109.48  1,270.0   2,098.24  7.4            5.2            Shared area in the south arm above R_SW
+7      VDD_SW  1,457.56  550.0     1,446.32  5.9            12.4           Channel 3, west pair of SRAMs
+8      VDD_SW  1,862.20  550.0     1,850.96  6.2            6.8            Channel 3, east pair of SRAMs
+9      VDD_SW  2,244.36  550.0     2,233.12  5.7            6.3            Channel 4, west pair of SRAMs
+10     VDD_SW  2,649.00  550.0     2,637.76  6.9            7.0            Channel 4, east pair of SRAMs
 =====  ======  ========  ========  ========  =============  =============  =================================================
 
-The VDD taps carry 151.8 mA and the VDD_SW taps 37.8 mA, and the VSS taps
-189.6 mA (L40; L38: 154.0, 37.0 and 191.0 mA). The VSS tap beside a VDD_SW
+The VDD taps carry 72.2 mA and the VDD_SW taps 24.6 mA, and the VSS taps
+96.8 mA (L42; L40: 151.8, 37.8 and 189.6 mA). The VSS tap beside a VDD_SW
 tap also returns current of the always-on logic around it. The busiest tap,
-tap 4 at the demapper, is to be sized for 55.7 mA at 1.25 times the power
-(L40; 56.3 mA on L38).
+tap 4 at the demapper, carries 25.5 mA at 1.25 times the power (L42). The
+chip may keep the tap sizes of release 1.2 (55.7 mA at 1.25 times on L40),
+which cover a return to ungated power.
 
 
 4 Power intent and sequencing
@@ -307,7 +305,7 @@ SW_OFF     1.2 V   off       0 V     Channels 3 and 4 clamped and in reset, or a
 The library has no isolation cells, so isolation is done by clamps in the
 RTL, which the UPF names as its isolation strategy with no cell to insert.
 Every output of PD_SW passes a clamp, an sg13g2_and2_1 on VDD, 124 for each
-switched channel in release 1.1 and 125 in release 1.2: ser_valid,
+switched channel in release 1.1 and 125 from release 1.2: ser_valid,
 ser_data[39:0] and ser_freq[31:0] of the channel and the status bits that
 the channel drives, with STATUS[5] through a clamp of its own
 (u_clamp_lost) from release 1.2. The scan outputs of the
@@ -385,32 +383,33 @@ largest distance of a register at a port from that mean in the functional
 modes, which the sign-off holds to 0.5 ns for clk_core and 1.2 ns for
 clk_ring. The range is that of the timing views' clock tree paths from an
 ideal rising edge at the pin, at the smallest input slew of the view's table,
-macros included. Release 1.1 (layout L40) changed the clk_core tree (the
-Qomolangma-DSYNC Specification, section 6.1): the chip must balance to these
-figures and not to those of release 1.0 (L38, in brackets).
+macros included. Release 1.3 (layout L42) gates the enable-loaded registers
+and builds the tree again (Qomolangma-DSYNC Specification, section 16.2):
+the chip must balance to these figures and not to those of releases 1.1 and
+1.2 (L40, in brackets), whose clk_core insertion was about 1 ns shorter.
 
 =========  ================  ===================  ====================  ======================
-Clock      Corner            Mean, ns L40 (L38)   Spread, ns L40 (L38)  View range, ns (L40)
+Clock      Corner            Mean, ns L42 (L40)   Spread, ns L42 (L40)  View range, ns (L42)
 =========  ================  ===================  ====================  ======================
-clk_core   slow_1p08V_125C   2.097 (2.654)        0.210 (0.474)         1.351 to 2.177
-clk_core   typ_1p20V_25C     1.337 (1.707)        0.135 (0.367)         0.909 to 1.431
-clk_core   fast_1p32V_m40C   0.915 (1.174)        0.132 (0.297)         0.618 to 1.023
-clk_ring   slow_1p08V_125C   1.677 (1.621)        0.075 (0.083)         1.563 to 1.761
-clk_ring   typ_1p20V_25C     1.076 (1.047)        0.034 (0.046)         0.997 to 1.111
-clk_ring   fast_1p32V_m40C   0.740 (0.729)        0.025 (0.026)         0.682 to 0.751
+clk_core   slow_1p08V_125C   3.127 (2.097)        0.392 (0.210)         2.015 to 3.799
+clk_core   typ_1p20V_25C     1.976 (1.337)        0.339 (0.135)         1.264 to 2.385
+clk_core   fast_1p32V_m40C   1.323 (0.915)        0.303 (0.132)         0.827 to 1.633
+clk_ring   slow_1p08V_125C   1.829 (1.677)        0.113 (0.075)         1.637 to 1.872
+clk_ring   typ_1p20V_25C     1.193 (1.076)        0.086 (0.034)         1.067 to 1.245
+clk_ring   fast_1p32V_m40C   0.836 (0.740)        0.068 (0.025)         0.747 to 0.885
 =========  ================  ===================  ====================  ======================
 
 The port registers of clk_core (the 539 registers behind the ``pl_`` inputs
-and ahead of the ``ser_`` outputs) are clocked between 1.888 and 2.223 ns at the slow
-corner, 1.210 and 1.457 ns typical and 0.843 and 1.047 ns fast, by the
-flow's timer on the sign-off's extraction of L40 (scripts/clock_figures.tcl
-with the extraction read in). The ingress registers at the notch are the
-earliest at the slow corner, up to 0.21 ns ahead of the mean; in L38 they were
-the latest. The SRAM clock pins are clocked about 0.5 ns ahead of the
-registers. The clock tree's cells (4,645 buffers and inverters) take 60.7 mW
-of the block's 227.5 mW in the peak workload's window at the typical corner
-(L38: 4,537 cells, 62.0 mW of 229.2 mW), summed from the sign-off's power
-analysis per instance.
+and ahead of the ``ser_`` outputs) are clocked between 2.668 and 3.086 ns at
+the slow corner, mean 2.815 ns, by the flow's timer on the finished layout
+(scripts/port_clocks in the recorded run of L42). The ingress registers at
+the notch are the latest at the slow corner in the sign-off, 0.392 ns after
+the mean of all registers. Every port register stays on the ungated clock.
+The SRAM clock pins are clocked about 0.5 ns ahead of their registers. The
+clock tree's cells (451 clock gates and 6,420 buffers and inverters) take
+32.3 mW of the block's 116.2 mW in the peak workload's window at the typical
+corner (L40: 4,645 cells, 60.7 mW of 227.5 mW), summed from the sign-off's
+power analysis per instance by scripts/clock_gates.
 
 The chip balances each clock pin of the block as a sink whose insertion delay
 is the mean above. Its edge at the pin is then that mean ahead of the edge at
@@ -484,26 +483,30 @@ Specification, section 7.
 Scan is mux-D with the kit's sg13g2_sdfrbpq flops, swapped in after the
 floorplan and chained by location after placement. The 32 chains never cross
 a clock or a power domain, and no chain ends on a synchronizer's first stage.
-They are given in the following table (L38 and L40, which share their
-placement and chains, and release 1.2, whose ECO stitched each of its 20 new
-flip-flops into the nearest chain of its clock and domain).
+They are given in the following table for release 1.3 (L42), beside L40 of
+releases 1.1 and 1.2, whose ECO stitched its 20 new flip-flops into the
+nearest chain of their clock and domain.
 
 ====================  ==========  ======  ======================  ===============  ======================  ===============
-Chains                Clock       Domain  Flops a chain, L40      Flops, L40       Flops a chain, 1.2      Flops, 1.2
+Chains, L42           Clock       Domain  Flops a chain, L42      Flops, L42       Flops a chain, 1.2      Flops, 1.2
 ====================  ==========  ======  ======================  ===============  ======================  ===============
 0 to 3                clk_ring    PD_AON  801 or 802              3,205            801 or 802              3,205
-4-8, 14-16, 18-31     clk_core    PD_AON  753 or 754              16,575           753 to 758              16,591
-9, 11, 12             clk_core    PD_SW   669 (channel 3)         2,007            669 to 671 (channel 3)  2,009
-10, 13, 17            clk_core    PD_SW   669 (channel 4)         2,007            669 to 671 (channel 4)  2,009
+4-8, 14, 16-31        clk_core    PD_AON  754 or 755              16,591           753 to 758              16,591
+9, 12, 13             clk_core    PD_SW   669 or 670 (channel 3)  2,009            669 to 671 (channel 3)  2,009
+10, 11, 15            clk_core    PD_SW   669 or 670 (channel 4)  2,009            669 to 671 (channel 4)  2,009
 ====================  ==========  ======  ======================  ===============  ======================  ===============
+
+The chains of release 1.2 were those of L40: 4-8, 14-16 and 18-31 always-on,
+9, 11 and 12 channel 3, and 10, 13 and 17 channel 4.
 
 Chain n runs from scan_in[n] to scan_out[n]. Shift needs test_mode = 1,
 scan_en = 1, both clocks at 40 ns (25 MHz) from one waveform, and VDD_SW on.
 While test_mode is 1 the clamps are open and every internal reset follows its
 reset pin. scan_out is 0 while test_mode is 0. Clock gates pass the clock
 while scan_en is 1. A shift through every chain of the final netlist is
-simulated by ``make scan-shift`` (L40) and ``make eco-scan-shift``
-(release 1.2), whose chain list is build/dsync/eco/results/scan_chains.txt.
+simulated by ``make scan-shift``, from the chain list that the flow writes
+beside the finished layout (scan_chains.txt); on L42 it passed through 32
+chains and 23,814 flip-flops, with every gate passing the clock.
 
 
 9 SRAM BIST pins
@@ -527,22 +530,23 @@ A_DLY                                              1         As the SRAM's datas
 10 IR drop
 ==========
 
-The IR reports are those of the sign-off's static analysis of L40, with each
+The IR reports are those of the sign-off's static analysis of L42, with each
 rail fed only at its taps of section 3. The power comes from the workload
 run on the routed netlist, all channels at 3G-SDI with maximum-toggle
-payload, 227.5 mW in mode func at the typical corner, counted over the
-workload's 8,000-cycle measurement window from 43,405.6 to 95,013.6 ns (L40).
+payload, 116.2 mW in mode func at the typical corner, counted over the
+workload's 8,000-cycle measurement window from 43,405.6 to 95,013.6 ns (L42;
+L40: 227.5 mW).
 The following
 table gives each rail's power and worst drop at that power and at 1.25 times
 it, against the limit of 2% at 1.25 times the power.
 
 ========  ===============  ==========================  ==========================  ============================================
-Rail      Power, mW (L40)  Drop, mV and % (L40)        At 1.25 times, mV and %     Worst point (L40)
+Rail      Power, mW (L42)  Drop, mV and % (L42)        At 1.25 times, mV and %     Worst point (L42)
 ========  ===============  ==========================  ==========================  ============================================
-VDD       182.0            10.43, 0.869%               13.04, 1.087%               clkbuf_leaf_1280_clk_core (1,261.4, 1,958.5)
-VDD_SW    45.3             1.93, 0.160%                2.41, 0.201%                gen_chan[3].u_chan.linebuf.dout_capture[3][49]
-                                                                                   (2,018.9, 808.4)
-VSS       227.0            8.94, 0.745%                11.18, 0.932%               clkbuf_leaf_1353_clk_core (1,405.3, 1,962.2)
+VDD       86.6             5.59, 0.466%                6.98, 0.582%                gen_chan[0].u_chan.readout._2906_ (17.4, 2,109.6)
+VDD_SW    29.5             1.44, 0.120%                1.80, 0.150%                gen_chan[4].u_chan.readout.gear[64]
+                                                                                   (2,814.3, 120.5)
+VSS       116.0            4.56, 0.380%                5.70, 0.475%                clkbuf_leaf_69__2110_ (79.6, 2,112.6)
 ========  ===============  ==========================  ==========================  ============================================
 
 A static drop is linear in the current, so the figures at 1.25 times the

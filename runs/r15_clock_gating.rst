@@ -130,6 +130,35 @@ Utilization over the core L at the floorplan   61.6%               57.7%
 Utilization over the L, finished              71.6%               68.9%
 =============================================  ==================  ==================
 
+The synthesized cells by unit are given in the following table, from
+scripts/count_cells on the synthesis of release 1.2's patched RTL (build of commit bec3282)
+and of release 1.3 (commit d8c21ff). Cells are counted without the
+synthesis buffers, which the last two columns give; the flip-flops of every
+unit are unchanged.
+
+======================  ============  ============  ============  ============
+Unit                    Cells, 1.2    Cells, 1.3    Buffers, 1.2  Buffers, 1.3
+======================  ============  ============  ============  ============
+dsync_sigma             14,078        7,680         1,875         1,036
+dsync_readout           13,298        10,435        1,363         960
+dsync_loop              13,074        10,826        873           648
+dsync_ring              11,943        5,686         1,476         474
+dsync_regbank           11,783        5,511         1,107         282
+dsync_linebuf           8,433         6,918         1,115         952
+dsync_pack              7,666         6,612         604           608
+dsync_trs               5,067         4,031         189           55
+dsync_rate              2,698         2,466         221           172
+dsync_jc                1,712         991           89            10
+dsync_compact           1,412         1,414         18            19
+dsync (own)             1,122         1,090         45            70
+dsync_status            736           635           1             0
+dsync_chan (own)        576           562           49            109
+dsync_clamp             278           276           0             3
+dsync_ingress           174           174           0             0
+dsync_pwr               107           100           0             0
+total, buffers aside    94,157        65,407        9,025         5,398
+======================  ============  ============  ============  ============
+
 The hold multiplexers were mapped as nand2, o21ai and a22oi gates, not as
 multiplexer cells, so their removal shows in the logic and inverter counts.
 The delay cells nearly tripled, as review case G2 foresaw. The mean
