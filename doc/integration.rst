@@ -70,7 +70,7 @@ fast_1p32V_m40C   1.32 V       -40 C       fast_1p32V_m55C             0.88 time
 
 The kit's extraction rules hold one nominal model, so the three SPEF files
 are one extraction whose capacitance unit is scaled, as in the sign-off. On
-L40 each equals the sign-off's parasitics of its corner line by line, apart
+L42 each equals the sign-off's parasitics of its corner line by line, apart
 from the date.
 
 1.2 Constraints
@@ -80,9 +80,9 @@ Each SDC view is the project's constraints of one mode, written out on the
 finished layout with all three corners loaded. The port budgets count from
 the mean clock arrival at the registers. The written files express that as a
 reference register, the one that the project's constraints find nearest the
-mean at every corner once the tree is built (u_sigma.bank_bias[1175] for
-clk_core and u_ring.copy_bank[2312] for clk_ring on L40). Its distance from
-the sign-off's mean was not computed on L40; the Liberty check of section
+mean at every corner once the tree is built (gen_chan[0].rep_data[44] for
+clk_core and u_ring.copy_bank[799] for clk_ring on L42). Its distance from
+the sign-off's mean was not computed on L42; the Liberty check of section
 1.4, which times the views under these files against the sign-off, holds
 every port's figures within its tolerance. The port drivers (sg13g2_buf_8 on the
 clocks, sg13g2_buf_2 on the other inputs) are named by cell, so that a
@@ -120,11 +120,11 @@ check of section 1.4 allows 0.075 ns for this and the tables' interpolation.
 
 Each view is checked as the following table gives, by ``make views`` unless
 stated otherwise. Each check of the project's own has a twin that runs it on a
-corrupted input, and every twin failed as it should on L40, in ``make views``
-on the build of the release run of release 1.1 (run record r13).
+corrupted input, and every twin failed as it should on L42, in ``make views``
+on a clean checkout of commit 59181c2 with an empty HOME (run record r15).
 
 ============  ==================================================================  ==========================================
-View          Check and what it compares                                           Result on L40
+View          Check and what it compares                                           Result on L42
 ============  ==================================================================  ==========================================
 GDS, SPEF     scripts/check_views_source: the DEF and GDS have the SHA-256 that    pass; twin (report of another DEF) fails
               the sign-off run recorded for its inputs, and each SPEF equals
@@ -140,44 +140,44 @@ Liberty       scripts/check_liberty against the sign-off's port timing at each  
               reference arrivals; every output's setup and hold slack within       8 findings
               0.075 ns of the sign-off's, no input's above it by more, and the
               worst input of each clock within 0.075 ns
-Netlist       make equivalence proves dsync.v equal to the RTL; CI runs it on      proved on L40 (README); not run by
+Netlist       make equivalence proves dsync.v equal to the RTL; CI runs it on      proved on L42 (README); not run by
               every landing. dsync_pg.v must hold the same cells as dsync.v        make views. Same cell count: pass
 SDC           the build stops on a file that sources another file or names a       pass; the timing views and the Liberty
               path under /opt                                                      check read them alone
 UPF           none beyond the sign-off's LVS on both rails and the clamp check     --
-IR reports    the feed currents of each rail add up to its power over the          pass (VDD +0.10%, VDD_SW +0.04%,
-              supply within 2%                                                     VSS +0.22%)
+IR reports    the feed currents of each rail add up to its power over the          pass (VDD +0.03%, VDD_SW +0.15%,
+              supply within 2%                                                     VSS +0.14%)
 ============  ==================================================================  ==========================================
 
-The Liberty check's figures on L40 are given in the following table, as the
+The Liberty check's figures on L42 are given in the following table, as the
 view's slack less the sign-off's. The figures that fall outside the
-tolerance, 17 in func and func_off and 18 in shift at each corner, are input
+tolerance, 16 or 17 in func and func_off and 17 or 18 in shift at each corner, are input
 setup figures lower in the view than in the sign-off; the check lets an
 input read lower, never higher, and every hold figure lies within the
 tolerance. On L23 the 16 were setup figures of ring inputs: the sign-off
 keeps the worst path of each register, and the worst paths of those inputs
 end at registers that another ring input reaches later, so the sign-off
 lists a better path for them, and the worst ring input agreed within
-0.005 ns. Which inputs they are on L40 was not listed.
+0.005 ns. Which inputs they are on L42 was not listed.
 
 =========  ================  =======  ===============  =====================  =====================
-Mode       Corner            Figures  Within 0.075 ns  Setup, ns (L40)        Hold, ns (L40)
+Mode       Corner            Figures  Within 0.075 ns  Setup, ns (L42)        Hold, ns (L42)
 =========  ================  =======  ===============  =====================  =====================
-func       slow_1p08V_125C   1,210    1,193            -11.912 to +0.022      -0.024 to +0.023
-func_off   slow_1p08V_125C   918      901              -11.912 to +0.022      -0.024 to +0.023
-shift      slow_1p08V_125C   1,275    1,257            -11.912 to +0.022      -0.024 to +0.033
-func       typ_1p20V_25C     1,210    1,193            -6.874 to +0.015       -0.017 to +0.016
-func_off   typ_1p20V_25C     918      901              -6.874 to +0.015       -0.017 to +0.016
-shift      typ_1p20V_25C     1,275    1,257            -6.874 to +0.015       -0.017 to +0.020
-func       fast_1p32V_m40C   1,210    1,193            -4.252 to +0.012       -0.013 to +0.012
-func_off   fast_1p32V_m40C   918      901              -4.252 to +0.012       -0.013 to +0.012
-shift      fast_1p32V_m40C   1,275    1,257            -4.252 to +0.012       -0.013 to +0.014
+func       slow_1p08V_125C   1,210    1,194            -10.370 to +0.017      -0.019 to +0.017
+func_off   slow_1p08V_125C   918      902              -10.370 to +0.017      -0.019 to +0.016
+shift      slow_1p08V_125C   1,275    1,258            -10.370 to +0.017      -0.019 to +0.025
+func       typ_1p20V_25C     1,210    1,193            -6.095 to +0.013       -0.015 to +0.012
+func_off   typ_1p20V_25C     918      901              -6.095 to +0.013       -0.015 to +0.012
+shift      typ_1p20V_25C     1,275    1,257            -6.095 to +0.013       -0.015 to +0.017
+func       fast_1p32V_m40C   1,210    1,193            -3.601 to +0.010       -0.011 to +0.009
+func_off   fast_1p32V_m40C   918      901              -3.601 to +0.010       -0.011 to +0.009
+shift      fast_1p32V_m40C   1,275    1,257            -3.601 to +0.010       -0.011 to +0.011
 =========  ================  =======  ===============  =====================  =====================
 
 1.5 What was not run
 --------------------
 
-The recorded sign-off of L40 ran the kit's DRC deck with its extra rules
+The recorded sign-off of L42 ran the kit's DRC deck with its extra rules
 (862 rules, clean); the release run leaves the extra rules out at this size
 by the sign-off's own rule, and neither ran the kit's density rules. With
 the extra rules on, the deck also marks 12,902 Metal2 spacings (rule M2.b)

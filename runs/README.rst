@@ -22,7 +22,8 @@ the ECO of STATUS[5] on L40, is run E1 in run record r14. Since release 1.2,
 runs/signoff.csv held two configurations, dsync (L40) and dsync_eco (the
 ECO on it), each under its own name. Release 1.3, the clock gates on a new
 layout L42, is in run record r15, and runs/signoff.csv holds its recorded
-run alone.
+run alone; its release run and views are summarized in
+runs/release_1.3_summary.txt.
 
 ===  ======  ==========================  =====  ===============  ========  ================  =====  =========
 Run  Record  Change                      Stage  WNS / TNS, ns    Hold, ns  Overflow          DRC    Area
@@ -75,4 +76,5 @@ L40  r13     release run of L40          route  +0.385 / 0       +0.054    --   
 E1   r14     ECO of STATUS[5] on L40     route  +0.363 / 0       +0.052    --                0      71.6% of L
 L41  r15     clock gates, shared resets  route  +0.053 / 0       +0.030    --                0      --
 L42  r15     reset subtrees for gates    route  +0.301 / 0       +0.003    41                0      68.9% of L
+L42  r15     release run of L42          route  +0.301 / 0       +0.003    --                0      68.9% of L
 ===  ======  ==========================  =====  ===============  ========  ================  =====  =========

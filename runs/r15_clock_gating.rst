@@ -202,3 +202,36 @@ and the reset run, the overflow meeting, IR at 1.25 times the power (0.582,
 gates). The test half of CI (make test THREADS=4) passed on a clean checkout
 of 3bdc859, and its flow half (make ci-flow THREADS=8) passed there in 24
 minutes with the finished netlist proved EQUIVALENT.
+
+7 Release run and views
+=======================
+
+``make release THREADS=8`` on a clean checkout of commit d4d2dc3 with an
+empty HOME, 09:51 to 10:42 UTC, rebuilt the same layout (the same DEF) and
+ended with the record check 20 of 20 against runs/signoff.csv:
+
+::
+
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS dsync: 31 passed; not applicable: rebuilt, levels, faults
+
+Every own check passed and every twin failed (runs/release_1.3_summary.txt).
+The release leaves the kit's extra DRC rules out at this size by the
+sign-off's own rule; the recorded run applied them.
+
+``make views THREADS=8`` first ran on a clean checkout of d4d2dc3 and failed
+the view source check on the GDS:
+
+::
+
+  6_final.gds: the run records 0 inputs of this name and none at build/dsync/flow/results/ihp-sg13g2/dsync/base/6_final.gds
+  VIEWS SOURCE FAIL: 1 findings
+
+A layout without a sign-off run gets one of slack, power and ir for its
+views, and none of these reads the merged GDS. The run now includes lvs as
+well (commit 59181c2). On a clean checkout of 59181c2 with an empty HOME,
+10:15 to 10:37 UTC, every view check passed and every twin failed: the source
+check (DEF, GDS and the three SPEF files against the run), the LEF check
+(655 pins), the Liberty check at every corner and mode, and the IR reports,
+whose feed currents add up to the power within 0.15%. The integration notes
+give the figures.

@@ -19,7 +19,7 @@ was built from.
 
 | Release | Layout | Change | Built from | Sign-off |
 |---|---|---|---|---|
-| 1.3 | L42 | clock gates on the enable-loaded registers, on a new layout in release 1.2's outline and pins (run record r15) | commit d4d2dc3 | recorded `make signoff` on a clean checkout of 8ed26db with the kit's extra DRC rules: SIGNOFF PASS (30 checks, both goals met); `make release` and `make views` each on a clean checkout of d4d2dc3 (run record r15) |
+| 1.3 | L42 | clock gates on the enable-loaded registers, on a new layout in release 1.2's outline and pins (run record r15) | commit d4d2dc3 | recorded `make signoff` on a clean checkout of 8ed26db with the kit's extra DRC rules: SIGNOFF PASS (30 checks, both goals met); `make release` on a clean checkout of d4d2dc3: SIGNOFF PASS (31 checks, record 20 of 20); `make views` on a clean checkout of 59181c2, the same layout: every check passed, every twin failed (run record r15) |
 | 1.2 | L40 with the ECO of STATUS[5] | client-lost flag STATUS[5], by an ECO on the routed database of L40 (run record r14) | commit e5d17db | recorded `make signoff` on a clean checkout of bec3282 with the kit's extra DRC rules: SIGNOFF PASS for L40 (29 checks) and for the ECO configuration (30 checks); `make release` on that build at e5d17db: SIGNOFF PASS (31 checks, record 20 of 20) |
 | 1.1 | L40 | balanced clk_core tree (run record r12) | commit f28e145 | recorded run with the kit's extra DRC rules on commit e0071ff, `make release` on f28e145, SIGNOFF PASS (run record r13) |
 | 1.0 | L38 | first release | commit 173c7fa | `make release` on 173c7fa, SIGNOFF PASS (run record r10) |
@@ -37,7 +37,8 @@ checkout of commit 8ed26db, with the kit's extra DRC rules, gave SIGNOFF PASS
 with 30 checks, the goals of power and cell area met, the frozen outline,
 pins and pin order of release 1.2 unchanged, and every own check passing with
 its twin failing (runs/signoff_summary.txt, run record r15). Commits after
-8ed26db change only runs/, doc/, this file and the CI's package list. The
+8ed26db change only runs/, doc/, this file, the CI's package list and the
+views' make rule (59181c2). The
 figures of release 1.2 come from its recorded run at commit bec3282 (run
 record r14).
 
