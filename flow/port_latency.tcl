@@ -1,18 +1,22 @@
 # -----------------------------------------------------------------------------
-# port_latency.tcl  Stronger clock drivers for late port registers
+# port_latency.tcl  Clock drivers of late and early port registers
 # -----------------------------------------------------------------------------
 
-# Each port register must be clocked within 0.5 ns of the mean of all port
-# registers. In layout L19 the tree hung the ingress registers behind a
-# heavily loaded buffer, 0.65 ns after the mean by sign-off's extraction,
-# while most port registers are the serializer registers of the gated channel
-# clocks. For a port register clocked more than 0.25 ns after the mean, the
-# last three buffers or inverters of its clock path are each set one strength
-# higher, up to 16x; the tree's shape and fanout stay. Three rounds are made.
-# After routing the same repair runs on the extracted wires, since routing
-# detours near the notch clocked the ingress registers up to 0.15 ns later
-# than the tree stage estimated (layout L31). The caller names the command
-# that estimates the parasitics again after a round, if any.
+# Each port register must be clocked within 0.5 ns of the mean of all
+# registers, and the target is 0.3 ns. In layout L19 the tree hung the
+# ingress registers behind a heavily loaded buffer, 0.65 ns after the mean by
+# sign-off's extraction, while most port registers are the serializer
+# registers of the gated channel clocks. For a port register clocked more
+# than the margin after the mean, the last three buffers or inverters of its
+# clock path are each set one strength higher, up to 16x; for one clocked
+# more than the margin before it, its leaf driver is set one strength lower,
+# down to 2x. The tree's shape and fanout stay. Three rounds are made. Up to
+# release 1.3 the mean was that of the port registers alone, which left late
+# ingress registers in place (layout L42). After routing the same repair runs
+# on the extracted wires, since routing detours near the notch clocked the
+# ingress registers up to 0.15 ns later than the tree stage estimated
+# (layout L31). The caller names the command that estimates the parasitics
+# again after a round, if any.
 set ::path_levels 3
 
 proc port_latency_driver {net} {
@@ -62,11 +66,17 @@ proc port_latency_repair {late_margin {estimate {}}} {
         dict set arrivals [sta::sta_to_db_inst $register] $arrival
       }
     }
+    # The budgets count from the mean of all registers of the clock
     set total 0.0
-    foreach arrival [dict values $arrivals] {
-      set total [expr {$total + $arrival}]
+    set count 0
+    foreach pin [all_registers -clock [get_clocks clk_core] -edge_triggered -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival]} {
+        set total [expr {$total + $arrival}]
+        incr count
+      }
     }
-    set mean   [expr {$total / [dict size $arrivals]}]
+    set mean   [expr {$total / $count}]
     set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
     set first  [tcl::mathfunc::min {*}[dict values $arrivals]]
 
@@ -77,6 +87,19 @@ proc port_latency_repair {late_margin {estimate {}}} {
       break
     }
     foreach {register arrival} $arrivals {
+      # An early register's leaf driver is set one strength lower
+      if {$arrival < $mean - $late_margin} {
+        set driver_out [port_latency_driver [[$register findITerm CLK] getNet]]
+        if {$driver_out ne "NULL"} {
+          set driver [$driver_out getInst]
+          if {[regexp {^sg13g2_(buf|inv)_([0-9]+)$} [[$driver getMaster] getName] -> kind strength]
+              && $strength > 2 && [lsearch -exact $moved [$driver getName]] < 0} {
+            $driver swapMaster [[ord::get_db] findMaster sg13g2_${kind}_[expr {$strength / 2}]]
+            lappend moved [$driver getName]
+          }
+        }
+        continue
+      }
       if {$arrival <= $mean + $late_margin} {
         continue
       }
