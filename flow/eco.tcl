@@ -44,6 +44,7 @@ repair_timing -setup -setup_margin $eco_margin -sequence {size swap} -skip_buffe
 # where the tree spent skew between neighbouring leaves. A margin of 0.13 ns
 # (L36) added buffers worth 0.3% of the L and still ended at 0.08 ns.
 repair_timing -hold -hold_margin $hold_margin
+set ::dsync_guest_reach 0
 source [file join [file dirname [info script]] sw_buffers.tcl]
 
 # Cells that kept their master and place are locked while new and resized

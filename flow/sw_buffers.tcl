@@ -306,8 +306,12 @@ proc dsync_demapper_guests {} {
   }
   set group [lindex [$region getGroups] 0]
   # A cell that global placement left just outside the region, as port
-  # buffers on the notch edge, would also be pushed round it.
-  set margin [expr {30 * [$block getDbUnitsPerMicron]}]
+  # buffers on the notch edge, would also be pushed round it. On a routed
+  # layout, whose cells stay locked where they stand, only cells inside join
+  # (an antenna diode beside the region joined it and was left outside in
+  # layout L46).
+  set reach [expr {[info exists ::dsync_guest_reach] ? $::dsync_guest_reach : 30}]
+  set margin [expr {round($reach * [$block getDbUnitsPerMicron])}]
   set boxes {}
   foreach box [$region getBoundaries] {
     lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
