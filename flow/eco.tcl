@@ -2,10 +2,10 @@
 # eco.tcl  Timing ECO on the routed database
 # -----------------------------------------------------------------------------
 
-# The routed wires are extracted and read at each corner with sign-off's
-# capacitance scaling. Nets are repaired for slew and capacitance with 20% in
-# hand, paths within 0.45 ns of zero by sizing and swapping cells, and hold
-# by buffers. The nets of every new, changed or moved cell lose their wires
+# The routed wires are extracted with sign-off's cut resistances and read at
+# each corner with its capacitance scaling. Nets are repaired for slew and
+# capacitance with 20% in hand, paths within 0.45 ns of zero by sizing and
+# swapping cells, and hold by buffers. The nets of every new, changed or moved cell lose their wires
 # and are routed again; the rest stays as routed.
 source [file join [file dirname [info script]] set_rc.tcl]
 
@@ -15,9 +15,7 @@ set load_margin 20
 set hold_margin 0.08
 
 set spef [file join $::env(RESULTS_DIR) eco.spef]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-dsync_read_corner_spef $spef
+dsync_extract $spef
 set before_setup [expr {[sta::worst_slack_cmd max] * 1e9}]
 set before_hold  [expr {[sta::worst_slack_cmd min] * 1e9}]
 
@@ -36,6 +34,7 @@ clock_slew_repair
 # the late ones are taken in from 0.12 ns after the mean.
 source [file join [file dirname [info script]] port_latency.tcl]
 port_latency_repair 0.12
+source $::env(DSYNC_FLOW_SDC)
 repair_design -cap_margin $load_margin -slew_margin $load_margin
 repair_timing -setup -setup_margin $eco_margin -sequence {size swap} -skip_buffering -skip_gate_cloning
 
@@ -95,9 +94,7 @@ if {$changed > 0} {
   detailed_route {*}$::all_args
 }
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-dsync_read_corner_spef $spef
+dsync_extract $spef
 
 # Clock-pin slew at the slow corner, about 1.65 times sign-off's typical figure
 set clock_slew 0.0

@@ -55,3 +55,52 @@ proc dsync_read_corner_spef {spef} {
     read_spef -corner $corner $corner_spef
   }
 }
+
+# Extraction as sign-off runs it
+# The platform's set_layer_rc -via stores 2 ohm a cut in the technology, where
+# the technology LEF and sign-off's extraction have 20 (Via1 to Via4), 4 and
+# 2.2. On layout L42 that read hold at the fast corner 0.1 ns better than
+# sign-off on its worst path, so the cuts take the LEF's values while the
+# routed wires are extracted, and get the platform's back afterwards.
+proc dsync_cut_resistances {} {
+  set file [open $::env(TECH_LEF)]
+  set layer ""
+  set cut 0
+  set values [dict create]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      dict set values $layer $ohms
+    }
+  }
+  close $file
+  if {[dict size $values] < 5} {
+    utl::error FLW 924 "set_rc: only [dict size $values] cut layers with a resistance in $::env(TECH_LEF)"
+  }
+  return $values
+}
+
+proc dsync_extract {spef} {
+  set tech [ord::get_db_tech]
+  set platform [dict create]
+  dict for {name ohms} [dsync_cut_resistances] {
+    set layer [$tech findLayer $name]
+    dict set platform $name [$layer getResistance]
+    $layer setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  dict for {name ohms} $platform {
+    [$tech findLayer $name] setResistance $ohms
+  }
+  dsync_read_corner_spef $spef
+
+  # Sign-off places the port budgets at the routed mean clock arrival of each corner.
+  set ::clock_tree_built 1
+  source $::env(DSYNC_FLOW_SDC)
+}
