@@ -85,7 +85,8 @@ export POST_GLOBAL_PLACE_TCL = $(DSYNC_ROOT)/flow/scan_stitch.tcl
 
 # Cells that repair and the clock tree add are sorted into their power domain
 # before every detailed placement of these stages. Stages that repair also set
-# the wire capacitance of each corner as sign-off extracts it.
+# the wire capacitance of each corner as sign-off extracts it. The spare cell
+# groups are placed and fixed ahead of the clock tree.
 export PRE_RESIZE_TCL       = $(DSYNC_ROOT)/flow/repair_setup.tcl
 export PRE_DETAIL_PLACE_TCL = $(DSYNC_ROOT)/flow/sw_buffers.tcl
 export PRE_CTS_TCL          = $(DSYNC_ROOT)/flow/pre_cts.tcl

@@ -53,7 +53,7 @@ proc dsync_dout_registers {} {
   set row_height  [expr {[lindex $row_ys 1] - [lindex $row_ys 0]}]
   set first_row_y [lindex $row_ys 0]
 
-  # Obstacles: blockages (halos among them) and macros
+  # Obstacles: blockages (halos among them), macros and fixed spare cells
   set halos     [dict create]
   set obstacles {}
   foreach blockage [$block getBlockages] {
@@ -70,6 +70,9 @@ proc dsync_dout_registers {} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       lappend macros $inst
+      set box [$inst getBBox]
+      lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } elseif {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] ne "PLACED"} {
       set box [$inst getBBox]
       lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
