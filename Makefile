@@ -25,6 +25,7 @@ include tools/views.mk
 .PHONY: all synth floorplan place cts grt route finish gds views signoff release test ci-flow equivalence equivalence-synth early early-synth clean
 .PHONY: check-floorplan check-floorplan-fail check-floorplan-final scan-shift scan-shift-fail check-clamps check-clamps-fail ci-layout four-state
 .PHONY: port-clocks port-clocks-fail ir-scaled ir-scaled-fail clock-gates clock-gates-fail area pictures clock-figures overflow-meet overflow-meet-fail
+.PHONY: spares spares-fail
 .PHONY: check-views-source check-views-source-fail check-lef check-lef-fail check-liberty check-liberty-fail
 all: route
 
@@ -442,6 +443,23 @@ clock-gates-fail:
 	ln -sfn $(abspath $(SIGNOFF_OUT))/report.json $(CLOCK_GATE_DIR)/no_enable/report.json
 	! scripts/clock_gates --signoff $(CLOCK_GATE_DIR)/no_enable $(CLOCK_GATE_ARGS)
 
+# Spare cell groups of the finished layout: mix, ties, open outputs, supply by
+# domain, grid and reach; the twin must see an open spare input and a switched
+# spare on VDD, and fail on both.
+SPARES_DIR  = $(BUILD)/spares
+SPARES_ARGS = --netlist $(FINAL).v --chains $(RESULTS)/scan_chains.txt --reach 150
+
+spares: finish
+	mkdir -p $(SPARES_DIR)
+	scripts/spares --def $(FINAL).def $(SPARES_ARGS) --map $(SPARES_DIR)/groups.csv
+
+spares-fail: finish
+	mkdir -p $(SPARES_DIR)
+	awk -f tests/cases/spares_open_input.awk $(FINAL).def $(FINAL).def > $(SPARES_DIR)/open_input.def
+	scripts/spares --def $(SPARES_DIR)/open_input.def $(SPARES_ARGS) > $(SPARES_DIR)/open_input.txt; test $$? -ne 0
+	grep ': input open' $(SPARES_DIR)/open_input.txt
+	grep 'on VDD, inside R_SW' $(SPARES_DIR)/open_input.txt
+
 # Cell area by class of cell, from synthesis to the finished layout
 area: finish
 	scripts/area_by_class --synth $(SYNTH_NETLIST) --def $(RESULTS)/6_final.def
@@ -464,7 +482,7 @@ overflow-meet-fail:
 # runs/signoff.csv. Every check runs even when one before it fails, and the
 # target fails when any of them did.
 OWN_CHECKS = scan-shift scan-shift-fail check-clamps check-clamps-fail check-floorplan check-floorplan-fail check-floorplan-final \
-             port-clocks port-clocks-fail four-state overflow-meet overflow-meet-fail
+             port-clocks port-clocks-fail spares spares-fail four-state overflow-meet overflow-meet-fail
 
 # 'make release' is the same with the release bars. A release run compares its
 # figures with runs/signoff.csv and cannot record them, so it follows a
