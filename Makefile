@@ -25,7 +25,7 @@ include tools/views.mk
 .PHONY: all synth floorplan place cts grt route finish gds views signoff release test ci-flow equivalence equivalence-synth early early-synth clean
 .PHONY: check-floorplan check-floorplan-fail check-floorplan-final scan-shift scan-shift-fail check-clamps check-clamps-fail ci-layout four-state
 .PHONY: port-clocks port-clocks-fail ir-scaled ir-scaled-fail clock-gates clock-gates-fail area pictures clock-figures overflow-meet overflow-meet-fail
-.PHONY: spares spares-fail
+.PHONY: spares spares-fail spares-map
 .PHONY: check-views-source check-views-source-fail check-lef check-lef-fail check-liberty check-liberty-fail
 all: route
 
@@ -459,6 +459,15 @@ spares-fail: finish
 	scripts/spares --def $(SPARES_DIR)/open_input.def $(SPARES_ARGS) > $(SPARES_DIR)/open_input.txt; test $$? -ne 0
 	grep ': input open' $(SPARES_DIR)/open_input.txt
 	grep 'on VDD, inside R_SW' $(SPARES_DIR)/open_input.txt
+
+# The integration notes' table of spare groups and the picture of them over
+# the outline, both from the spares check on the finished layout
+spares-map: finish
+	mkdir -p $(SPARES_DIR)
+	scripts/spares --def $(FINAL).def $(SPARES_ARGS) --map $(SPARES_DIR)/groups.csv --table doc/spare_groups.rst \
+	  --name "the finished layout $(patsubst $(abspath .)/%,%,$(FINAL).def) (make spares-map)"
+	QT_QPA_PLATFORM=offscreen $(PYTHON) scripts/spares_picture.py --def $(FINAL).def --groups $(SPARES_DIR)/groups.csv \
+	  --lef $(PLATFORM_DIR)/lef/$(SRAM).lef --reach 150 --out doc/images/dsync_spares.png
 
 # Cell area by class of cell, from synthesis to the finished layout
 area: finish
