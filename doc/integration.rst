@@ -565,3 +565,29 @@ Specification, section 3.4. The default rate windows assume the nominal
 server rate, at which each channel has 1/NUM_CHAN of the beats, one in every
 five clk_core cycles at five channels (Interface Specification, section 6.4).
 A chip that serves another rate must program the windows.
+
+
+12 Spare cells
+==============
+
+The block holds 168 spare cell groups in its base layers for changes by the
+metal masks alone. Each group has two nand2, two nor2, two inverters, a
+buffer, a mux2, an a21oi, an xor2 and a dfrbp flip-flop, with every input
+tied by a tie cell in the group and every output open (Qomolangma-DSYNC
+Specification, section 8.4). A change to a switched channel (3 or 4) must
+use a group on VDD_SW, whose names begin with spare_sw\_, and any other change
+a group on VDD, so that no connection crosses the domain boundary without a
+clamp. Every standard cell lies within 150 um of a group of its own supply.
+The flip-flop's clock and reset are tied, so a change that uses it must
+connect a clock leaf of its domain and take the timing of that path.
+
+The groups of the finished layout of commit a0f19be are listed by name and
+centre in Qomolangma-DSYNC Spare Cell Groups, which ``make spares-map``
+writes from the layout with the same check that ``make spares`` runs. The
+following picture, drawn by the same target, shows the 119 groups on VDD in
+blue and the 49 on VDD_SW in orange, each with a circle of 150 um.
+
+.. image:: images/dsync_spares.png
+   :width: 500px
+   :alt: Spare cell groups over the outline, R_SW and the SRAMs, with their
+         150 um reach

@@ -663,6 +663,63 @@ Metal4 over their area. Global routing keeps 30% of Metal2, 25% of Metal3 and
 15% of Metal4 and Metal5 in reserve (run record r04, section 1).
 
 
+8.4 Spare cells
+---------------
+
+Spare cell groups in the base layers allow logic changes by the metal masks
+alone. Each group holds the cells in the following table, in two rows of
+22.56 um, 170.6 um2 a group. Every input is tied by a tie cell of the group
+and every output is open. The flip-flop has no scan pins and is on no chain.
+Its clock is tied low and its reset inactive, so it is on no clock tree.
+
+================  =====  ==========================================
+Cell              Count  Inputs
+================  =====  ==========================================
+sg13g2_nand2_1    2      tied low
+sg13g2_nor2_1     2      tied low
+sg13g2_inv_1      2      tied low
+sg13g2_buf_1      1      tied low
+sg13g2_mux2_1     1      tied low
+sg13g2_a21oi_1    1      tied low
+sg13g2_xor2_1     1      tied low
+sg13g2_dfrbp_1    1      D and CLK tied low, RESET_B tied high
+sg13g2_tielo      3      drives up to 7 spare inputs
+sg13g2_tiehi      1      drives RESET_B
+================  =====  ==========================================
+
+The groups stand on a grid of 14 by 14 cells over the core's bounding box,
+201.6 um by 201.4 um. That is the largest pitch that keeps every point of a
+cell within 150 um of its centre. A cell gets a group of each supply whose
+rows fill a twentieth of it or more, so the always-on strips south and west
+of R_SW and the switched band along its north edge have groups of their own
+supply. A group on VDD_SW stands in R_SW, is supplied like the switched
+channels and serves only channels 3 and 4. A group on VDD serves the rest.
+Where a grid point falls on an SRAM block or its halo, its group moves to the
+nearest free place of its supply. A row place that is then still more than
+150 um from every group of its supply gets one more group. The rule for
+verification is that every standard cell lies within 150 um of a group of
+its own supply, measured from cell centre to group centre.
+
+The groups are placed after placement and fixed before the clock tree, so
+that the tree, repair and every later legalization build around them. They
+are named spare_CC_RR_KIND_N on VDD and spare_sw_CC_RR_KIND_N on VDD_SW,
+with the grid's column and row, and a letter after the row for an added
+group. The following table gives the groups of the finished layout of
+commit a0f19be with the release 1.3 netlist, as ``make spares`` reads them.
+
+========  ======  =====  =========  ============  ==================
+Supply    Groups  Cells  Area, um2  Cell area, %  Farthest cell, um
+========  ======  =====  =========  ============  ==================
+VDD       119     1,785  20,296     0.85          142.7
+VDD_SW    49      735    8,357      0.35          134.9
+All       168     2,520  28,653     1.20          142.7
+========  ======  =====  =========  ============  ==================
+
+The grid alone would give 147 groups and 1.05% of the cell area. The groups
+of the second supply in the cells along R_SW's edges add 20, and the place
+east of channel 4's SRAM block adds one. The cell area is that of the
+finished layout without fill, 2,391,196 um2.
+
 9 Power grid and IR drop
 ========================
 
