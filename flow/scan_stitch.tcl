@@ -110,42 +110,6 @@ proc scan_clock_root_of_net { net } {
   return ""
 }
 
-# Clock gate above a clock pin, through buffers and inverters: the gate's
-# name, or the port's for a register on an ungated clock. The tree is not
-# built yet, so this is the group that the tree builder will give a branch.
-proc scan_clock_gate { iterm } {
-  set net [$iterm getNet]
-  if { $net == "NULL" } {
-    return ""
-  }
-  if { [dict exists $::scan_clock_gates $net] } {
-    return [dict get $::scan_clock_gates $net]
-  }
-  set start $net
-  set gate ""
-  for { set depth 0 } { $depth < 64 } { incr depth } {
-    set driver [scan_driver $net]
-    if { $driver == "NULL" } {
-      break
-    }
-    if { [string match *dbBTerm $driver] } {
-      set gate "port [$driver getName]"
-      break
-    }
-    set inst   [$driver getInst]
-    set inputs [scan_signal_inputs $inst]
-    if { [string match sg13g2_*lgcp* [[$inst getMaster] getName]] || [$inst findITerm CLK] != "NULL" \
-           || [llength $inputs] != 1 } {
-      set gate [$inst getName]
-      break
-    }
-    set net [[lindex $inputs 0] getNet]
-  }
-  dict set ::scan_clock_gates $start $gate
-  return $gate
-}
-set ::scan_clock_gates [dict create]
-
 # Driver of a net behind any buffers
 proc scan_source { net } {
   for { set depth 0 } { $depth < 64 } { incr depth } {
@@ -320,40 +284,6 @@ proc scan_snake { items } {
     lappend keyed [list $row [expr { $row % 2 ? -$x : $x }] $item]
   }
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
-}
-
-# Chain order that keeps the flops of one clock gate together: each gate's
-# flops in serpentine order, the gates in serpentine order of their centres,
-# each group turned to start nearest the end of the one before. Hops between
-# gated branches are where the tree's skew meets hold.
-proc scan_gate_order { items } {
-  set by_gate [dict create]
-  foreach item $items {
-    dict lappend by_gate [lindex $item 4] $item
-  }
-  set groups {}
-  dict for {gate members} $by_gate {
-    set x 0
-    set y 0
-    foreach item $members {
-      incr x [lindex $item 0]
-      incr y [lindex $item 1]
-    }
-    set count [llength $members]
-    lappend groups [list [expr { $x / $count }] [expr { $y / $count }] [scan_snake $members]]
-  }
-  set order {}
-  foreach group [scan_snake $groups] {
-    set members [lindex $group 2]
-    if { [llength $order] > 0 } {
-      set end [lrange [lindex $order end] 0 1]
-      if { [scan_distance $end [lrange [lindex $members end] 0 1]] < [scan_distance $end [lrange [lindex $members 0] 0 1]] } {
-        set members [lreverse $members]
-      }
-    }
-    lappend order {*}$members
-  }
-  return $order
 }
 
 proc scan_distance { a b } {
@@ -719,7 +649,7 @@ foreach inst [$::scan_block getInsts] {
   set key [scan_sw_key $inst]
   set domain [expr { $key == "" ? "PD_AON" : "PD_SW:$key" }]
   dict lappend scan_groups [list $clock $domain] \
-    [list {*}[scan_center $inst] $inst [scan_is_first_stage $inst $clock] [scan_clock_gate [$inst findITerm CLK]]]
+    [list {*}[scan_center $inst] $inst [scan_is_first_stage $inst $clock]]
 }
 set ::scan_design_clamps {}
 foreach inst [$::scan_block getInsts] {
@@ -824,7 +754,7 @@ foreach {class groups first last} $scan_classes {
   set chains {}
   dict for {group flops} $groups {
     foreach part [scan_split $flops [dict get $scan_counts $group]] {
-      set part [scan_gate_order $part]
+      set part [scan_snake $part]
       lappend chains [list [list $group $part] [lindex $part 0 1]]
     }
   }
@@ -857,8 +787,6 @@ set ::scan_repeaters 0
 scan_index_rows
 set scan_report {}
 set scan_longest 0
-set scan_hops 0
-set scan_gate_hops 0
 foreach entry $scan_order port $scan_free {
   if { $entry == {} } {
     utl::warn FLW 721 "scan_out\[[lindex $port 0]\] has no chain: fewer flops than chains."
@@ -909,14 +837,6 @@ foreach entry $scan_order port $scan_free {
     lappend in_route $first_point
   }
   set in_net [scan_repeat $in_net $in_route "scan_in_${index}_rep" $::scan_aon_reference 0 0]
-
-  # hops between clock gate groups
-  for { set position 1 } { $position < [llength $flops] } { incr position } {
-    incr scan_hops
-    if { [lindex $flops $position 4] ne [lindex $flops [expr { $position - 1 }] 4] } {
-      incr scan_gate_hops
-    }
-  }
 
   # shift path
   set previous $in_net
@@ -1192,4 +1112,3 @@ foreach chain [lsort -integer -index 0 $scan_report] {
 close $stream
 utl::info FLW 727 "$::scan_repeaters repeaters on the nets between the chains and their ports."
 utl::info FLW 719 "Stitched $scan_ports chains, the longest $scan_longest flops, listed in $scan_chain_file."
-utl::info FLW 729 "$scan_gate_hops of $scan_hops scan hops go from one clock gate group to another ([dict size $::scan_clock_gates] clock nets)."
