@@ -88,7 +88,11 @@ proc branch_sinks {net} {
     if {![$iterm isInputSignal]} {
       continue
     }
+    # an SRAM by its clock pin, on its lower edge, not by its middle
     set box [[$iterm getInst] getBBox]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set box [$iterm getBBox]
+    }
     lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
   }
   return $sinks
@@ -176,17 +180,15 @@ proc gated_branches_build {} {
         lappend others $sink
       }
     }
-    foreach cluster [branch_split $blocks 4 $::copy_span] {
-      set point [branch_center $cluster]
-      set copy [branch_gate_copy $gate $point]
-      set copy_net [[$copy findITerm GCLK] getNet]
-      foreach sink $cluster {
-        [lindex $sink 2] disconnect
-        [lindex $sink 2] connect $copy_net
-      }
-      branch_buffer $copy_net $cluster $point sg13g2_buf_8 drive
+    # One copy beside each SRAM's clock pin drives it alone: a copy for
+    # four SRAMs with a driver was legalized apart from its driver, and the
+    # pins came 0.19 ns after their data registers at the fast corner
+    # (layout L50).
+    foreach sink $blocks {
+      set copy [branch_gate_copy $gate [lrange $sink 0 1]]
+      [lindex $sink 2] disconnect
+      [lindex $sink 2] connect [[$copy findITerm GCLK] getNet]
       incr copies
-      incr buffers
     }
 
     set first 1
@@ -245,4 +247,13 @@ foreach port {clk_core clk_ring} {
 }
 dsync_switched_buffers
 detailed_placement
+
+# The builder balances to the latest branch as it finds it, so the branches
+# are sized for their wires first: before this, a driver at 0.78 ns of slew
+# made one branch the latest and the builder padded the rest to it.
+source [file join [file dirname [info script]] clock_slew.tcl]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+clock_slew_repair {estimate_parasitics -placement}
+
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$tree_nets}"

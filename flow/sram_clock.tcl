@@ -17,16 +17,28 @@ if {![llength [info procs dsync_switched_buffers]]} {
   source [file join [file dirname [info script]] sw_buffers.tcl]
 }
 
-# The gate behind a pin's driver, where that gate drives nothing else
+# The gate that drives a pin alone, or through a driver of its own
 proc sram_clock_copy {iterm} {
   set buffer {}
+  set loads 0
   foreach other [[$iterm getNet] getITerms] {
     if {[$other isOutputSignal]} {
       set buffer [$other getInst]
+    } elseif {[$other isInputSignal]} {
+      incr loads
     }
+  }
+  if {$buffer ne {} && $loads == 1 && [regexp {^sg13g2_s?lgcp_} [[$buffer getMaster] getName]]} {
+    return $buffer
   }
   if {$buffer eq {} || ![regexp {^sg13g2_buf_} [[$buffer getMaster] getName]]} {
     return {}
+  }
+  # the driver's loads are SRAM clock pins alone
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isInputSignal] && ![[[$other getInst] getMaster] isBlock]} {
+      return {}
+    }
   }
   set upper [[$buffer findITerm A] getNet]
   set gate {}
