@@ -1334,11 +1334,11 @@ behind them traced in the finished netlist of layout L42 (446 gates, 18,127
 flip-flops; with the channel gates 21,057 of 23,814 flip-flops are behind a
 gate). Duties are those of the gates' enables in the workload window.
 
-=================  =====  ======  =================================================================  ==============
+=================  =====  ======  =================================================================  ================
 Unit               Gates  Bits    Groups                                                             Duty
-=================  =====  ======  =================================================================  ==============
+=================  =====  ======  =================================================================  ================
 dsync_sigma        170    3,180   lane table entries (19 bits each, 160), bank Cm (10)               0.0001 to 0.002
-dsync_regbank      53     4,150   snapshot pages (512 bits each, 6), configuration per address,     0 to 0.04
+dsync_regbank      53     4,150   snapshot pages (512 bits each, 6), configuration per address,      0 to 0.04
                                   error and drop counters
 dsync_ring         9      3,136   ring copy of the snapshot (512 bits a page, clk_ring),             0 to 0.25 of
                                   read value, write data halves                                      clk_ring
@@ -1351,7 +1351,7 @@ dsync_trs (5)      25     740     descrambler, TRS history, pair count, line len
 dsync_jc           14     301     check stage, results, per-channel Cm and CnD, table build          0.0002 to 0.02
 dsync_rate (5)     15     245     accepted Cm, sum and frame count, mean                             below 0.001
 dsync_status (5)   5      80      restart counters                                                   0
-=================  =====  ======  =================================================================  ==============
+=================  =====  ======  =================================================================  ================
 
 The sigma-delta phase contexts (14 bits a channel, duty 0.2) stay on their
 multiplexers: gated, synthesis lengthened the byte-position loop by 0.28 ns.
