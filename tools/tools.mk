@@ -36,11 +36,10 @@ FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) CTS_ARGS='$(CTS_TOO
 # port registers 0.47 ns after the mean (layout L38); bounded, it balances
 # the whole tree (run record r12). The bound is the builder's aim: it warns
 # (CTS-0912, CTS-0928) where a tree passes it rather than stopping. CTS_ARGS
-# replaces the flow's own arguments, so the cluster size of flow/config.mk is
-# repeated here. The buffer distance is left to the builder: held to 100 um it
-# took 151 um (CTS-0916) and put 14 to 20 buffers between the port and the
-# gates' clock pins, 0.6 ns more than its own choice (run record r16).
-CTS_TOOL_ARGS ?= -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.25
+# replaces the flow's own arguments, so the cluster size and buffer distance
+# of flow/config.mk are repeated here.
+CTS_TOOL_ARGS ?= -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+                 -sink_clustering_size 8 -max_skew 0.25
 
 # A Tcl script on the flow's databases, which only laypnr reads
 LAYOUT_TCL = $(LAYPNR) -no_init -threads $(THREADS) -exit
