@@ -97,11 +97,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(DSYNC_ROOT)/flow/repair_setup.tcl
 # -----------------------------------------------------------------------------
 
 # The library's fanout limit of 8 holds on clock nets too, so leaves take at
-# most 8 sinks. The layout tool's call gives the tree builder its whole
-# argument list, with this value and its skew bound (tools/tools.mk). The
-# branches behind the clock gates are built before the tree, and the tree
-# builder is then given the clock ports' nets alone.
+# most 8 sinks and the root is buffered every 100 um. The layout tool's call
+# gives the tree builder its whole argument list, with these two values and
+# its skew bound (tools/tools.mk).
 export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
 
 # Port budgets follow the built tree, so repair after the tree runs in the hook
 # once the constraints are read again.

@@ -1,22 +1,18 @@
 # -----------------------------------------------------------------------------
-# port_latency.tcl  Clock drivers of late and early port registers
+# port_latency.tcl  Stronger clock drivers for late port registers
 # -----------------------------------------------------------------------------
 
-# Each port register must be clocked within 0.5 ns of the mean of all
-# registers, and the target is 0.3 ns. In layout L19 the tree hung the
-# ingress registers behind a heavily loaded buffer, 0.65 ns after the mean by
-# sign-off's extraction, while most port registers are the serializer
-# registers of the gated channel clocks. For a port register clocked more
-# than the margin after the mean, the last three buffers or inverters of its
-# clock path are each set one strength higher, up to 16x; for one clocked
-# more than the margin before it, its leaf driver is set one strength lower,
-# down to 2x. The tree's shape and fanout stay. Three rounds are made. Up to
-# release 1.3 the mean was that of the port registers alone, which left late
-# ingress registers in place (layout L42). After routing the same repair runs
-# on the extracted wires, since routing detours near the notch clocked the
-# ingress registers up to 0.15 ns later than the tree stage estimated
-# (layout L31). The caller names the command that estimates the parasitics
-# again after a round, if any.
+# Each port register must be clocked within 0.5 ns of the mean of all port
+# registers. In layout L19 the tree hung the ingress registers behind a
+# heavily loaded buffer, 0.65 ns after the mean by sign-off's extraction,
+# while most port registers are the serializer registers of the gated channel
+# clocks. For a port register clocked more than 0.25 ns after the mean, the
+# last three buffers or inverters of its clock path are each set one strength
+# higher, up to 16x; the tree's shape and fanout stay. Three rounds are made.
+# After routing the same repair runs on the extracted wires, since routing
+# detours near the notch clocked the ingress registers up to 0.15 ns later
+# than the tree stage estimated (layout L31). The caller names the command
+# that estimates the parasitics again after a round, if any.
 set ::path_levels 3
 
 proc port_latency_driver {net} {
@@ -66,43 +62,21 @@ proc port_latency_repair {late_margin {estimate {}}} {
         dict set arrivals [sta::sta_to_db_inst $register] $arrival
       }
     }
-    # The budgets count from the mean of all registers of the clock
     set total 0.0
-    set count 0
-    foreach pin [all_registers -clock [get_clocks clk_core] -edge_triggered -clock_pins] {
-      set arrival [get_property $pin arrival_max_rise]
-      if {[string is double -strict $arrival]} {
-        set total [expr {$total + $arrival}]
-        incr count
-      }
+    foreach arrival [dict values $arrivals] {
+      set total [expr {$total + $arrival}]
     }
-    set mean   [expr {$total / $count}]
+    set mean   [expr {$total / [dict size $arrivals]}]
     set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
     set first  [tcl::mathfunc::min {*}[dict values $arrivals]]
 
     set moved {}
     if {$round == 4} {
-      port_latency_lift $mean $late_margin
-      port_latency_wait $mean $late_margin
-      {*}$estimate
       utl::info FLW 712 [format "Port latency: %d port registers, clock arrival mean %.3f ns, earliest %.3f ns, latest %.3f ns" \
         [dict size $arrivals] $mean $first $latest]
       break
     }
     foreach {register arrival} $arrivals {
-      # An early register's leaf driver is set one strength lower
-      if {$arrival < $mean - $late_margin} {
-        set driver_out [port_latency_driver [[$register findITerm CLK] getNet]]
-        if {$driver_out ne "NULL"} {
-          set driver [$driver_out getInst]
-          if {[regexp {^sg13g2_(buf|inv)_([0-9]+)$} [[$driver getMaster] getName] -> kind strength]
-              && $strength > 2 && [lsearch -exact $moved [$driver getName]] < 0} {
-            $driver swapMaster [[ord::get_db] findMaster sg13g2_${kind}_[expr {$strength / 2}]]
-            lappend moved [$driver getName]
-          }
-        }
-        continue
-      }
       if {$arrival <= $mean + $late_margin} {
         continue
       }
@@ -127,169 +101,4 @@ proc port_latency_repair {late_margin {estimate {}}} {
     utl::info FLW 711 [format "Port latency, round %d: %d port registers, clock arrival mean %.3f ns, latest %.3f ns, %d clock drivers set one strength higher" \
       $round [dict size $arrivals] $mean $latest [llength $moved]]
   }
-}
-
-# Registers still late after the drivers were strengthened are taken up
-# their clock path: the ungated ingress registers of layout L46 were clocked
-# up to 0.68 ns after the mean behind the tree's padding. Each late register
-# moves to a new buffer on the lowest net up its path (buffers and inverters
-# only, same edge) from which a buffer brings it to the mean, with room for
-# one more load within the fanout limit of 8. Registers that take the same
-# net share buffers, eight at most.
-proc port_latency_by_place {a b} {
-  set box_a [[$a getInst] getBBox]
-  set box_b [[$b getInst] getBBox]
-  set key_a [expr {[$box_a xMin] / 50000 * 1000000000 + [$box_a yMin]}]
-  set key_b [expr {[$box_b xMin] / 50000 * 1000000000 + [$box_b yMin]}]
-  expr {$key_a < $key_b ? -1 : ($key_a > $key_b ? 1 : 0)}
-}
-
-proc port_latency_lift {mean late_margin} {
-  set block  [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_buf_8]
-  set step   0.13
-  set chosen [dict create]
-  set upper_nets [dict create]
-  set registers [concat \
-    [get_fanout -from [get_ports {pl_*}] -endpoints_only -only_cells] \
-    [get_fanin -to [get_ports {ser_*}] -startpoints_only -only_cells]]
-  foreach register $registers {
-    set pin [get_pins -quiet "[get_full_name $register]/CLK"]
-    if {$pin eq ""} {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || $arrival <= $mean + $late_margin} {
-      continue
-    }
-    set iterm [[sta::sta_to_db_inst $register] findITerm CLK]
-    set net [$iterm getNet]
-    set sense 0
-    for {set level 0} {$level < 12} {incr level} {
-      set driver_out [port_latency_driver $net]
-      if {$driver_out eq "NULL"} {
-        break
-      }
-      set driver [$driver_out getInst]
-      if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
-        break
-      }
-      set sense [expr {$sense ^ [string match sg13g2_inv_* [[$driver getMaster] getName]]}]
-      set input [port_latency_input $driver]
-      if {$input eq "NULL"} {
-        break
-      }
-      set upper [$input getNet]
-      set upper_arrival [get_property [get_pins -quiet "[$driver getName]/[[$input getMTerm] getName]"] arrival_max_rise]
-      set net $upper
-      if {$sense || ![string is double -strict $upper_arrival]} {
-        continue
-      }
-      set taken [expr {[dict exists $chosen [$upper getName]] ? [llength [dict get $chosen [$upper getName]]] : 0}]
-      set room [expr {8 - [port_latency_loads $upper] - int(ceil(($taken + 1) / 8.0))}]
-      if {$upper_arrival + $step <= $mean + 0.05 && $room >= 0} {
-        dict lappend chosen [$upper getName] $iterm
-        dict set upper_nets [$upper getName] $upper
-        break
-      }
-    }
-  }
-  set lifted 0
-  set made   0
-  set serial 0
-  dict for {name iterms} $chosen {
-    set upper [dict get $upper_nets $name]
-    # nearby registers share a buffer
-    set iterms [lsort -command port_latency_by_place $iterms]
-    for {set first 0} {$first < [llength $iterms]} {incr first 8} {
-      set group [lrange $iterms $first [expr {$first + 7}]]
-      # A later round, as the routed ECO's, numbers on after the earlier ones
-      incr serial
-      while {[$block findInst clock_port_lift_$serial] ne "NULL"} {
-        incr serial
-      }
-      set buffer [odb::dbInst_create $block $master clock_port_lift_$serial]
-      incr made
-      set out [odb::dbNet_create $block clock_port_lift_${serial}_net]
-      $out setSigType CLOCK
-      $buffer setSourceType TIMING
-      [$buffer findITerm A] connect $upper
-      [$buffer findITerm X] connect $out
-      set sx 0
-      set sy 0
-      foreach iterm $group {
-        $iterm disconnect
-        $iterm connect $out
-        set box [[$iterm getInst] getBBox]
-        incr sx [$box xMin]
-        incr sy [$box yMin]
-        incr lifted
-      }
-      $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
-      $buffer setPlacementStatus PLACED
-    }
-  }
-  utl::info FLW 731 "Port latency: $lifted late port registers taken up their clock path onto $made buffers"
-}
-
-# Registers still early wait behind buffers of their own: the serializer
-# registers of channel 0 were clocked up to 0.6 ns before the mean behind a
-# channel gate copy (layout L50). The early registers of one leaf net share a
-# chain of buffers, one for each 0.13 ns that the earliest of them is early,
-# four at most.
-proc port_latency_wait {mean early_margin} {
-  set block  [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_buf_2]
-  set step   0.13
-  set waiting [dict create]
-  set nets [dict create]
-  set registers [concat \
-    [get_fanout -from [get_ports {pl_*}] -endpoints_only -only_cells] \
-    [get_fanin -to [get_ports {ser_*}] -startpoints_only -only_cells]]
-  foreach register $registers {
-    set pin [get_pins -quiet "[get_full_name $register]/CLK"]
-    if {$pin eq ""} {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || $arrival >= $mean - $early_margin} {
-      continue
-    }
-    set iterm [[sta::sta_to_db_inst $register] findITerm CLK]
-    set net [$iterm getNet]
-    dict lappend waiting [$net getName] [list $iterm $arrival]
-    dict set nets [$net getName] $net
-  }
-  set moved 0
-  set made 0
-  set serial 0
-  dict for {name items} $waiting {
-    set earliest [tcl::mathfunc::min {*}[lmap item $items {lindex $item 1}]]
-    set count [expr {min(4, max(1, int(round(($mean - $earliest) / $step))))}]
-    set from [dict get $nets $name]
-    set box [[[lindex $items 0 0] getInst] getBBox]
-    for {set level 0} {$level < $count} {incr level} {
-      incr serial
-      while {[$block findInst clock_port_wait_$serial] ne "NULL"} {
-        incr serial
-      }
-      set buffer [odb::dbInst_create $block $master clock_port_wait_$serial]
-      set out [odb::dbNet_create $block clock_port_wait_${serial}_net]
-      $out setSigType CLOCK
-      $buffer setSourceType TIMING
-      [$buffer findITerm A] connect $from
-      [$buffer findITerm X] connect $out
-      $buffer setLocation [$box xMin] [$box yMin]
-      $buffer setPlacementStatus PLACED
-      set from $out
-      incr made
-    }
-    foreach item $items {
-      set iterm [lindex $item 0]
-      $iterm disconnect
-      $iterm connect $from
-      incr moved
-    }
-  }
-  utl::info FLW 732 "Port latency: $moved early port registers wait behind $made buffers"
 }

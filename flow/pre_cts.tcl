@@ -1,10 +1,8 @@
 # -----------------------------------------------------------------------------
-# pre_cts.tcl  Repair set-up, spare cells and gated clock branches
+# pre_cts.tcl  Repair set-up and spare cells before the clock tree
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] repair_setup.tcl]
 
 source [file join [file dirname [info script]] spares.tcl]
 dsync_place_spares
-
-source [file join [file dirname [info script]] gated_branches.tcl]

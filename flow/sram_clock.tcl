@@ -10,55 +10,13 @@
 # from the first net up its clock path that arrives at least sram_lead ahead
 # of the pin and has room for one more load within the fanout limit of 8, or
 # short of that the net below the pin's clock gate that comes closest.
-# An SRAM's clock pins behind a gate copy of their own (gated_branches.tcl)
-# are moved as one, by the copy's clock pin. The caller estimates the
-# parasitics first and again afterwards.
+# The caller estimates the parasitics first and again afterwards.
 if {![llength [info procs dsync_switched_buffers]]} {
   source [file join [file dirname [info script]] sw_buffers.tcl]
 }
 
-# The gate that drives a pin alone, or through a driver of its own
-proc sram_clock_copy {iterm} {
-  set buffer {}
-  set loads 0
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      set buffer [$other getInst]
-    } elseif {[$other isInputSignal]} {
-      incr loads
-    }
-  }
-  if {$buffer ne {} && $loads == 1 && [regexp {^sg13g2_s?lgcp_} [[$buffer getMaster] getName]]} {
-    return $buffer
-  }
-  if {$buffer eq {} || ![regexp {^sg13g2_buf_} [[$buffer getMaster] getName]]} {
-    return {}
-  }
-  # the driver's loads are SRAM clock pins alone
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isInputSignal] && ![[[$other getInst] getMaster] isBlock]} {
-      return {}
-    }
-  }
-  set upper [[$buffer findITerm A] getNet]
-  set gate {}
-  set loads 0
-  foreach other [$upper getITerms] {
-    if {[$other isOutputSignal]} {
-      set gate [$other getInst]
-    } elseif {[$other isInputSignal]} {
-      incr loads
-    }
-  }
-  if {$gate eq {} || $loads != 1 || ![regexp {^sg13g2_s?lgcp_} [[$gate getMaster] getName]]} {
-    return {}
-  }
-  return $gate
-}
-
 proc sram_clock_lead {lead} {
   set block  [ord::get_db_block]
-  set copies [dict create]
   set master [[ord::get_db] findMaster sg13g2_buf_8]
   set moved  {}
   set missed {}
@@ -71,22 +29,10 @@ proc sram_clock_lead {lead} {
       if {![$iterm isClocked] || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
         continue
       }
-      # A gate copy of the SRAMs' own, behind one driver, is moved instead
-      # of the pins behind it.
-      set owner $inst
-      set copy [sram_clock_copy $iterm]
-      if {$copy ne {}} {
-        if {[dict exists $copies [$copy getName]]} {
-          continue
-        }
-        dict set copies [$copy getName] 1
-        set iterm [$copy findITerm CLK]
-        set owner $copy
-      }
-      set pin [get_pins -quiet "[$owner getName]/[[$iterm getMTerm] getName]"]
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
       set arrival [get_property $pin arrival_max_rise]
       if {![string is double -strict $arrival]} {
-        lappend missed "[$owner getName] (no arrival)"
+        lappend missed "[$inst getName] (no arrival)"
         continue
       }
       # Up the clock path: each driver's input pin gives the arrival on the
@@ -143,7 +89,7 @@ proc sram_clock_lead {lead} {
         continue
       }
       if {$chosen eq {}} {
-        lappend missed "[$owner getName]/[[$iterm getMTerm] getName]"
+        lappend missed "[$inst getName]/[[$iterm getMTerm] getName]"
         continue
       }
       incr serial
@@ -159,7 +105,7 @@ proc sram_clock_lead {lead} {
       set box [$iterm getBBox]
       $buffer setLocation [$box xMin] [expr {[$box yMin] - 4 * [$block getDbUnitsPerMicron]}]
       $buffer setPlacementStatus PLACED
-      lappend moved "[$owner getName] ([format %.3f [expr {$arrival - $upper_arrival}]] ns up)"
+      lappend moved "[$inst getName] ([format %.3f [expr {$arrival - $upper_arrival}]] ns up)"
     }
   }
   dsync_switched_buffers
