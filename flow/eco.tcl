@@ -102,5 +102,57 @@ foreach pin [get_pins -hierarchical */CLK] {
   set clock_slew [expr {max($clock_slew, [get_property $pin slew_max])}]
 }
 utl::info FLW 813 [format "ECO: worst clock-pin slew %.0f ps at the slow corner" [expr {$clock_slew * 1e3}]]
+# Rerouting took hold back from 0.08 to about 0.03 ns on layout L55, below
+# the goal of 0.05 ns, so a second round repairs hold alone on the extracted
+# wires, with the same margin, and routes its nets again.
+if {[sta::worst_slack_cmd min] * 1e9 < 0.05} {
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set second 0
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    incr second
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  utl::info FLW 814 "ECO: second hold round, $second cells added or moved, [dict size $nets] nets routed again"
+  if {$second > 0} {
+    detailed_route {*}$::all_args
+  }
+  dsync_extract $spef
+}
+
 utl::info FLW 812 [format "ECO: worst setup slack %.3f ns before, %.3f ns after; worst hold slack %.3f ns before, %.3f ns after" \
   $before_setup [expr {[sta::worst_slack_cmd max] * 1e9}] $before_hold [expr {[sta::worst_slack_cmd min] * 1e9}]]
