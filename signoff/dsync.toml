@@ -153,7 +153,7 @@ sources.VSS = [
 extra_rules = true
 
 # -----------------------------------------------------------------------------
-# Floorplan held by the chip, and goals of release 1.3
+# Floorplan held by the chip, and goals of release 1.4
 # -----------------------------------------------------------------------------
 
 # The chip's floorplan holds the block's outline, pin shapes and pin order. The
@@ -163,16 +163,25 @@ extra_rules = true
 [frozen]
 start  = "signoff/frozen/dsync_release_1.2.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.3 is a new layout of changed RTL inside the outline and pins of release 1.2"
+reason = "releases 1.3 and 1.4 are new layouts inside the outline and pins of release 1.2"
 
-# Clock gating of the enable-loaded registers. The release asks for 10% and 5%
-# below release 1.2's 227.745 mW and 2,474,272 um2 (205 mW, 2,350,000 um2); the
-# review's estimate promises more (Qomolangma-DSYNC Design Review, section 5:
-# 115.7 to 143.2 mW and 2,229,600 to 2,290,500 um2), so its goals stand.
+# The clock tree of release 1.4 is designed for insertion delay and hold, and
+# the base layers hold spare cells. Setup keeps the specification's aim of
+# 0.30 ns and hold becomes a goal at its aim of 0.05 ns. Power may not rise
+# above release 1.3's 116.2 mW, and the cell area is release 1.3's goal with
+# about 20,000 um2 for the spares.
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.30
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.05
+
 [[goal]]
 figure = "power_mw"
-max    = 150
+max    = 116.2
 
 [[goal]]
 figure = "cell_area_um2"
-max    = 2320000
+max    = 2340000
