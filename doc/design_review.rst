@@ -828,3 +828,108 @@ against release 1.2's 1,081, above the review's budget of 15,000 to
 +0.05 ns (run record r15). Chains were not ordered inside gate groups. On G4,
 no gate's enable check is among the eight worst setup paths of L42, whose worst
 path is the byte-position loop at +0.301 ns.
+
+6 Review of the release 1.4 clock structure
+===========================================
+
+Release 1.4 builds the gated clk_core tree for insertion delay and hold, and
+places spare cells in the base layers. A reviewer outside the change read the
+plan of the new clock structure and of the spare cells with the Qomolangma-DSYNC
+Specification (sections 6 and 16), section 5 of this review, the integration
+notes and run record r15, and worked its cases on the finished database of
+layout L42 (release 1.3) and the files of its recorded sign-off: the timing
+reports of every mode and corner, the power by instance, the flow hooks and a
+trace of every clk_core register's clock path at the slow corner. It built
+nothing and timed only three clock paths again, so its figures are
+projections from L42. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - H1
+     - The plan's estimate of 1.7 to 1.9 ns counted one gate below the
+       trunk. 10,045 of the 20,609 clk_core flip-flops sit behind a channel
+       gate, 7,115 of them behind a group gate as well, and the placer had
+       put the channel gates far from their channels: the gate of channel 0
+       stands 2,356 um from the centroid of its loads, and clock paths
+       through the channel gates run up to 3.8 mm against 2.75 mm from the
+       port to the farthest flip-flop.
+     - high
+     - The channel gates are copied once for each cluster of 32 loads, each
+       copy beside its loads, so that the channel's clock reaches the tile
+       ungated (flow/gated_branches.tcl).
+     - Tree stage log (copies and branch buffers), sign-off mean insertion
+       at the slow corner (run record r16)
+   * - H2
+     - The spread groups break the uniform branch. The six snapshot pages
+       (512 flip-flops each) span up to 1,620 by 2,230 um, and 27 other
+       gates span over 800 um; one driver would carry over 3.8 mm of wire,
+       with an estimated 0.5 to 0.6 ns of slew.
+     - medium
+     - Leaves take at most eight registers within 200 um, middle buffers
+       at most eight leaves within 400 um, and the branches are sized for
+       their slew before the tree is built. Copies of the wide group gates
+       were tried (layouts L44 and L45) and not kept.
+     - Sign-off clock-pin slew at the typical corner
+   * - H3
+     - Gate enables lose setup when the gates are clocked earlier: three
+       enable checks of L42 fall from +0.41 to +0.54 ns to +0.17 to
+       +0.29 ns, below the +0.30 ns aim, while the flow repairs to +0.1 ns.
+     - medium
+     - The setup goal of +0.30 ns covers the gating checks, which the
+       sign-off times with the rest; no separate margin was set.
+     - Sign-off setup at the slow corner in func and func_off
+   * - H4
+     - A spare flip-flop with its clock tied stops scripts/clock_gates,
+       whose trace of every flip-flop's clock must end at a port or a gate,
+       and scripts/scan_shift_sim, which wants every flip-flop in a chain.
+     - medium
+     - Cells named spare_* are set apart by both scripts and counted by
+       scripts/spares, which checks their ties.
+     - make clock-gates, make scan-shift and make spares with their twins
+   * - H5
+     - One tielo and one tiehi cannot tie a group of 22 inputs within the
+       fanout limit of 8.
+     - low
+     - Each group has three tielo cells and one tiehi cell.
+     - Sign-off fanout check, scripts/spares
+   * - H6
+     - "Every gate" includes the five channel gates, whose 627 loads would
+       break the fanout limit under one driver and hide the SRAM clock pins
+       from the SRAM clock hook.
+     - low
+     - Branches are built for gates with no gate among their loads; the
+       SRAM clock pins get gate copies of their own, which the SRAM clock
+       hook takes up the tree.
+     - Tree stage log, sign-off hold into the SRAM pins
+   * - H7
+     - New buffers without a power domain: 74 gates stand in R_SW, and a
+       buffer left as a netlist cell would be placed outside it on VDD.
+     - low
+     - Every branch cell is marked as a repair cell, which the domain
+       sorting puts beside its gate in R_SW.
+     - Clamp check and LVS on both rails
+   * - H8
+     - Port-register skew: L42 misses the 0.30 ns target at every corner
+       (0.392, 0.339 and 0.303 ns), and the port hook measured from the
+       port registers' own mean and never acted on early registers.
+     - medium
+     - The hook measures from the mean of all registers, strengthens the
+       drivers of late port registers and takes those still late up their
+       clock path, and slows early ones behind buffers of their own.
+     - scripts/port_clocks and the sign-off's port skew at every corner
+
+The review found the latest branches of L42 to be top-level gates with slow
+gate outputs and deep trees behind them, balanced by padding near the top of
+the tree, and not the branches behind the channel gates; the domains of L42
+clean; the SRAM clock lead kept by the hook's fallback; shift with every gate
+open far from its limits; and no case that puts the plan above release 1.3's
+32.3 mW of clock power. Whether the tree builder counts the delay behind a
+hand-built branch was left to the layouts. The outcome is given in run record
+r16.
