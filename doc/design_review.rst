@@ -861,9 +861,11 @@ projections from L42. The findings are listed in the following table.
        through the channel gates run up to 3.8 mm against 2.75 mm from the
        port to the farthest flip-flop.
      - high
-     - The channel gates are copied once for each cluster of 32 loads, each
-       copy beside its loads, so that the channel's clock reaches the tile
-       ungated (flow/gated_branches.tcl).
+     - Built: the channel gates copied once for each cluster of 32 loads,
+       each copy beside its loads (commit 3b45bbb, layouts L43 to L53). Not
+       kept: the builder left the registers up to 1.4 ns apart and the
+       project's equivalence job did not prove the copies. Release 1.4 keeps
+       release 1.3's tree, and the insertion target stays open.
      - Tree stage log (copies and branch buffers), sign-off mean insertion
        at the slow corner (run record r16)
    * - H2
@@ -872,18 +874,20 @@ projections from L42. The findings are listed in the following table.
        gates span over 800 um; one driver would carry over 3.8 mm of wire,
        with an estimated 0.5 to 0.6 ns of slew.
      - medium
-     - Leaves take at most eight registers within 200 um, middle buffers
-       at most eight leaves within 400 um, and the branches are sized for
-       their slew before the tree is built. Copies of the wide group gates
-       were tried (layouts L44 and L45) and not kept.
+     - Built: leaves of at most eight registers within 200 um, middle
+       buffers of at most eight leaves within 400 um, branches sized for
+       slew before the tree (commit 27d654b), and copies of the wide group
+       gates (layouts L44 and L45). Left the flow with the hand-built
+       branches.
      - Sign-off clock-pin slew at the typical corner
    * - H3
      - Gate enables lose setup when the gates are clocked earlier: three
        enable checks of L42 fall from +0.41 to +0.54 ns to +0.17 to
        +0.29 ns, below the +0.30 ns aim, while the flow repairs to +0.1 ns.
      - medium
-     - The setup goal of +0.30 ns covers the gating checks, which the
-       sign-off times with the rest; no separate margin was set.
+     - None in the flow: the setup goal of +0.30 ns covers the gating
+       checks, which the sign-off times with the rest. L45 failed one by
+       0.216 ns with 752 gate copies.
      - Sign-off setup at the slow corner in func and func_off
    * - H4
      - A spare flip-flop with its clock tied stops scripts/clock_gates,
@@ -904,25 +908,27 @@ projections from L42. The findings are listed in the following table.
        break the fanout limit under one driver and hide the SRAM clock pins
        from the SRAM clock hook.
      - low
-     - Branches are built for gates with no gate among their loads; the
-       SRAM clock pins get gate copies of their own, which the SRAM clock
-       hook takes up the tree.
+     - Built as proposed, with a gate copy for each SRAM clock pin taken up
+       the tree by the SRAM clock hook (layouts L44 to L53); left the flow
+       with the hand-built branches.
      - Tree stage log, sign-off hold into the SRAM pins
    * - H7
      - New buffers without a power domain: 74 gates stand in R_SW, and a
        buffer left as a netlist cell would be placed outside it on VDD.
      - low
-     - Every branch cell is marked as a repair cell, which the domain
-       sorting puts beside its gate in R_SW.
+     - Every branch cell was marked as a repair cell, which the domain
+       sorting puts beside its gate in R_SW; the spare cells of R_SW are
+       placed in its fence on VDD_SW.
      - Clamp check and LVS on both rails
    * - H8
      - Port-register skew: L42 misses the 0.30 ns target at every corner
        (0.392, 0.339 and 0.303 ns), and the port hook measured from the
        port registers' own mean and never acted on early registers.
      - medium
-     - The hook measures from the mean of all registers, strengthens the
-       drivers of late port registers and takes those still late up their
-       clock path, and slows early ones behind buffers of their own.
+     - Built in the port hook (mean of all registers, late registers taken
+       up their clock path, early ones behind buffers; commits 3b45bbb and
+       27d654b); left with the hand-built branches, so release 1.4 keeps
+       release 1.3's hook and the 0.30 ns target stays open.
      - scripts/port_clocks and the sign-off's port skew at every corner
 
 The review found the latest branches of L42 to be top-level gates with slow
@@ -931,5 +937,7 @@ the tree, and not the branches behind the channel gates; the domains of L42
 clean; the SRAM clock lead kept by the hook's fallback; shift with every gate
 open far from its limits; and no case that puts the plan above release 1.3's
 32.3 mW of clock power. Whether the tree builder counts the delay behind a
-hand-built branch was left to the layouts. The outcome is given in run record
-r16.
+hand-built branch was left to the layouts. It did not count it closely
+enough: the best layout, L43, read a mean insertion of 2.321 ns at the slow
+corner, and the others missed setup or hold by the builder's skew between
+copied and hand-built branches (run record r16).

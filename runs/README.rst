@@ -11,7 +11,7 @@ Each run that decided something has a record in this folder. The table below
 gives the stage it reached and its figures. Timing is at the slow corner for
 setup and at the fast corner for hold. Layout figures up to L16 are the flow's
 own, with the router's estimate or extraction, and not sign-off figures; those
-of L17 to L19, L22, L23, L27, L31, L34, L38, L40, L41 and L42 are the sign-off command's. L24 to L26
+of L17 to L19, L22, L23, L27, L31, L34, L38, L40 to L47, L50, L53 and L56 are the sign-off command's (for L43 to L53 its slack and clocks checks alone). L24 to L26
 and L39 are the flow's timer on the stage databases (run records r07 and
 r12). runs/signoff.csv holds the figures of the last recorded whole sign-off
 run (L40), and runs/signoff_summary.txt its summary with the project's own
@@ -77,4 +77,13 @@ E1   r14     ECO of STATUS[5] on L40     route  +0.363 / 0       +0.052    --   
 L41  r15     clock gates, shared resets  route  +0.053 / 0       +0.030    --                0      --
 L42  r15     reset subtrees for gates    route  +0.301 / 0       +0.003    41                0      68.9% of L
 L42  r15     release run of L42          route  +0.301 / 0       +0.003    --                0      68.9% of L
+L43  r16     gated branches and copies   route  -0.032 / -0.17   +0.072    --                0      --
+L44  r16     SRAM copies, wide groups    route  +0.412 / 0       +0.054    --                0      --
+L45  r16     752 gate copies             route  -0.216 / --      -0.003    --                0      --
+L46  r16     leaves within 200 um        route  +0.056 / 0       -0.060    --                0      --
+L47  r16     spares, ordered chains      route  -0.822 / --      -0.104    --                0      2.322 mm2
+L50  r16     no ordered chains, lifts    route  +0.159 / 0       -0.199    --                0      2.317 mm2
+L53  r16     gate copy for each SRAM     route  +0.052 / 0       -0.035    --                0      --
+L54  r16     channel gates uncopied      grt    -1.636 / -407    +0.124    --                --     --
+L56  r16     release 1.3's tree, spares  route  (recorded run)   --        --                0      --
 ===  ======  ==========================  =====  ===============  ========  ================  =====  =========
