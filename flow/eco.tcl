@@ -31,9 +31,10 @@ clock_slew_repair
 
 # Sign-off reads the port registers' spread with its 5% derates, 0.2 ns wider
 # than the routed extraction alone on the ingress registers of layout L33, so
-# the late ones are taken in from 0.12 ns after the mean.
+# the late ones are taken in from 0.12 ns after the mean, and those still
+# 0.30 ns after it are taken up their clock path.
 source [file join [file dirname [info script]] port_latency.tcl]
-port_latency_repair 0.12
+port_latency_repair 0.12 {} 0.30
 source $::env(DSYNC_FLOW_SDC)
 repair_design -cap_margin $load_margin -slew_margin $load_margin
 repair_timing -setup -setup_margin $eco_margin -sequence {size swap} -skip_buffering -skip_gate_cloning
@@ -80,6 +81,10 @@ foreach inst [$block getInsts] {
       dict set nets [$net getName] $net
     }
   }
+}
+# and the clock nets that lifted port registers left
+foreach net $::port_latency_left_nets {
+  dict set nets [$net getName] $net
 }
 dict for {name net} $nets {
   set wire [$net getWire]

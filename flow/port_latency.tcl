@@ -43,7 +43,7 @@ proc port_latency_input {inst} {
   return NULL
 }
 
-proc port_latency_repair {late_margin {estimate {}}} {
+proc port_latency_repair {late_margin {estimate {}} {lift 0}} {
   set path_levels $::path_levels
 
   set registers [concat \
@@ -72,6 +72,9 @@ proc port_latency_repair {late_margin {estimate {}}} {
 
     set moved {}
     if {$round == 4} {
+      if {$lift > 0} {
+        port_latency_lift $mean $lift
+      }
       utl::info FLW 712 [format "Port latency: %d port registers, clock arrival mean %.3f ns, earliest %.3f ns, latest %.3f ns" \
         [dict size $arrivals] $mean $first $latest]
       break
@@ -101,4 +104,126 @@ proc port_latency_repair {late_margin {estimate {}}} {
     utl::info FLW 711 [format "Port latency, round %d: %d port registers, clock arrival mean %.3f ns, latest %.3f ns, %d clock drivers set one strength higher" \
       $round [dict size $arrivals] $mean $latest [llength $moved]]
   }
+}
+
+# In the routed ECO, registers still late after the drivers were
+# strengthened are taken up their clock path: the ungated ingress registers
+# of layout L56 were clocked up to 0.56 ns after the mean of all registers
+# behind the tree's padding, over the limit of 0.5 ns. Only registers later
+# than the caller's margin move, to 0.1 ns inside it: taking 111 of them to
+# the mean cost the input paths 0.12 ns of setup (layout L57). Each late register
+# moves to a new buffer on the lowest net up its path (buffers and inverters
+# only, same edge) from which a buffer brings it to the mean, with room for
+# one more load within the fanout limit of 8. Registers that take the same
+# net share buffers, eight at most.
+proc port_latency_by_place {a b} {
+  set box_a [[$a getInst] getBBox]
+  set box_b [[$b getInst] getBBox]
+  set key_a [expr {[$box_a xMin] / 50000 * 1000000000 + [$box_a yMin]}]
+  set key_b [expr {[$box_b xMin] / 50000 * 1000000000 + [$box_b yMin]}]
+  expr {$key_a < $key_b ? -1 : ($key_a > $key_b ? 1 : 0)}
+}
+
+# Nets that lifted registers left, whose wires the routed ECO routes again
+set ::port_latency_left_nets {}
+
+proc port_latency_lift {port_mean late_margin} {
+  set block  [ord::get_db_block]
+
+  # The sign-off measures from the mean of all registers of the clock
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks clk_core] -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  set mean [expr {$total / $count}]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set step   0.13
+  set chosen [dict create]
+  set upper_nets [dict create]
+  set registers [concat \
+    [get_fanout -from [get_ports {pl_*}] -endpoints_only -only_cells] \
+    [get_fanin -to [get_ports {ser_*}] -startpoints_only -only_cells]]
+  foreach register $registers {
+    set pin [get_pins -quiet "[get_full_name $register]/CLK"]
+    if {$pin eq ""} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || $arrival <= $mean + $late_margin} {
+      continue
+    }
+    set iterm [[sta::sta_to_db_inst $register] findITerm CLK]
+    set net [$iterm getNet]
+    set sense 0
+    for {set level 0} {$level < 12} {incr level} {
+      set driver_out [port_latency_driver $net]
+      if {$driver_out eq "NULL"} {
+        break
+      }
+      set driver [$driver_out getInst]
+      if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+        break
+      }
+      set sense [expr {$sense ^ [string match sg13g2_inv_* [[$driver getMaster] getName]]}]
+      set input [port_latency_input $driver]
+      if {$input eq "NULL"} {
+        break
+      }
+      set upper [$input getNet]
+      set upper_arrival [get_property [get_pins -quiet "[$driver getName]/[[$input getMTerm] getName]"] arrival_max_rise]
+      set net $upper
+      if {$sense || ![string is double -strict $upper_arrival]} {
+        continue
+      }
+      set taken [expr {[dict exists $chosen [$upper getName]] ? [llength [dict get $chosen [$upper getName]]] : 0}]
+      set room [expr {8 - [port_latency_loads $upper] - int(ceil(($taken + 1) / 8.0))}]
+      if {$upper_arrival + $step <= $mean + $late_margin - 0.1 && $room >= 0} {
+        dict lappend chosen [$upper getName] $iterm
+        dict set upper_nets [$upper getName] $upper
+        break
+      }
+    }
+  }
+  set lifted 0
+  set made   0
+  set serial 0
+  dict for {name iterms} $chosen {
+    set upper [dict get $upper_nets $name]
+    # nearby registers share a buffer
+    set iterms [lsort -command port_latency_by_place $iterms]
+    for {set first 0} {$first < [llength $iterms]} {incr first 8} {
+      set group [lrange $iterms $first [expr {$first + 7}]]
+      # A later round, as the routed ECO's, numbers on after the earlier ones
+      incr serial
+      while {[$block findInst clock_port_lift_$serial] ne "NULL"} {
+        incr serial
+      }
+      set buffer [odb::dbInst_create $block $master clock_port_lift_$serial]
+      incr made
+      set out [odb::dbNet_create $block clock_port_lift_${serial}_net]
+      $out setSigType CLOCK
+      $buffer setSourceType TIMING
+      [$buffer findITerm A] connect $upper
+      [$buffer findITerm X] connect $out
+      set sx 0
+      set sy 0
+      foreach iterm $group {
+        lappend ::port_latency_left_nets [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $out
+        set box [[$iterm getInst] getBBox]
+        incr sx [$box xMin]
+        incr sy [$box yMin]
+        incr lifted
+      }
+      $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+    }
+  }
+  utl::info FLW 731 "Port latency: $lifted late port registers taken up their clock path onto $made buffers"
 }
