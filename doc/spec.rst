@@ -378,6 +378,14 @@ flow's estimate of the clock network's power at the typical corner, with the
 timer's default activity, is 39.6 mW on L40 against 40.7 mW on L38 (run
 record r12).
 
+Release 1.3 put 446 group gates into this tree, and release 1.4 keeps it as
+built there. Structures with the branches behind the gates built before the
+tree and the channel gates copied beside their loads reached a mean
+insertion of 2.321 ns at the slow corner, but the builder left their
+registers up to 1.4 ns apart (section 17.1). Release 1.4's recorded
+sign-off reads a mean insertion of 3.085, 1.953 and 1.308 ns at the slow,
+typical and fast corners, so the target of 2.0 ns is missed by 1.085 ns.
+
 6.2 Crossings
 -------------
 
@@ -705,20 +713,21 @@ that the tree, repair and every later legalization build around them. They
 are named spare_CC_RR_KIND_N on VDD and spare_sw_CC_RR_KIND_N on VDD_SW,
 with the grid's column and row, and a letter after the row for an added
 group. The following table gives the groups of the finished layout of
-commit a0f19be with the release 1.3 netlist, as ``make spares`` reads them.
+release 1.4 (L58, commit e6de49a), as ``make spares`` read them in its
+recorded run.
 
 ========  ======  =====  =========  ============  ==================
 Supply    Groups  Cells  Area, um2  Cell area, %  Farthest cell, um
 ========  ======  =====  =========  ============  ==================
-VDD       119     1,785  20,296     0.85          142.7
+VDD       119     1,785  20,296     0.84          142.7
 VDD_SW    49      735    8,357      0.35          134.9
-All       168     2,520  28,653     1.20          142.7
+All       168     2,520  28,653     1.19          142.7
 ========  ======  =====  =========  ============  ==================
 
 The grid alone would give 147 groups and 1.05% of the cell area. The groups
 of the second supply in the cells along R_SW's edges add 20, and the place
 east of channel 4's SRAM block adds one. The cell area is that of the
-finished layout without fill, 2,391,196 um2.
+finished layout without fill, 2,411,093 um2.
 
 9 Power grid and IR drop
 ========================
@@ -1419,3 +1428,68 @@ from u_ingress.beat_fp to u_sigma.s1_step. Hold at the fast corner meets its
 limit and misses the aim, on u_jc.tbl_cm into the gated bank Cm registers
 of the sigma-delta unit. The insertion target is missed by 1.127 ns
 (section 16.2).
+
+17 Release 1.4
+==============
+
+17.1 Clock structure
+--------------------
+
+Release 1.4 was to build the gated clk_core tree for the insertion target
+of section 6.1 and for hold. Three structures were built in the flow and
+laid out (run record r16): the branches behind the group gates built before
+the tree, with the tree builder given the clock ports and the channel gates;
+the channel gates copied once for each cluster of 32 loads beside it, with
+the builder given the clock ports alone; and the same with own lower levels
+of the port trees. The best layout, L43, read a mean insertion of 2.321 ns
+at the slow corner against 3.127 ns on L42, but none met setup and hold
+together: the builder left the registers of copied and hand-built branches
+up to 1.4 ns apart, which the sigma-delta loop pays in setup, and the
+project's equivalence job did not prove the gate copies. Release 1.4
+therefore keeps release 1.3's tree (section 16.2), and the target stays
+open.
+
+17.2 Spare cells and hold repair
+--------------------------------
+
+The spare cell groups of section 8.4 are placed and fixed after detailed
+placement, ahead of the tree, so that the tree, repair and the routed ECO
+leave them in place. They take 28,653 um2, 1.19% of the cell area.
+
+The routed ECO extracts with the kit's cut resistances, as the sign-off
+does (Via1 to Via4 at 20 ohm, not the platform's 2 ohm), and its reading of
+the worst hold path of L42 moved from +0.061 ns to +0.006 ns against the
+sign-off's +0.003 ns. Rerouting took its repair from 0.08 ns back to about
+0.03 ns, so a second round repairs hold again on the extracted wires when
+the first ends below 0.05 ns. Port registers still 0.30 ns after the mean of
+all registers after the drivers are strengthened are taken up their clock
+path in the ECO, to 0.1 ns inside that bound.
+
+17.3 Figures
+------------
+
+The figures of release 1.4 are given in the following table, from the
+recorded run of ``make signoff`` on a clean checkout of commit e6de49a (run
+record r16), beside those of release 1.3. Release 1.4 is not signed off.
+
+==========================================  ====================  ==================  ==================
+Item                                        Target                Release 1.4 (L58)   Release 1.3 (L42)
+==========================================  ====================  ==================  ==================
+Setup, slow corner, every mode              at least +0.30 ns     +0.262 ns           +0.301 ns
+Hold, fast and slow corners                 at least +0.05 ns     +0.068 ns           +0.003 ns
+Power, workload window, typical corner      at most 116.2 mW      119.66 mW           116.2 mW
+Cell area without SRAMs                     at most 2,340,000     2,411,093 um2       2,309,742 um2
+                                            um2
+Spare cells                                 about 1%              28,653 um2, 1.19%   none
+Delay cells                                 at most 29,000 um2    67,461 um2          46,053 um2
+Mean clk_core insertion, slow corner        target 2.0 ns         3.085 ns            3.127 ns
+Port-register skew, clk_core, slow corner   target 0.30 ns        0.458 ns            0.392 ns
+Clock-pin slew, typical corner              at most 150 ps        154.8 ps            124.7 ps
+Clock-tree power                            at most 32.3 mW       34.6 mW             32.3 mW
+Ports, pins, pin order, outline             unchanged             unchanged           unchanged
+==========================================  ====================  ==================  ==================
+
+The setup miss is on the sigma-delta loop from u_sigma.s1_phase to
+lane_flag, and the slew miss on four clock pins of u_sigma.bank_quot. The
+power and area misses follow the delay cells of the two hold rounds and the
+spare cells.

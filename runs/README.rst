@@ -11,7 +11,7 @@ Each run that decided something has a record in this folder. The table below
 gives the stage it reached and its figures. Timing is at the slow corner for
 setup and at the fast corner for hold. Layout figures up to L16 are the flow's
 own, with the router's estimate or extraction, and not sign-off figures; those
-of L17 to L19, L22, L23, L27, L31, L34, L38, L40 to L47, L50, L53 and L56 are the sign-off command's (for L43 to L53 its slack and clocks checks alone). L24 to L26
+of L17 to L19, L22, L23, L27, L31, L34, L38, L40 to L47, L50, L53 and L58 are the sign-off command's (for L43 to L53 its slack and clocks checks alone), L56's the flow's. L24 to L26
 and L39 are the flow's timer on the stage databases (run records r07 and
 r12). runs/signoff.csv holds the figures of the last recorded whole sign-off
 run (L40), and runs/signoff_summary.txt its summary with the project's own
@@ -23,7 +23,9 @@ runs/signoff.csv held two configurations, dsync (L40) and dsync_eco (the
 ECO on it), each under its own name. Release 1.3, the clock gates on a new
 layout L42, is in run record r15, and runs/signoff.csv holds its recorded
 run alone; its release run and views are summarized in
-runs/release_1.3_summary.txt.
+runs/release_1.3_summary.txt. Release 1.4 (layout L58, run record r16)
+replaced them with its recorded run, which ended SIGNOFF FAIL, and its
+summary.
 
 ===  ======  ==========================  =====  ===============  ========  ================  =====  =========
 Run  Record  Change                      Stage  WNS / TNS, ns    Hold, ns  Overflow          DRC    Area
@@ -85,5 +87,6 @@ L47  r16     spares, ordered chains      route  -0.822 / --      -0.104    --   
 L50  r16     no ordered chains, lifts    route  +0.159 / 0       -0.199    --                0      2.317 mm2
 L53  r16     gate copy for each SRAM     route  +0.052 / 0       -0.035    --                0      --
 L54  r16     channel gates uncopied      grt    -1.636 / -407    +0.124    --                --     --
-L56  r16     release 1.3's tree, spares  route  (recorded run)   --        --                0      --
+L56  r16     release 1.3's tree, spares  route  +0.192 (flow)    +0.080    --                0      --
+L58  r16     late port regs lifted       route  +0.262 / 0       +0.068    --                0      70.5% of L
 ===  ======  ==========================  =====  ===============  ========  ================  =====  =========

@@ -141,3 +141,68 @@ sign-off with the platform's cut resistances and within 0.003 ns with the
 kit's; after rerouting its repair decayed from 0.08 to 0.029 ns (layout
 L55), and the second round ends at 0.080 ns by its own reading (L56, the
 layout of the recorded run).
+
+4 Recorded run
+==============
+
+``make signoff THREADS=8`` ran on a clean checkout of commit e6de49a with an
+empty HOME, 19:25 to 20:53 UTC, with the kit's extra DRC rules. Its layout
+is L58, release 1.3's tree with the spare cells, the ECO's extraction, its
+second hold round and its lift of late port registers (14 registers onto 3
+buffers). ``make views`` on another clean checkout of e6de49a rebuilt the
+same DEF. The run ended:
+
+::
+
+  FAIL  clocks       21 of 24 items passed, 911 s
+          fail slew/func/typ_1p20V_25C: 154.78 ps (at most 150), u_sigma.bank_quot[62]$_DFF_PP0_/CLK; 4 of 23814 pins over
+  FAIL  goals        4 of 7 items passed, 0 s
+          fail setup_slack_ns: 0.26211 (at least 0.3)
+          fail power_mw: 119.66 (at most 116.2)
+          fail cell_area_um2: 2.4111e+06 (at most 2.34e+06)
+  SIGNOFF FAIL dsync (not signed off): 28 passed; failed: clocks, goals; not applicable: rebuilt, levels, faults, record
+
+Every own check passed and every twin failed (runs/signoff_summary.txt).
+An earlier run of the same flow without the lift (layout L56, commit
+79acff3) failed the port skew of the ingress registers by 0.060 ns and was
+stopped during DRC; its power was 119.44 mW. Before and after against
+release 1.3 are given in the following table.
+
+=============================================  ==================  ==================
+Item                                           L42 (release 1.3)   L58 (release 1.4)
+=============================================  ==================  ==================
+Mean clk_core insertion, slow, typ, fast       3.127, 1.976,       3.085, 1.953,
+                                               1.323 ns            1.308 ns
+Port-register skew, clk_core, slow, typ, fast  0.392, 0.339,       0.458, 0.403,
+                                               0.303 ns            0.381 ns
+Clock-pin slew, typical corner                 124.7 ps            154.8 ps
+Clock-tree power                               32.3 mW             34.6 mW
+Power, total                                   116.2 mW            119.66 mW
+Clock gates; tree buffers, inverters, delay    451; --             451; 6,566
+cells in the tree
+Delay cells, area                              2,980, 46,053 um2   4,328, 67,461 um2
+Worst setup path, slow corner                  +0.301 ns,          +0.262 ns,
+                                               beat_fp to s1_step  s1_phase to
+                                                                   lane_flag
+Worst hold path, fast corner                   +0.003 ns,          +0.068 ns
+                                               tbl_cm to bank_cm
+Spare cells, VDD and VDD_SW                    --                  119 and 49 groups,
+                                                                   20,296 and
+                                                                   8,357 um2
+Cell area without SRAMs                        2,309,742 um2       2,411,093 um2
+Utilization over the L, finished               68.9%               70.5%
+=============================================  ==================  ==================
+
+5 Failed or unchecked
+=====================
+
+- The clock-pin slew limit is missed on 4 pins of u_sigma.bank_quot at the
+  typical corner; the cause was not traced.
+- The goals of setup, power and cell area are missed. The hold repair's
+  second round met the hold goal and added delay cells.
+- The insertion target is missed with release 1.3's tree; the structures of
+  section 2 were not taken further.
+- ``make release`` was not run for release 1.4.
+- The chains ordered inside gate groups were tried on one layout only.
+- The equivalence job was not given more than its budget on netlists with
+  gate copies.
