@@ -39,8 +39,7 @@ module dsync #(
   // resets and domain control
   logic                           core_rst_n;
   logic                           ring_rst_n;
-  logic                           core_link_rst_n;
-  logic                           ring_link_rst_n;
+  logic                           ring_up;
   logic                           core_ready;
   logic [NUM_CHAN-1:0]            chan_clk;
   logic [NUM_CHAN-1:0]            chan_rst_n;
@@ -125,8 +124,7 @@ module dsync #(
     .sw_rst          (cfg_sw_rst),
     .core_rst_n      (core_rst_n),
     .ring_rst_n      (ring_rst_n),
-    .core_link_rst_n (core_link_rst_n),
-    .ring_link_rst_n (ring_link_rst_n),
+    .ring_up         (ring_up),
     .core_ready      (core_ready),
     .chan_clk        (chan_clk),
     .chan_rst_n      (chan_rst_n),
@@ -360,12 +358,11 @@ module dsync #(
   ) u_ring (
     .clk_ring        (clk_ring),
     .ring_rst_n      (ring_rst_n),
-    .ring_link_rst_n (ring_link_rst_n),
     .core_ready      (core_ready),
     .clk_core        (clk_core),
     .scan_en         (scan_en),
     .core_rst_n      (core_rst_n),
-    .core_link_rst_n (core_link_rst_n),
+    .ring_up         (ring_up),
     .ring_in_valid   (ring_in_valid),
     .ring_in_sop     (ring_in_sop),
     .ring_in_data    (ring_in_data),

@@ -17,8 +17,7 @@ module dsync_pwr #(
 
   output logic                core_rst_n,
   output logic                ring_rst_n,
-  output logic                core_link_rst_n,
-  output logic                ring_link_rst_n,
+  output logic                ring_up,
   output logic                core_ready,
 
   output logic [NUM_CHAN-1:0] chan_clk,
@@ -66,11 +65,10 @@ module dsync_pwr #(
     .rst_n_out (core_in_ring_n)
   );
 
-  // Each half of a ring to core handshake is reset by either reset, so both halves restart from zero
-  // together and no write is lost or repeated.
-  assign core_link_rst_n = core_rst_n & ring_in_core_n;
-  assign ring_link_rst_n = ring_rst_n & core_in_ring_n;
-  assign core_ready      = core_in_ring_n;
+  // Each domain learns of the other's reset through these, which the ring node and the register bank
+  // register once more before use, and no flop of one domain is reset by the other's reset.
+  assign ring_up    = ring_in_core_n;
+  assign core_ready = core_in_ring_n;
 
   // Clamp enable, one register per switched channel so that each drives only its own channel's clamps.
   // They hold the same value and must not be merged.

@@ -29,6 +29,7 @@ module dsync_rate #(
   logic        check;
   logic        judge;
   logic [2:0]  log2;
+  logic [2:0]  count_log2;
   logic [6:0]  frame_goal;
   logic [13:0] cm_low;
   logic [14:0] low_sum;
@@ -49,8 +50,10 @@ module dsync_rate #(
   logic        mean_clk;
 
   assign take       = jc_event && jc_chan == 3'(CHAN) && jc_cm_ok;
+  // A count ends after 2^L frames under the L in force at its first frame, so the mean is always the sum
+  // of 2^L values shifted right by L. A later write to rate_log2 is used from the next count.
   assign log2       = cfg_rate_log2 > 3'd6 ? 3'd6 : cfg_rate_log2;
-  assign frame_goal = 7'd1 << log2;
+  assign frame_goal = 7'd1 << count_log2;
 
   // The event is registered beside the detector before the sum, since the JC outputs reach every
   // detector across the die. The decision comes one cycle later for it.
@@ -114,11 +117,15 @@ module dsync_rate #(
 
   always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cm_low <= '0;
-      frames <= '0;
+      cm_low     <= '0;
+      frames     <= '0;
+      count_log2 <= '0;
     end else if (taken) begin
       cm_low <= low_sum[13:0];
       frames <= frames + 7'd1;
+      if (frames == 7'd0) begin
+        count_log2 <= log2;
+      end
     end else begin
       cm_low <= '0;
       frames <= '0;
@@ -136,7 +143,7 @@ module dsync_rate #(
     if (!rst_n) begin
       cm_mean <= '0;
     end else begin
-      cm_mean <= 14'(cm_sum >> log2);
+      cm_mean <= 14'(cm_sum >> count_log2);
     end
   end
 

@@ -8,7 +8,7 @@ module dsync_regbank #(
   input  logic                          clk,
   input  logic                          scan_en,
   input  logic                          rst_n,
-  input  logic                          link_rst_n,
+  input  logic                          ring_up,
 
   input  logic                          wr_req,
   input  logic [15:0]                   wr_addr,
@@ -80,6 +80,7 @@ module dsync_regbank #(
   localparam logic [55:0] WIN_LO_RESET = {14'(LO_3), 14'(LO_2), 14'(LO_1), 14'(LO_0)};
   localparam logic [55:0] WIN_HI_RESET = {14'(HI_3), 14'(HI_2), 14'(HI_1), 14'(HI_0)};
 
+  logic                    link_up;
   logic                    wr_req_sync;
   logic                    snap_req_sync;
   logic                    snap_seen;
@@ -113,23 +114,34 @@ module dsync_regbank #(
 
   logic [WORDS-1:0][31:0]  readable;
 
+  // Link state. ring_up is the ring reset released in clk_core and asserted asynchronously; it is taken
+  // once more here, so that every strobe below sees a ring reset at a clk_core edge, one cycle before
+  // the request toggle that the ring reset clears can pass the synchronizer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_up <= 1'b0;
+    end else begin
+      link_up <= ring_up;
+    end
+  end
+
   // write crossing
+  // The request synchronizer and the acknowledge have no reset: they follow the ring's toggle in every
+  // state, so a reset of either domain leaves them equal, with no difference to apply afterwards. A
+  // toggle that they follow while the link is down (a write lost in a core reset, or the return of the
+  // toggle to 0 in a ring reset) applies nothing.
   dsync_sync #(.WIDTH(1)) u_wr_sync (
     .clk   (clk),
-    .rst_n (link_rst_n),
+    .rst_n (1'b1),
     .d     (wr_req),
     .q     (wr_req_sync)
   );
 
-  always_ff @(posedge clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
-      wr_ack <= 1'b0;
-    end else begin
-      wr_ack <= wr_req_sync;
-    end
+  always_ff @(posedge clk) begin
+    wr_ack <= wr_req_sync;
   end
 
-  assign wr_pulse  = wr_req_sync ^ wr_ack;
+  assign wr_pulse  = (wr_req_sync ^ wr_ack) && link_up;
   assign wr_page   = wr_addr[15:8];
   assign wr_index  = wr_addr[7:0];
   assign wr_global = wr_pulse && wr_page == 8'h00;
@@ -449,23 +461,27 @@ module dsync_regbank #(
   end
 
   // snapshot capture
+  // As for writes, the request synchronizer and its follower have no reset, and the capture needs the
+  // link up. A request followed while the link is down is acknowledged without a capture, and the ring
+  // side does not take that copy as fresh.
   dsync_sync #(.WIDTH(1)) u_snap_sync (
     .clk   (clk),
-    .rst_n (link_rst_n),
+    .rst_n (1'b1),
     .d     (snap_req),
     .q     (snap_req_sync)
   );
 
+  always_ff @(posedge clk) begin
+    snap_seen <= snap_req_sync;
+    snap_ack  <= snap_seen;
+  end
+
   // The capture strobe is a register, one copy per page, and the acknowledge toggles at the capture.
-  always_ff @(posedge clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
-      snap_seen <= 1'b0;
-      snap_ack  <= 1'b0;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       snap_take <= '0;
     end else begin
-      snap_seen <= snap_req_sync;
-      snap_ack  <= snap_seen;
-      snap_take <= {PAGES{snap_req_sync ^ snap_seen}};
+      snap_take <= {PAGES{(snap_req_sync ^ snap_seen) && link_up}};
     end
   end
 

@@ -7,13 +7,12 @@ module dsync_ring #(
 ) (
   input  logic                          clk_ring,
   input  logic                          ring_rst_n,
-  input  logic                          ring_link_rst_n,
   input  logic                          core_ready,
 
   input  logic                          clk_core,
   input  logic                          scan_en,
   input  logic                          core_rst_n,
-  input  logic                          core_link_rst_n,
+  input  logic                          ring_up,
 
   input  logic                          ring_in_valid,
   input  logic                          ring_in_sop,
@@ -63,6 +62,7 @@ module dsync_ring #(
   localparam logic [3:0] ST_NOT_READY   = 4'd3;
   localparam logic [3:0] ST_NO_REGISTER = 4'd4;
 
+  logic                   ready;
   logic                   s1_valid;
   logic                   s1_sop;
   logic [15:0]            s1_data;
@@ -100,6 +100,17 @@ module dsync_ring #(
   logic                   fresh;
   logic [WORDS-1:0][31:0] snap_bank;
   logic [WORDS-1:0][31:0] copy_bank;
+
+  // Core state. core_ready is the core reset released in clk_ring and asserted asynchronously; it is
+  // taken once more here, so that the answer below is decided from clk_ring registers alone and a core
+  // reset reaches it at a clk_ring edge, never between the header and the data beats' registers.
+  always_ff @(posedge clk_ring or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= core_ready;
+    end
+  end
 
   // input stage
   always_ff @(posedge clk_ring or negedge ring_rst_n) begin
@@ -157,7 +168,7 @@ module dsync_ring #(
   always_comb begin
     if (!addr_known) begin
       answer = ST_NO_REGISTER;
-    end else if (!core_ready) begin
+    end else if (!ready) begin
       answer = ST_NOT_READY;
     end else if (hdr_cmd == CMD_READ) begin
       answer = fresh ? ST_DONE : ST_RETRY;
@@ -272,8 +283,10 @@ module dsync_ring #(
   end
 
   // write request
-  always_ff @(posedge clk_ring or negedge ring_link_rst_n) begin
-    if (!ring_link_rst_n) begin
+  // The ring half of each handshake is reset by the ring reset alone. The core half follows it through a
+  // reset of either domain (dsync_regbank), so a core reset leaves no difference to apply afterwards.
+  always_ff @(posedge clk_ring or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
       wr_req <= 1'b0;
     end else if (op_write && beat_ok && op_beat == 2'd3) begin
       wr_req <= !wr_req;
@@ -282,7 +295,7 @@ module dsync_ring #(
 
   dsync_sync #(.WIDTH(1)) u_wr_ack_sync (
     .clk   (clk_ring),
-    .rst_n (ring_link_rst_n),
+    .rst_n (ring_rst_n),
     .d     (wr_ack),
     .q     (wr_ack_sync)
   );
@@ -290,7 +303,7 @@ module dsync_ring #(
   // snapshot request
   dsync_sync #(.WIDTH(1)) u_snap_ack_sync (
     .clk   (clk_ring),
-    .rst_n (ring_link_rst_n),
+    .rst_n (ring_rst_n),
     .d     (snap_ack),
     .q     (snap_ack_sync)
   );
@@ -298,8 +311,9 @@ module dsync_ring #(
   assign snap_copy  = snap_ack_sync ^ snap_seen;
   assign snap_issue = snap_req == snap_seen && !snap_copy;
 
-  always_ff @(posedge clk_ring or negedge ring_link_rst_n) begin
-    if (!ring_link_rst_n) begin
+  // A snapshot issued while the core is in reset, or overtaken by a core reset, is not clean.
+  always_ff @(posedge clk_ring or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
       snap_req   <= 1'b0;
       snap_seen  <= 1'b0;
       snap_clean <= 1'b0;
@@ -308,7 +322,9 @@ module dsync_ring #(
       if (snap_issue) begin
         snap_req <= !snap_req;
       end
-      if (snap_issue) begin
+      if (!ready) begin
+        snap_clean <= 1'b0;
+      end else if (snap_issue) begin
         snap_clean <= !wr_busy && !op_write && !post;
       end else if (post) begin
         snap_clean <= 1'b0;
@@ -316,9 +332,12 @@ module dsync_ring #(
     end
   end
 
-  // A snapshot is fresh when its capture began after the last posted write had landed
-  always_ff @(posedge clk_ring or negedge ring_link_rst_n) begin
-    if (!ring_link_rst_n) begin
+  // A snapshot is fresh when its capture began after the last posted write had landed and after both
+  // resets had ended
+  always_ff @(posedge clk_ring or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      fresh <= 1'b0;
+    end else if (!ready) begin
       fresh <= 1'b0;
     end else if (post) begin
       fresh <= 1'b0;
@@ -354,7 +373,7 @@ module dsync_ring #(
     .clk             (clk_core),
     .scan_en         (scan_en),
     .rst_n           (core_rst_n),
-    .link_rst_n      (core_link_rst_n),
+    .ring_up         (ring_up),
     .wr_req          (wr_req),
     .wr_addr         (wr_addr),
     .wr_data         (wr_data),
