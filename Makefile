@@ -348,8 +348,11 @@ early-synth: $(SYNTH_NETLIST)
 test:
 	signoff run signoff/dsync.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
-# Floorplan and scan targets on the placed design; the twin must see a cell in the notch.
+# Floorplan and scan targets on the placed design, and the starting utilization
+# on the floorplan once synthesis buffers are removed. The twins must see a cell
+# in the notch, and a floorplan far below 62% that no open item lists.
 DFT_DIR         = $(BUILD)/dft
+FLOORPLAN_DEF   = $(RESULTS)/2_1_floorplan.odb.def
 FLOORPLAN_ARGS  = --config flow/config.mk --chains $(RESULTS)/scan_chains.txt --upf rtl/dsync.upf
 SCAN_SHIFT_ARGS = --chains $(RESULTS)/scan_chains.txt \
                   --liberty $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
@@ -357,17 +360,22 @@ CLAMP_ARGS      = --def $(RESULTS)/6_final.def --upf rtl/dsync.upf
 
 check-floorplan: place
 	$(FLOW) 3_place.odb.def
-	scripts/check_floorplan --def $(RESULTS)/3_place.odb.def $(FLOORPLAN_ARGS)
+	$(FLOW) 2_1_floorplan.odb.def
+	scripts/check_floorplan --def $(RESULTS)/3_place.odb.def --floorplan $(FLOORPLAN_DEF) $(FLOORPLAN_ARGS)
 
 # The same targets on the finished layout, with scan, the trees and every repair in
 check-floorplan-final: finish
-	scripts/check_floorplan --def $(RESULTS)/6_final.def $(FLOORPLAN_ARGS)
+	$(FLOW) 2_1_floorplan.odb.def
+	scripts/check_floorplan --def $(RESULTS)/6_final.def --floorplan $(FLOORPLAN_DEF) $(FLOORPLAN_ARGS)
 
 check-floorplan-fail: place
 	$(FLOW) 3_place.odb.def
+	$(FLOW) 2_1_floorplan.odb.def
 	mkdir -p $(DFT_DIR)
 	awk -f tests/cases/floorplan_into_notch.awk $(RESULTS)/3_place.odb.def > $(DFT_DIR)/notch.def
-	! scripts/check_floorplan --def $(DFT_DIR)/notch.def $(FLOORPLAN_ARGS)
+	! scripts/check_floorplan --def $(DFT_DIR)/notch.def --floorplan $(FLOORPLAN_DEF) $(FLOORPLAN_ARGS)
+	! scripts/check_floorplan --def $(RESULTS)/3_place.odb.def --floorplan tests/cases/floorplan_start_low.def \
+	    --pending tests/cases/pending_other_finding $(FLOORPLAN_ARGS)
 
 # Shift through every chain of the final netlist; the twin must see a cut chain.
 scan-shift: finish

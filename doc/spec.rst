@@ -974,30 +974,36 @@ It is run as ``python3 model/dsync_model.py --selftest``.
 13.1 Area
 ---------
 
-The area is derived in the following table for NUM_CHAN = 5 from the
-synthesis, the floorplan script's log and the finished layout of layout L40,
-the layout of release 1.1 (run records r08 and r12): the cell count by
-scripts/count_cells on the synthesized netlist, the area by ``make area``.
+The area is derived in the following table for NUM_CHAN = 5. The first
+column is layout L40, the layout of release 1.1, whose netlist sized the
+outline (run records r08 and r12). The second is a build of commit 1e00192
+in the outline that the chip's floorplan holds (section 16.2), laid out to
+placement. Cells are counted by scripts/count_cells on the synthesized
+netlist, the area as synthesized comes from ``make area`` on L40 and from the
+synthesis report on the build, and the floorplan's figures come from the
+floorplan script's log.
 
-==========================================================  ================
-Item                                                        Value
-==========================================================  ================
-Cells without synthesis buffers (section 14)                94,039
-Cell area as synthesized, buffers included                  1.873 mm2
-Cell area read by the floorplan, synthesis buffers removed  1.793 mm2
-SRAMs, 20 x 0.0932 mm2                                      1.864 mm2
-Core L at 62% utilization, (1.793 + 1.864) / 0.62           5.898 mm2
-Side for that core L, with the core margins                 2,832.9 um
-Side rounded to the 60.48 um grid, as built                 2,842.56 um
-Core L as built                                             5.939 mm2
-Outline as built, 0.75 x side squared                       6.060 mm2
-Starting utilization over the core L                        61.6%
-Logic density outside the SRAM keep-outs at the start       53.0%
-Placed and routed area, SRAMs included (L40)                4.336 mm2
-Cells after scan, clock tree, repair and routing (L40)      2.473 mm2
-Utilization over the outline L after routing (L40)          71.6%
-Limit of the floorplan check over the outline L             72%
-==========================================================  ================
+==========================================================  ================  ================
+Item                                                        L40               Build of 1e00192
+==========================================================  ================  ================
+Cells without synthesis buffers (section 14)                94,039            65,416
+Cell area as synthesized, buffers included                  1.873 mm2         1.614 mm2
+Cell area read by the floorplan, synthesis buffers removed  1.793 mm2         1.568 mm2
+SRAMs, 20 x 0.0932 mm2                                      1.864 mm2         1.864 mm2
+Core L at 62% utilization, (cells + SRAMs) / 0.62           5.898 mm2         5.535 mm2
+Side for that core L, with the core margins                 2,832.9 um        2,745.2 um
+Side rounded to the 60.48 um grid                           2,842.56 um       2,721.60 um
+Side as built                                               2,842.56 um       2,842.56 um
+Core L as built                                             5.939 mm2         5.939 mm2
+Outline as built, 0.75 x side squared                       6.060 mm2         6.060 mm2
+Starting utilization over the core L                        61.6%             57.8%
+Range of the floorplan check on the starting utilization    61.5% to 62.5%    61.5% to 62.5%
+Logic density outside the SRAM keep-outs at the start       53.0%             46.3%
+Placed and routed area, SRAMs included                      4.336 mm2         not routed
+Cells after scan, clock tree, repair and routing            2.473 mm2         not routed
+Utilization over the outline L after routing                71.6%             not routed
+Limit of the floorplan check over the outline L             72%               72%
+==========================================================  ================  ================
 
 The L is sized on the synthesized cell area without synthesis buffers, as the
 floorplan script does. Scan flops, the clock tree, the reset trees, hold
@@ -1011,6 +1017,13 @@ setup repair 3.7%, fanout repair 2.2%, hold buffers 1.7% and the reset trees
 setup repair, 1.4% reset trees, 4.5% removed, 71.5% of the L). The SRAMs' constant
 pins share one tie cell for every eight pins, where repair had given each
 pin its own (about 4,100 cells in L23).
+
+The build keeps the side of 2,842.56 um, so its smaller netlist starts at
+57.8% over the core L, below the check's range. The miss stands among the
+sign-off's open items. The floorplan check reads the cell area from the
+floorplan database once synthesis buffers are removed. That database also
+holds the SRAM tie cells that the floorplan script adds after its own count,
+so the check reads 1.571 mm2 and the same 57.8% on the build.
 
 13.2 SRAM read path
 -------------------

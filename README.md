@@ -62,6 +62,7 @@ its recorded run (run record r15).
 | Payload words per cycle, pair rate | at least 1.0, 74.2 M/s | 1.0000, 74.252 M/s | same | sign-off bench |
 | Cells without synthesis buffers | at most 210,000 | 65,407 | 65,407 | sign-off size |
 | Utilization over the L, own check | 72% | 70.5% finished (65.0% placed) | 68.9% (65.0%) | scripts/check_floorplan |
+| Starting utilization over the core L, own check | 62% (61.5% to 62.5%) | 57.8% on the floorplan of a build of commit 1e00192 in release 1.2's outline, **missed**; L58 not measured | 57.7% (run record r15) | scripts/check_floorplan |
 | Static IR drop VDD, VDD_SW, VSS | 1.6% | 0.464, 0.138, 0.379% | 0.466, 0.120, 0.380% | sign-off ir |
 | IR drop at 1.25 times the power | 2% | 0.580, 0.172, 0.473% | 0.582, 0.150, 0.475% | scripts/ir_scaled |
 | Router violations, DRC (extra rules in) and LVS on both rails | 0, clean | 0, clean, clean | 0, clean, clean | sign-off routing, drc, lvs |
