@@ -478,8 +478,8 @@ lost. After it every channel is disabled, because chan_en resets to 0, and
 the switched channels are clamped and in reset, because sw_iso and sw_rst
 reset to 1. Software configures the block again.
 
-A ring reset alone clears the ring node and both halves of its crossings.
-Packets in the node are lost, a write in flight is applied whole or not at
+A ring reset alone clears the ring node, and the core's half of each crossing
+follows it. Packets in the node are lost, a write in flight is applied whole or not at
 all, and every ring output is 0 while rst_ring_n is 0. The registers and the
 channels keep running with the values they have.
 

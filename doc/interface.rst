@@ -510,10 +510,14 @@ cycles after rst_ring_n rises is lost. From the third cycle on every beat is
 taken and forwarded.
 
 Each half of every crossing between clk_ring and clk_core is reset by its own
-domain's reset and also by the other domain's reset synchronized into its
-clock, so both halves restart together. Accesses to the core side wait, with
-status 3, until both halves are out of reset. A reset of either domain alone
-therefore never produces a write that was not sent and never repeats one.
+domain's reset alone. The other domain's reset reaches it released in its own
+clock and registered once more, so that it acts at a clock edge. The core's
+half of each handshake follows the ring's toggles in every state, and applies
+a write or takes a snapshot only while the ring is out of reset. Accesses to
+the core side wait, with status 3, while the core is in reset and for one
+clk_ring cycle after its release reaches clk_ring, and a snapshot begun then
+is not fresh. A reset of either domain alone therefore never produces a write
+that was not sent and never repeats one.
 
 
 6 Registers
@@ -696,8 +700,10 @@ with HD-SDI / 1.001) on either side, rounded inward to whole bytes, which
 gives the reset values of section 6.3 at NUM_CHAN = 5. Other server rates need
 other windows.
 
-A write to CFG or to a window while a count is in progress may or may not be
-used by the decision that ends that count. Every later decision uses it.
+A count ends after 2^L frames under the rate_log2 in force at its first frame,
+so a write to rate_log2 is used from the next count. A write to a window while
+a count is in progress may or may not be used by the decision that ends that
+count. Every later decision uses it.
 Writes to TARGET, GAIN and LOCKWIN are used from the next loop sample and
 the next comparison with TARGET.
 
@@ -715,8 +721,8 @@ ignored, and the ring keeps forwarding packets and answers accesses to this
 node with status 3. A write in flight is lost. After the reset every channel is
 disabled, because chan_en resets to 0.
 
-A ring reset alone resets only the ring node and both halves of its
-crossings. The registers and
+A ring reset alone resets only the ring node, and the core's half of each
+crossing follows it. The registers and
 the channels keep running with the values they have. A write in flight is
 either applied whole or not applied at all.
 

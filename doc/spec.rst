@@ -405,15 +405,19 @@ crossing path has
 set_max_delay of at most 6.4 ns with the clock latency ignored, and a false
 path for hold.
 
-The halves of every handshake are reset together. Each half is reset by its
-own domain's reset and by the other domain's reset synchronized into its own
-clock, and the ring side sends no request until both halves are out of reset.
-Without this, a reset of one domain alone produces writes. After an odd number
-of writes the ring's request toggle stands at 1. A core reset alone returns
-the core's copy to 0 and, when it ends, the core sees a difference and applies
-the held address and data once more. If the last write was sw_iso = 0, the
-repeated write undoes the clamp that the reset had just set. A ring reset
-alone has the opposite effect on the ring's copy.
+Each half of every handshake is reset by its own domain's reset alone. A
+reset of one domain reaches the other as that reset, released in the other's
+clock by a dsync_rsync and registered once more there, so that it acts at a
+clock edge: link_up in clk_core, ready in clk_ring. The core's half, the
+request synchronizer and its follower, has no reset and follows the ring's
+toggle in every state; the write strobe and the snapshot capture need
+link_up. A core reset therefore leaves the halves equal, with no write to
+repeat when it ends. A ring reset returns the ring's toggle to 0, and link_up
+blocks the strobe one clk_core cycle before the synchronizer can pass that
+change, since the reset pin reaches link_up's dsync_rsync directly and the
+toggle only through the ring's dsync_rsync and reset tree. The ring node decides its answer from clk_ring
+registers alone (ready, fresh and the write handshake), so every register that
+takes the answer sees the same one.
 
 A read is answered only from a fresh snapshot, and otherwise with retry. The
 snapshot stops being fresh when a write is posted and during either reset, and
@@ -433,7 +437,8 @@ clk_core and the ring node only carries accesses to them.
 A core reset alone returns the datapath and the configuration to their
 defaults, drops payload beats and sends valid low until it ends. The ring keeps
 forwarding packets and answers accesses to the core with status 3 (not ready).
-A ring reset alone clears the node and both halves of its handshakes. Packets
+A ring reset alone clears the node and the ring's half of its handshakes, and
+the core's half follows it. Packets
 in the node are lost, and the channels keep running with the configuration
 they have. No port accepts a transfer while the logic behind it is in reset.
 Beats and ring beats in the first two cycles after a reset ends are ignored,
