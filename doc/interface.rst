@@ -203,8 +203,10 @@ A running channel adds its frequency word FW to a 32-bit phase accumulator in
 every clk_core cycle. Each carry out of the accumulator sends one pair, with
 ser_valid[c] at 1 for that cycle only, so the pair rate is
 FW x f_core / 2^32 and a channel never sends more than one pair per cycle. The
-accumulator starts from 0 when the channel starts running. ser_data is
-defined only in a cycle in which ser_valid is 1. The block holds the last pair
+accumulator starts from 0 when the channel starts running. The FW shown on
+ser_freq in cycle m is added in cycle m, and a carry of that addition is the
+pair on ser_valid in cycle m + 3. ser_data is defined only in a cycle in
+which ser_valid is 1. The block holds the last pair
 in the other cycles, which is not part of this interface. ser_freq carries FW,
 so the serializer's synthesizer and the read rate stay tied. Until the channel
 runs, ser_freq is FW_nom of its rate code, or 0 without a rate code.
@@ -257,13 +259,16 @@ A channel passes through the states in the following table.
 +-----------+--------------------------------------+-----------+------------------------------------------+
 | Filling   | The channel's first frame pulse at   | 0         | Data bytes written from the first data   |
 |           | the write port that finds rate valid |           | byte of that frame, overflow armed.      |
-|           | at 1 and the frame's Cm known        |           | Reading starts when the fill reaches     |
-|           |                                      |           | TARGET.                                  |
+|           | at 1 and the frame's Cm known and    |           | Reading starts when the fill reaches     |
+|           | not 0                                |           | TARGET.                                  |
 +-----------+--------------------------------------+-----------+------------------------------------------+
 | Running   | The four-word prefetch has been full | pairs     | Loop active, overflow and underflow      |
-|           | once since reading started, about 5  |           | armed                                    |
-|           | clk_core cycles after the fill       |           |                                          |
-|           | reached TARGET                       |           |                                          |
+|           | once since reading started. For the  |           | armed. The first pair is on ser_valid    |
+|           | beat sampled at edge n that brings F |           | k + 3 cycles after Running is entered,   |
+|           | to TARGET this is edge n + 17, or up |           | where k is the number of additions to    |
+|           | to 4 cycles later where prefetch     |           | the accumulator's first carry (3 at the  |
+|           | reads wait for a write to their      |           | 3G-SDI rates, 5 at the HD-SDI rates),    |
+|           | bank.                                |           | so in cycle n + 23 to n + 27 at 3G-SDI.  |
 +-----------+--------------------------------------+-----------+------------------------------------------+
 
 The fill F is the number of bytes that have entered the write port since
@@ -284,9 +289,13 @@ write port with Cm unknown or 0. A loss returns the channel to Stopped
 without a count and sets the client-lost flag STATUS[5]. A disable or a core
 reset is never a loss, so software can tell a lost client from a disable. A
 fall of rate valid that a write to CFG or to a window causes is a loss like
-any other. After rate valid falls, up to one more pair of the old data may
-still be sent. A change of rate code while rate valid stays 1 does not stop
+any other. After a loss in cycle L, pairs of the old data may still be sent
+up to cycle L + 3. A change of rate code while rate valid stays 1 does not stop
 the channel, and the new FW_nom is used from the next loop sample.
+
+After a loss in cycle L, ser_freq shows FW_nom, or 0 without a rate, from
+cycle L + 5, and after an overflow or underflow in cycle k, from cycle k + 4.
+Until then it may show FW or an update that was in progress.
 
 After a loss, overflow stays armed for one more cycle and underflow for two,
 until the stop has reached the fill count and the gearbox. Where a loss and
@@ -320,16 +329,17 @@ The channel decodes NRZI and descrambles the stream it sends. A timing
 reference is 20 ones followed by 40 zeros (3FF 3FF 000 000 000 000 in
 10-bit words) at any bit offset, followed by the XYZ word. H is the seventh
 bit after the zeros (XYZ bit 6), and a reference with H = 1 is an EAV. The
-line length is the number of pairs sent from one EAV to the next, 1,100 for
-the 44,000-bit lines of 1080-line HD-SDI and 3G-SDI. The first EAV after a
+line length is counted in pairs from the pair that holds one EAV's H bit to
+the pair that holds the next one's, 1,100 for the 44,000-bit lines of
+1080-line HD-SDI and 3G-SDI. The first EAV after a
 start gives no length, and the last length is kept through a restart. SAV is
 not reported.
 
 At each EAV of a running channel the loop takes one sample and updates FW
 within 64 clk_core cycles after the pair that holds the EAV's H bit is sent.
-In the RTL the EAV is found 2 cycles after that pair leaves the output
-register and the update takes about 53 cycles more. An EAV found while an
-update is in progress is skipped.
+The EAV is found, and the sample taken, 2 cycles after that pair leaves the
+output register. The update takes 53 clk_core cycles after the sample, 21
+before frame pulse 2, and an EAV found in that time is skipped.
 
 W is the number of bytes that have entered the write port and R the number of
 bytes counted as read (section 4.3) since filling began, so W - R = F. At each
@@ -365,7 +375,9 @@ running. The acquire gains kp_acq and ki_acq apply from the start. When
 ``|e| <= lock_win`` for 8 samples in a row, the loop is locked and the track
 gains kp_trk and ki_trk apply. A locked loop that takes a sample with
 ``|e| > unlock_win`` returns to the acquire gains, clears locked and sets the
-lock-lost flag. I is kept across a change of gains.
+lock-lost flag. I is kept across a change of gains. A sample uses the gains
+of the state before it, so locking or unlocking changes the gains from the
+next sample.
 
 Because W_exp follows the average arrival rate and the sample is taken at the
 same point of every line, the OTN frame structure and the line blanking do not
@@ -467,11 +479,11 @@ again by the master.
 
 A read is answered from a snapshot of every readable register, all captured
 in the same clk_core cycle. The snapshot is refreshed continuously. It stops
-being fresh when a write is posted and during either reset. It becomes fresh
-again when a snapshot whose capture began after the last posted write was
-applied, and after both resets had ended, has arrived in clk_ring. A read
-answered done therefore never returns a value from before a write that was
-answered done, or from before a reset.
+being fresh when a write is answered done and during either reset. It becomes
+fresh again when a snapshot whose capture began after the last such write was
+applied or cut short, and after both resets had ended, has arrived in
+clk_ring. A read answered done therefore never returns a value from before a
+write that was answered done, or from before a reset.
 
 A packet that is cut short after its address beat, because valid falls or sop
 rises before its fourth beat, changes no register. Its header has already
@@ -631,7 +643,7 @@ table. Pages for channels that do not exist hold no registers.
 |       |          +---------+--------+------------+----------------------------------------------+
 |       |          | [10]    | RO     | 0          | Rate valid                                   |
 |       |          +---------+--------+------------+----------------------------------------------+
-|       |          | [12:11] | RO     | 0          | Rate code                                    |
+|       |          | [12:11] | RO     | 0          | Rate code, 0 while rate valid is 0           |
 |       |          +---------+--------+------------+----------------------------------------------+
 |       |          | [16]    | RO     | see field  | Clamped. 1 on a switched channel while the   |
 |       |          |         |        |            | clamps are on, always 0 on other channels.   |
@@ -681,10 +693,16 @@ rate_log2, the mean (the sum shifted right by L) is compared with the four
 windows, limits included, in the order of the rate codes. The first window
 that holds the mean gives the rate code and sets rate valid. A mean inside no
 window clears rate valid. The sum then restarts, and a new decision is made
-after every 2^L frames. The decision is available two clk_core cycles after the
-JC beat that completes the count. With preset_en at 1, rate valid is 1 and the
-rate code is the preset code from the clk_core cycle after the write is
-applied, and the windows are not used. Rate detection runs in every channel
+after every 2^L frames. For a count completed by the JC of a beat sampled at
+the port at edge n, rate valid and the rate code take the decision at edge
+n + 7, two edges after that beat's frame pulse has reached the write port
+(section 3.3). A channel waiting for a rate therefore starts filling at the
+frame pulse after the one that completed the count. With preset_en at 1, rate
+valid is 1 and the rate code is the preset code from the clk_core cycle after the write is
+applied, and the windows are not used. When preset_en is cleared, rate valid
+and the rate code are those of the detector's last decision (rate valid 0
+before its first) from the clk_core cycle after the write is applied, and a
+fall of rate valid then is a loss. Rate detection runs in every channel
 state and is reset by core reset only, so a switched channel that returns
 finds its rate at once.
 
@@ -766,7 +784,9 @@ address or resource, or says that their order is free.
    * - Write and read of one SRAM bank in one cycle
      - The write takes place, the read waits one cycle. Writes are never
        delayed, so the payload latency stays fixed. The prefetch covers the
-       wait and nothing is seen at the ports.
+       wait and nothing is seen at the ports, except at a start, where a
+       wait in the first fill of the prefetch can delay Running and the
+       first pair (section 4.3).
    * - Beats of one channel in consecutive cycles
      - Same result and same latency as beats further apart.
    * - Read of STATUS, FILL, FREQ or RESTARTS of a clamped channel
@@ -819,7 +839,9 @@ in which their headers enter the node.
 =========================
 
 The switched channels are powered down through the ring in the following
-steps. Each write is sent again until it is answered done.
+steps. Each write is sent again until it is answered done. The clamps act,
+and release, within 3 clk_ring cycles plus 1 clk_core cycle after the last
+beat of the write to CTRL that sets or clears sw_iso.
 
 1. Write CTRL with sw_iso = 1 and the other bits unchanged. The clamps hold
    the switched channels' serializer outputs at 0. From here STATUS[5] of the

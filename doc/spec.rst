@@ -185,13 +185,17 @@ The macro's data, mask and address pins lie along its bottom edge over its
 full width, with the control pins at 376 to 408 um.
 
 A channel that is stopped discards bytes and holds its pointers at 0. Once its
-rate code is valid and its Cm known it starts writing at the next frame start,
-and reading starts when the fill reaches TARGET (default 4,096). Overflow and
-underflow set a sticky flag, send valid low and restart the channel. A restart
-clears every unit of the channel in the same cycle. A loss of rate valid, or a
+rate code is valid and its Cm known and not 0 it starts writing at the next
+frame start, and reading starts when the fill reaches TARGET (default 4,096).
+Overflow and underflow set a sticky flag, send valid low and restart the
+channel. A restart clears the channel's units together, except the fill count,
+TRS detection and the loop, which clear a cycle later, so an update in the
+loop's last step still reaches FW. A loss of rate valid, or a
 beat with Cm unknown or 0, stops a writing channel without a restart. From
 release 1.2 such a stop sets the client-lost flag STATUS[5], which the restart
-of an overflow or underflow never sets (section 15.1). The fill, the channel
+of an overflow or underflow never sets (section 15.1). After an overflow or
+underflow in cycle k, ser_freq shows FW_nom, or 0 without a rate, from cycle
+k + 4, and after a loss in cycle L, from cycle L + 5. The fill, the channel
 states and the points at which overflow and underflow are armed are defined in
 the Interface Specification, section 4.3. The demultiplexer keeps each
 channel's arrival within 1,792 bytes either side of its average rate
@@ -420,9 +424,10 @@ registers alone (ready, fresh and the write handshake), so every register that
 takes the answer sees the same one.
 
 A read is answered only from a fresh snapshot, and otherwise with retry. The
-snapshot stops being fresh when a write is posted and during either reset, and
-becomes fresh when a snapshot whose capture began after the last write had
-landed and after both resets had ended has arrived. Without this rule a read
+snapshot stops being fresh when a write is answered done, at its header, and
+during either reset, and becomes fresh when a snapshot whose capture began
+after the last write had landed or been cut short and after both resets had
+ended has arrived. Without this rule a read
 could return the value from before its own write after the write was marked
 done, and the first read after either reset could return a value held from
 before it.
@@ -879,9 +884,10 @@ From the second frame pulse on, the loop error found from FW at each EAV is
 held against the expected count less the bytes read and TARGET, as computed
 from the frame pulses, bytes and pairs at the ports, within 48 bytes for the
 words fetched ahead and 5 bytes more for each pair beyond two that can fall
-due between the EAV and the sample. At every start it checks the latency from
-the beat that brings the fill to TARGET to the first pair, exactly 19 cycles
-in the workload run and 19 to 23 cycles in an uneven mix. The latency of each beat to the write port cannot be
+due between the EAV and the sample. At every start it checks the cycle of the
+first pair against the beat that brought the fill to TARGET (Interface
+Specification, section 4.3), at its earliest in the workload run, where the
+channels take their beats in turn. The latency of each beat to the write port cannot be
 seen at the ports and stands as a listed miss of the testbench.
 
 The sign-off's mutant check draws single changes of the RTL that the bench
