@@ -25,7 +25,7 @@ include tools/views.mk
 .PHONY: all synth floorplan place cts grt route finish gds views signoff release test ci-flow equivalence equivalence-synth early early-synth clean
 .PHONY: check-floorplan check-floorplan-fail check-floorplan-final scan-shift scan-shift-fail check-clamps check-clamps-fail ci-layout four-state
 .PHONY: port-clocks port-clocks-fail ir-scaled ir-scaled-fail clock-gates clock-gates-fail area pictures clock-figures overflow-meet overflow-meet-fail
-.PHONY: spares spares-fail spares-map
+.PHONY: spares spares-fail spares-map reset-skew reset-skew-fail
 .PHONY: check-views-source check-views-source-fail check-lef check-lef-fail check-liberty check-liberty-fail
 all: route
 
@@ -495,11 +495,29 @@ overflow-meet:
 overflow-meet-fail:
 	! bash tools/sim_overflow_meet.sh +meet_shift=1
 
+# A reset of one domain reaching the other domain's crossing flops at
+# different times, modelled around the two reset skew runs, since a
+# zero-delay run cannot show it. The twin forces a repeated write and a read
+# answered done with its data cleared, and must fail on both.
+RESET_SKEW_DIR = $(BUILD)/reset_skew
+
+reset-skew:
+	bash tools/sim_reset_skew.sh reset_ring_skew
+	bash tools/sim_reset_skew.sh reset_core_skew
+
+reset-skew-fail:
+	mkdir -p $(RESET_SKEW_DIR)
+	DSYNC_RUN=reset_ring_skew_bad bash tools/sim_reset_skew.sh reset_ring_skew +skew_bad > $(RESET_SKEW_DIR)/ring_bad.txt; test $$? -ne 0
+	grep 'the CRC-8 flag set since the last write of 1 was cleared' $(RESET_SKEW_DIR)/ring_bad.txt
+	DSYNC_RUN=reset_core_skew_bad bash tools/sim_reset_skew.sh reset_core_skew +skew_bad > $(RESET_SKEW_DIR)/core_bad.txt; test $$? -ne 0
+	grep 'read of SCRATCH answered done with 00000000' $(RESET_SKEW_DIR)/core_bad.txt
+
 # The whole sign-off with the project's own checks; its figures go to
 # runs/signoff.csv. Every check runs even when one before it fails, and the
 # target fails when any of them did.
 OWN_CHECKS = scan-shift scan-shift-fail check-clamps check-clamps-fail check-floorplan check-floorplan-fail check-floorplan-final \
-             port-clocks port-clocks-fail spares spares-fail four-state overflow-meet overflow-meet-fail
+             port-clocks port-clocks-fail spares spares-fail four-state overflow-meet overflow-meet-fail \
+             reset-skew reset-skew-fail
 
 # 'make release' is the same with the release bars. A release run compares its
 # figures with runs/signoff.csv and cannot record them, so it follows a

@@ -61,6 +61,15 @@ files    = ["tb/dsync_tb_rand.sv", "tb/dsync_tb_client.sv", "tb/dsync_tb_gmp.sv"
             "tb/dsync_tb_ring.sv", "tb/dsync_jitter_tb.sv"]
 plusargs = ["+test=jitter"]
 
+# Rate decision after rate_log2 is lowered within a count; the main bench holds
+# its twelve runs already
+[[extra_bench]]
+top       = "dsync_tb"
+files     = ["tb/dsync_tb_rand.sv", "tb/dsync_tb_client.sv", "tb/dsync_tb_gmp.sv", "tb/dsync_tb_demux.sv",
+             "tb/dsync_tb_score.sv", "tb/dsync_tb_ring.sv", "tb/dsync_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=rate_lowered"]
+
 # -----------------------------------------------------------------------------
 # Structure and crossings
 # -----------------------------------------------------------------------------
