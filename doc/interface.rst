@@ -483,7 +483,8 @@ being fresh when a write is answered done and during either reset. It becomes
 fresh again when a snapshot whose capture began after the last such write was
 applied or cut short, and after both resets had ended, has arrived in
 clk_ring. A read answered done therefore never returns a value from before a
-write that was answered done, or from before a reset.
+write that was answered done, or from before a reset that began a clk_ring
+cycle or more before its answer.
 
 A packet that is cut short after its address beat, because valid falls or sop
 rises before its fourth beat, changes no register. Its header has already
@@ -736,7 +737,9 @@ in their own clock. The two resets can be asserted and released in any order.
 A core reset alone returns every register and the whole datapath to its reset
 value. While rst_core_n is 0 every serializer output is 0, payload beats are
 ignored, and the ring keeps forwarding packets and answers accesses to this
-node with status 3. A write in flight is lost. After the reset every channel is
+node with status 3 from the second clk_ring edge after rst_core_n falls. An
+access answered at the first edge is answered as before the reset, whole,
+and a write answered done then is lost with any other write in flight. After the reset every channel is
 disabled, because chan_en resets to 0.
 
 A ring reset alone resets only the ring node, and the core's half of each
