@@ -28,6 +28,11 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 source [file join [file dirname [info script]] clock_slew.tcl]
 clock_slew_repair
+# Only the first cell behind each gate is resized on the routed wires: all
+# levels there took the clock-pin slew to 250 ps at the slow corner (L71).
+source [file join [file dirname [info script]] gate_loads.tcl]
+set ::gate_loads_deep 0
+gate_loads_repair
 
 # Sign-off reads the port registers' spread with its 5% derates, 0.2 ns wider
 # than the routed extraction alone on the ingress registers of layout L33, so
@@ -35,15 +40,19 @@ clock_slew_repair
 # 0.30 ns after it are taken up their clock path.
 source [file join [file dirname [info script]] port_latency.tcl]
 port_latency_repair 0.12 {} 0.30
+port_latency_unpad 0.30 0.25
 source $::env(DSYNC_FLOW_SDC)
 repair_design -cap_margin $load_margin -slew_margin $load_margin
 repair_timing -setup -setup_margin $eco_margin -sequence {size swap} -skip_buffering -skip_gate_cloning
 
-# Hold is repaired to 0.08 ns by this timer. Sign-off read hold at the fast
+# Hold is repaired to 0.08 ns by this timer, and paths whose setup the hold
+# cells took are sized again (layout L66 ended its ECO with a 0.40 ns hold
+# buffer on the worst setup path). Sign-off read hold at the fast
 # corner 0.02 ns below it on layout L31 and 0.05 ns below on L34, on paths
 # where the tree spent skew between neighbouring leaves. A margin of 0.13 ns
 # (L36) added buffers worth 0.3% of the L and still ended at 0.08 ns.
 repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $eco_margin -sequence {size swap} -skip_buffering -skip_gate_cloning
 set ::dsync_guest_reach 0
 source [file join [file dirname [info script]] sw_buffers.tcl]
 
@@ -102,21 +111,34 @@ if {$changed > 0} {
 dsync_extract $spef
 
 # Clock-pin slew at the slow corner, about 1.65 times sign-off's typical figure
-set clock_slew 0.0
-foreach pin [get_pins -hierarchical */CLK] {
-  set clock_slew [expr {max($clock_slew, [get_property $pin slew_max])}]
+proc eco_clock_slew {} {
+  set worst 0.0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
 }
-utl::info FLW 813 [format "ECO: worst clock-pin slew %.0f ps at the slow corner" [expr {$clock_slew * 1e3}]]
+set clock_slew [eco_clock_slew]
+utl::info FLW 813 [format "ECO: worst clock-pin slew %.0f ps at the slow corner, setup %.3f ns, hold %.3f ns" \
+  [expr {$clock_slew * 1e3}] [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
 # Rerouting took hold back from 0.08 to about 0.03 ns on layout L55, below
-# the goal of 0.05 ns, so a second round repairs hold alone on the extracted
-# wires, with the same margin, and routes its nets again.
-if {[sta::worst_slack_cmd min] * 1e9 < 0.05} {
+# the goal of 0.05 ns, and left leaf clock nets at up to 231 ps at the slow
+# corner on layout L58, where sign-off read 154.8 ps at the typical corner
+# against its limit of 150 ps. A second round sets those leaf drivers
+# stronger on the extracted wires, sizes paths below the setup goal of
+# 0.30 ns, repairs hold with the same margin (keeping setup), and routes its
+# nets again.
+if {[sta::worst_slack_cmd min] * 1e9 < 0.05 || [sta::worst_slack_cmd max] * 1e9 < 0.30
+    || $clock_slew > $::clock_slew_limit} {
   set placed [dict create]
   foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
+  clock_slew_repair
+  gate_loads_repair
   repair_timing -hold -hold_margin $hold_margin
+  repair_timing -setup -setup_margin $eco_margin -sequence {size swap} -skip_buffering -skip_gate_cloning
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -157,6 +179,8 @@ if {[sta::worst_slack_cmd min] * 1e9 < 0.05} {
     detailed_route {*}$::all_args
   }
   dsync_extract $spef
+  utl::info FLW 815 [format "ECO: worst clock-pin slew %.0f ps at the slow corner after the second round, setup %.3f ns, hold %.3f ns" \
+    [expr {[eco_clock_slew] * 1e3}] [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
 }
 
 utl::info FLW 812 [format "ECO: worst setup slack %.3f ns before, %.3f ns after; worst hold slack %.3f ns before, %.3f ns after" \

@@ -127,6 +127,29 @@ proc port_latency_by_place {a b} {
 # Nets that lifted registers left, whose wires the routed ECO routes again
 set ::port_latency_left_nets {}
 
+# A register is never taken so far up that it lands more than the margin
+# before the mean: on layout L70 u_ingress.beat_data[69] went from 0.4 ns after
+# the mean to 0.77 ns before it, a net with room lying only that high up.
+# A net takes one lift buffer at most, and only while its loads see edges of
+# 0.2 ns or less at the slow corner: on layout L66 three lift buffers on a
+# leaf net already driven by a 16x buffer took the slew at that net's clock
+# gates to 0.27 ns and at their own inputs to 0.32 ns.
+set ::port_latency_lift_slew 0.200
+
+proc port_latency_net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin ne ""} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
 proc port_latency_lift {port_mean late_margin} {
   set block  [ord::get_db_block]
 
@@ -182,7 +205,11 @@ proc port_latency_lift {port_mean late_margin} {
       }
       set taken [expr {[dict exists $chosen [$upper getName]] ? [llength [dict get $chosen [$upper getName]]] : 0}]
       set room [expr {8 - [port_latency_loads $upper] - int(ceil(($taken + 1) / 8.0))}]
-      if {$upper_arrival + $step <= $mean + $late_margin - 0.1 && $room >= 0} {
+      if {$upper_arrival + $step < $mean - $late_margin} {
+        break
+      }
+      if {$upper_arrival + $step <= $mean + $late_margin - 0.1 && $room >= 0 && $taken < 8
+          && [port_latency_net_slew $upper] <= $::port_latency_lift_slew} {
         dict lappend chosen [$upper getName] $iterm
         dict set upper_nets [$upper getName] $upper
         break
@@ -226,4 +253,126 @@ proc port_latency_lift {port_mean late_margin} {
     }
   }
   utl::info FLW 731 "Port latency: $lifted late port registers taken up their clock path onto $made buffers"
+}
+
+# Port registers still late lose a buffer of the tree's padding above them:
+# the tree builder delays ungated leaves to the latest gated branch, and once
+# the cells behind the gates are sized for the gates' drive the padded
+# ingress registers stand 0.4 ns after the mean (layout L70), behind nets with
+# no room for a lift buffer. A buffer on such a register's clock path whose
+# registers would all still be clocked after the mean less the margin without
+# it, and whose loads its input net can take within the fanout limit of 8, is
+# taken out and its loads joined to its input net.
+proc port_latency_registers_below {net} {
+  set pins  {}
+  set front [list $net]
+  while {[llength $front] > 0} {
+    set net   [lindex $front 0]
+    set front [lrange $front 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+        set out [port_latency_driver_out $inst]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          lappend front [$out getNet]
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match sg13g2_*lgcp_* $master]} {
+        lappend pins [get_pins "[$inst getName]/CLK"]
+      } else {
+        return {}
+      }
+    }
+  }
+  return $pins
+}
+
+proc port_latency_driver_out {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc port_latency_unpad {late_margin early_margin} {
+  set block [ord::get_db_block]
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks clk_core] -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  set mean [expr {$total / $count}]
+  set registers [concat \
+    [get_fanout -from [get_ports {pl_*}] -endpoints_only -only_cells] \
+    [get_fanin -to [get_ports {ser_*}] -startpoints_only -only_cells]]
+  set removed 0
+  set joined  0
+  set kept [dict create]
+  foreach left $::port_latency_left_nets {
+    dict set kept [$left getName] 1
+  }
+  foreach register $registers {
+    set pin [get_pins -quiet "[get_full_name $register]/CLK"]
+    if {$pin eq ""} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || $arrival <= $mean + $late_margin} {
+      continue
+    }
+    set net [[[sta::sta_to_db_inst $register] findITerm CLK] getNet]
+    for {set level 0} {$level < 12} {incr level} {
+      set driver_out [port_latency_driver $net]
+      if {$driver_out eq "NULL"} {
+        break
+      }
+      set driver [$driver_out getInst]
+      if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName] -> kind]} {
+        break
+      }
+      set input [port_latency_input $driver]
+      if {$input eq "NULL"} {
+        break
+      }
+      set upper [$input getNet]
+      if {$kind eq "buf"} {
+        set in_pin  [get_pins "[$driver getName]/A"]
+        set out_pin [get_pins "[$driver getName]/X"]
+        set delay [expr {[get_property $out_pin arrival_max_rise] - [get_property $in_pin arrival_max_rise]}]
+        set below [port_latency_registers_below $net]
+        set earliest 1e9
+        foreach sink $below {
+          set earliest [expr {min($earliest, [get_property $sink arrival_max_rise])}]
+        }
+        set loads [expr {[port_latency_loads $upper] - 1 + [port_latency_loads $net]}]
+        if {[llength $below] > 0 && $earliest - $delay >= $mean - $early_margin && $loads <= 8
+            && ![dict exists $kept [$net getName]]} {
+          foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+              $iterm disconnect
+              $iterm connect $upper
+              incr joined
+            }
+          }
+          lappend ::port_latency_left_nets $upper
+          odb::dbInst_destroy $driver
+          odb::dbNet_destroy $net
+          incr removed
+          break
+        }
+      }
+      set net $upper
+    }
+  }
+  utl::info FLW 732 "Port latency: $removed padding buffers taken out above late port registers, $joined loads joined to the net above"
+  return $removed
 }

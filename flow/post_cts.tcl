@@ -11,13 +11,25 @@ set ::clock_tree_built 1
 source $::env(DSYNC_FLOW_SDC)
 estimate_parasitics -placement
 
+# No late flop at the head of a chain
+source [file join [file dirname [info script]] scan_heads.tcl]
+scan_heads_repair $::env(RESULTS_DIR)/scan_chains.txt
+
 # Slow clock edges
 source [file join [file dirname [info script]] clock_slew.tcl]
 clock_slew_repair {estimate_parasitics -placement}
 
+# Cells behind the clock gates
+source [file join [file dirname [info script]] gate_loads.tcl]
+gate_loads_repair
+estimate_parasitics -placement
+
 # Late port registers, then the port budgets again from the new mean
 source [file join [file dirname [info script]] port_latency.tcl]
 port_latency_repair 0.25 {estimate_parasitics -placement}
+if {[port_latency_unpad 0.25 0.25] > 0} {
+  estimate_parasitics -placement
+}
 
 # SRAM clock pins ahead of the registers
 source [file join [file dirname [info script]] sram_clock.tcl]
