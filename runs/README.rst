@@ -11,7 +11,7 @@ Each run that decided something has a record in this folder. The table below
 gives the stage it reached and its figures. Timing is at the slow corner for
 setup and at the fast corner for hold. Layout figures up to L16 are the flow's
 own, with the router's estimate or extraction, and not sign-off figures; those
-of L17 to L19, L22, L23, L27, L31, L34, L38, L40 to L47, L50, L53 and L58 are the sign-off command's (for L43 to L53 its slack and clocks checks alone), L56's the flow's. L24 to L26
+of L17 to L19, L22, L23, L27, L31, L34, L38, L40 to L47, L50, L53, L58, L60, L67, L69, L70, L72, L73 and L75 are the sign-off command's (for L43 to L53 and L60 to L75 its slack and clocks checks alone, until the recorded run of L73), L56's and those marked (flow) the routed ECO's timer. L24 to L26
 and L39 are the flow's timer on the stage databases (run records r07 and
 r12). runs/signoff.csv holds the figures of the last recorded whole sign-off
 run (L40), and runs/signoff_summary.txt its summary with the project's own
@@ -25,7 +25,8 @@ layout L42, is in run record r15, and runs/signoff.csv holds its recorded
 run alone; its release run and views are summarized in
 runs/release_1.3_summary.txt. Release 1.4 (layout L58, run record r16)
 replaced them with its recorded run, which ended SIGNOFF FAIL, and its
-summary.
+summary. Release 1.5 (layout L73, run record r17) replaced them in turn with
+its recorded run, which ended SIGNOFF OPEN.
 
 ===  ======  ==========================  =====  ===============  ========  ================  =====  =========
 Run  Record  Change                      Stage  WNS / TNS, ns    Hold, ns  Overflow          DRC    Area
@@ -89,4 +90,22 @@ L53  r16     gate copy for each SRAM     route  +0.052 / 0       -0.035    --   
 L54  r16     channel gates uncopied      grt    -1.636 / -407    +0.124    --                --     --
 L56  r16     release 1.3's tree, spares  route  +0.192 (flow)    +0.080    --                0      --
 L58  r16     late port regs lifted       route  +0.262 / 0       +0.068    --                0      70.5% of L
+L59  r17     repaired RTL, 1.4 flow      route  -0.304 (flow)    +0.079    --                --     --
+L60  r17     leaf slew in ECO round 2    route  -0.115           -0.013    --                --     --
+L61  r17     setup sizing in round 2     route  -0.189 (flow)    +0.002    --                --     --
+L62  r17     ECO priced for speed 10     route  -0.129 (flow)    +0.026    --                --     --
+L63  r17     ECO priced for speed 30     route  -0.165 (flow)    -0.002    --                --     --
+L64  r17     tree skew aim 0.1 ns        cts    --               --        --                --     --
+L65  r17     no useful skew              cts    --               --        --                --     --
+L66  r17     gate loads, first level     route  -0.016 (flow)    +0.064    --                --     --
+L67  r17     lift slew rule, 7 threads   route  +0.117           +0.075    --                --     --
+L68  r17     chain ends at stitching     route  -0.215 (flow)    +0.054    --                --     --
+L69  r17     L67 at 8 threads            route  +0.117           +0.075    --                --     --
+L70  r17     late chain heads replaced   route  +0.232           +0.079    --                --     --
+L71  r17     gate loads deep in ECO      route  +0.107 (flow)    -0.001    --                --     --
+L72  r17     ECO gate loads 1st level    route  +0.362           -0.004    --                --     --
+L73  r17     one lift buffer a net       route  +0.231 / 0       +0.043    --                0      69.3% of L
+L74  r17     buffers beside gates        route  -0.213 (flow)    +0.062    --                --     --
+L75  r17     two lift buffers a net      route  +0.355           +0.015    --                --     --
+L76  r17     gate buffers, tree only     route  -0.214 (flow)    +0.003    --                --     --
 ===  ======  ==========================  =====  ===============  ========  ================  =====  =========
