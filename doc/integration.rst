@@ -11,9 +11,11 @@ time and sequence it. Ports and registers are specified in the
 Qomolangma-DSYNC Interface Specification, and the floorplan and its sizes in
 the Qomolangma-DSYNC Specification.
 
-Release 1.4 is layout L58, release 1.3's RTL and clock tree with spare cells in
-the base layers (section 12) and a routed ECO in line with the sign-off; the
-clock figures of section 6 and the spare map are L58's, the others L42's
+Release 1.5 is layout L73, release 1.4's outline, pins, supplies, taps and
+spare grid with three RTL repairs (the rate decision and the two reset
+crossings of the register ring, Qomolangma-DSYNC Interface Specification,
+sections 5.4, 6.4 and 7) and a new layout (run record r17); the clock figures
+of section 6 and the spare map are L73's, the others L42's
 unless marked. Release 1.3 is layout L42, a new layout of the RTL with clock gates on the
 enable-loaded registers (Qomolangma-DSYNC Specification, section 16; run
 record r15). Its function at the ports, its outline, pin shapes, pin order,
@@ -387,22 +389,31 @@ modes, which the sign-off holds to 0.5 ns for clk_core and 1.2 ns for
 clk_ring. The range is that of the timing views' clock tree paths from an
 ideal rising edge at the pin, at the smallest input slew of the view's table,
 macros included. Release 1.3 (layout L42) gated the enable-loaded registers
-and built the tree again (Qomolangma-DSYNC Specification, section 16.2), and
-release 1.4 (layout L58) keeps that tree with spare cells and a new routed
-ECO (Qomolangma-DSYNC Specification, section 17): the chip must balance to
-the L58 figures. The view range
-was read on L42's views and not read again on L58's.
+and built the tree again (Qomolangma-DSYNC Specification, section 16.2),
+release 1.4 (layout L58) kept it, and release 1.5 (layout L73) sizes the
+cells behind the gates after it (Qomolangma-DSYNC Specification, section
+6.1): the chip must balance to the L73 figures, from the views of ``make
+views`` on L73. The view range was read on L42's views and not read again.
 
 =========  ================  ===================  ====================  ======================
-Clock      Corner            Mean, ns L58 (L42)   Spread, ns L58 (L42)  View range, ns (L42)
+Clock      Corner            Mean, ns L73 (L58)   Spread, ns L73 (L58)  View range, ns (L42)
 =========  ================  ===================  ====================  ======================
-clk_core   slow_1p08V_125C   3.085 (3.127)        0.458 (0.392)         2.015 to 3.799
-clk_core   typ_1p20V_25C     1.953 (1.976)        0.403 (0.339)         1.264 to 2.385
-clk_core   fast_1p32V_m40C   1.308 (1.323)        0.381 (0.303)         0.827 to 1.633
-clk_ring   slow_1p08V_125C   1.903 (1.829)        0.099 (0.113)         1.637 to 1.872
-clk_ring   typ_1p20V_25C     1.217 (1.193)        0.076 (0.086)         1.067 to 1.245
-clk_ring   fast_1p32V_m40C   0.836 (0.836)        0.078 (0.068)         0.747 to 0.885
+clk_core   slow_1p08V_125C   3.327 (3.085)        0.616 (0.458)         2.015 to 3.799
+clk_core   typ_1p20V_25C     2.097 (1.953)        0.508 (0.403)         1.264 to 2.385
+clk_core   fast_1p32V_m40C   1.410 (1.308)        0.442 (0.381)         0.827 to 1.633
+clk_ring   slow_1p08V_125C   1.758 (1.903)        0.116 (0.099)         1.637 to 1.872
+clk_ring   typ_1p20V_25C     1.141 (1.217)        0.092 (0.076)         1.067 to 1.245
+clk_ring   fast_1p32V_m40C   0.794 (0.836)        0.084 (0.078)         0.747 to 0.885
 =========  ================  ===================  ====================  ======================
+
+On L73 the ingress registers at the notch are the latest port registers of
+clk_core, 0.616 ns after the mean of all registers at the slow corner and
+0.508 ns at the typical one, over the sign-off's 0.5 ns, and in shift mode
+the sigma-delta lane entries lie 1.324 ns after it, over 1.2 ns; both stand
+open in the sign-off's pending list (README, open items). The clock tree's
+cells (451 gates and 6,422 buffers, inverters and delay cells) take 34.2 mW
+of the block's 117.87 mW in the peak workload's window at the typical corner
+(scripts/clock_gates in the recorded run of L73).
 
 On L58 the port registers of clk_core are clocked between 2.537 and
 3.171 ns at the slow corner, mean 2.782 ns, by the flow's timer
@@ -592,7 +603,8 @@ clamp. Every standard cell lies within 150 um of a group of its own supply.
 The flip-flop's clock and reset are tied, so a change that uses it must
 connect a clock leaf of its domain and take the timing of that path.
 
-The groups of the finished layout of release 1.4 (L58) are listed by name and
+The groups of the finished layout of release 1.5 (L73), at the places they
+had in release 1.4, are listed by name and
 centre in Qomolangma-DSYNC Spare Cell Groups, which ``make spares-map``
 writes from the layout with the same check that ``make spares`` runs. The
 following picture, drawn by the same target, shows the 119 groups on VDD in

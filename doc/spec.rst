@@ -390,6 +390,22 @@ registers up to 1.4 ns apart (section 17.1). Release 1.4's recorded
 sign-off reads a mean insertion of 3.085, 1.953 and 1.308 ns at the slow,
 typical and fast corners, so the target of 2.0 ns is missed by 1.085 ns.
 
+Release 1.5 keeps the builder's tree and adds three steps after it. The
+buffers and inverters behind each clock gate, whose one size in the kit
+drives their inputs, are sized by the arrival of the gate's registers
+(flow/gate_loads.tcl). A chain whose first flop, a port register through
+scan_in, is clocked more than 0.25 ns after the mean begins at the nearest
+flop of the chain clocked within 0.25 ns of it (flow/scan_heads.tcl). Late
+port registers are taken up their clock path onto a lift buffer only on a
+net whose loads see edges of 0.2 ns or less at the slow corner, one buffer
+a net, and never to more than the margin before the mean. Release 1.5's
+recorded sign-off (layout L73) reads a mean insertion of 3.327, 2.097 and
+1.410 ns at the slow, typical and fast corners and 126.3 ps of clock-pin
+slew; the port registers of clk_core lie up to 0.616, 0.508 and 0.442 ns
+from the mean in the functional modes, over the limit of 0.5 ns at the slow
+and typical corners, and 1.324 ns in shift mode against 1.2 ns (run record
+r17).
+
 6.2 Crossings
 -------------
 
