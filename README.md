@@ -10,7 +10,7 @@ jitter filter. Configuration and status ride a register ring on clk_ring.
 Channels 3 and 4 and their SRAMs are on the switched supply VDD_SW. The block
 is built in IHP SG13G2 at 155 MHz as one flat level.
 
-<img src="doc/images/dsync_layout.png" alt="Layout L58 of release 1.4" width="420">
+<img src="doc/images/dsync_layout.png" alt="Layout L73 of release 1.5" width="420">
 
 ## Releases
 
@@ -19,88 +19,102 @@ was built from.
 
 | Release | Layout | Change | Built from | Sign-off |
 |---|---|---|---|---|
+| 1.5 | L73 | three RTL repairs (the rate decision counts under one rate_log2; no reset of one domain clears the other's handshake half or the ring node's answer), with their tests; the floorplan check measures the starting utilization; the cells behind the clock gates sized, late chain heads replaced and the routed ECO's second round for clock slew and setup (run record r17) | commit 2525892 (layout), 3eb1a74 (recorded run) | recorded `make signoff` on a clean checkout of 3eb1a74 with the kit's extra DRC rules: SIGNOFF OPEN (28 checks passed; clk_core port-register skew and the setup, hold and power goals open in signoff/pending); `make views` in the same clean checkout after it: every check passed, every twin failed; **not signed off**, `make release` not run |
 | 1.4 | L58 | spare cells in the base layers, the routed ECO's extraction and hold repair in line with the sign-off; release 1.3's clock tree kept after three other structures (run record r16) | commit e6de49a | recorded `make signoff` on a clean checkout of e6de49a with the kit's extra DRC rules: SIGNOFF FAIL (28 checks passed; clock-pin slew 154.8 ps on 4 pins and the setup, power and cell area goals missed, all in signoff/pending); `make views` on a clean checkout of e6de49a: every check passed, every twin failed; **not signed off**, `make release` not run |
 | 1.3 | L42 | clock gates on the enable-loaded registers, on a new layout in release 1.2's outline and pins (run record r15) | commit d4d2dc3 | recorded `make signoff` on a clean checkout of 8ed26db with the kit's extra DRC rules: SIGNOFF PASS (30 checks, both goals met); `make release` on a clean checkout of d4d2dc3: SIGNOFF PASS (31 checks, record 20 of 20); `make views` on a clean checkout of 59181c2, the same layout: every check passed, every twin failed (run record r15) |
 | 1.2 | L40 with the ECO of STATUS[5] | client-lost flag STATUS[5], by an ECO on the routed database of L40 (run record r14) | commit e5d17db | recorded `make signoff` on a clean checkout of bec3282 with the kit's extra DRC rules: SIGNOFF PASS for L40 (29 checks) and for the ECO configuration (30 checks); `make release` on that build at e5d17db: SIGNOFF PASS (31 checks, record 20 of 20) |
 | 1.1 | L40 | balanced clk_core tree (run record r12) | commit f28e145 | recorded run with the kit's extra DRC rules on commit e0071ff, `make release` on f28e145, SIGNOFF PASS (run record r13) |
 | 1.0 | L38 | first release | commit 173c7fa | `make release` on 173c7fa, SIGNOFF PASS (run record r10) |
 
-Releases 1.3, 1.2 and 1.1 rebuild from their commits: `git checkout d4d2dc3`
-(or `e5d17db`, `f28e145`), then `make signoff THREADS=8` for the recorded run,
+Releases 1.4, 1.3, 1.2 and 1.1 rebuild from their commits: `git checkout e6de49a`
+(or `d4d2dc3`, `e5d17db`, `f28e145`), then `make signoff THREADS=8` for the recorded run,
 `make release THREADS=8` for the release bars and `make views` for the
 hand-off views (`make release-l40` and `make views-l40` at e5d17db judge
 and hand off L40 of release 1.1). Release 1.2's build needs patch.
 
 ## Targets and results
 
-Release 1.4 is **not signed off**. The recorded run of `make signoff` on a
-clean checkout of commit e6de49a (layout L58), with the kit's extra DRC rules,
-gave SIGNOFF FAIL: 28 checks passed, clocks failed on the clock-pin slew of 4
-pins, and three of its seven goals were missed (setup, power, cell area).
-Every own check passed and every twin failed (runs/signoff_summary.txt, run
-record r16). The misses stand in signoff/pending. Commits after e6de49a
-change only runs/, doc/, signoff/pending and this file. Release 1.3 (commit
-d4d2dc3) stays the signed-off release. The figures of release 1.3 come from
-its recorded run (run record r15).
+Release 1.5 is **not signed off**. The recorded run of `make signoff` on a
+clean checkout of commit 3eb1a74 (layout L73, built by the flow of commit
+2525892), with the kit's extra DRC rules, gave SIGNOFF OPEN: 28 checks
+passed, and everything that failed is on the pending list: the clk_core
+port-register skew (0.616 ns at the slow and 0.508 ns at the typical corner
+against 0.5 ns; 1.324 ns in shift mode against 1.2 ns) and the setup, hold
+and power goals. Every own check passed and every twin failed
+(runs/signoff_summary.txt, run record r17). Commits after 3eb1a74 change
+only runs/, doc/, signoff/pending's texts and this file. Release 1.3 (commit
+d4d2dc3) stays the signed-off release. The figures of release 1.4 come from
+its recorded run (run record r16).
 
-| Target | Limit or goal | Release 1.4 (L58) | Release 1.3 (L42) | Source |
+| Target | Limit or goal | Release 1.5 (L73) | Release 1.4 (L58) | Source |
 |---|---|---|---|---|
-| clk_core setup, slow corner, OCV, every mode | 155 MHz (6.451 ns); goal +0.30 ns | +0.262 ns, **goal missed** | +0.301 ns | sign-off slack, goals |
-| Hold, fast and slow corners, every mode | 0 ns; goal +0.05 ns | +0.068 ns fast, +0.096 ns slow | +0.003 ns fast, +0.123 ns slow | sign-off slack, goals |
-| clk_ring and shift mode | 25 MHz | met, shift setup +10.930 ns | met, +10.806 ns | sign-off slack |
-| Power, peak workload window, typical | goal at most 116.2 mW | 119.66 mW, **goal missed** | 116.2 mW | sign-off power, goals |
-| Power by group: clock tree, registers, logic, SRAMs | clock tree at most 32.3 mW | 34.6, 60.6, 19.3, 5.1 mW | 32.3, 60.5, 18.2, 5.1 mW | scripts/clock_gates |
-| Cell area without SRAMs | goal at most 2,340,000 um2 | 2,411,093 um2, **goal missed** | 2,309,742 um2 | sign-off goals |
-| Spare cells | about 1% of the cell area | 168 groups (119 VDD, 49 VDD_SW), 2,520 cells, 28,653 um2, 1.19%; every cell within 142.7 um of a group of its supply | none | scripts/spares |
-| Delay cells | at most 29,000 um2 | 4,328, 67,461 um2, **missed** | 2,980, 46,053 um2 | scripts/clock_gates |
-| Mean insertion delay, clk_core, slow, typical, fast | target 2.0 ns at slow (specification 6.1) | 3.085, 1.953, 1.308 ns, **missed**; best structure tried 2.321 ns (L43, run record r16) | 3.127, 1.976, 1.323 ns | sign-off clocks |
-| Port-register skew, clk_core, slow, typical, fast | 0.5 ns of the mean; target 0.30 ns | 0.458, 0.403, 0.381 ns, **target missed** | 0.392, 0.339, 0.303 ns | sign-off clocks |
-| Port-register skew, clk_ring | 1.2 ns | 0.099, 0.076, 0.078 ns | 0.113, 0.086, 0.068 ns | sign-off clocks |
-| Clock-pin slew, typical corner | 150 ps; target 130 ps | 154.8 ps on 4 of 23,814 pins, **limit missed** | 124.7 ps | sign-off clocks |
+| clk_core setup, slow corner, OCV, every mode | 155 MHz (6.451 ns); goal +0.30 ns | +0.231 ns, **goal missed** | +0.262 ns | sign-off slack, goals |
+| Hold, fast and slow corners, every mode | 0 ns; goal +0.05 ns | +0.043 ns fast, **goal missed**; +0.213 ns slow | +0.068 ns fast, +0.096 ns slow | sign-off slack, goals |
+| clk_ring and shift mode | 25 MHz | met, shift setup +7.231 ns | met, +10.930 ns | sign-off slack |
+| Power, peak workload window, typical | goal at most 116.2 mW | 117.87 mW, **goal missed** | 119.66 mW | sign-off power, goals |
+| Power by group: clock tree, registers, logic, SRAMs | clock tree at most 32.3 mW | 34.2, 60.1, 18.4, 5.1 mW | 34.6, 60.6, 19.3, 5.1 mW | scripts/clock_gates |
+| Cell area without SRAMs | goal at most 2,340,000 um2 | 2,336,695 um2 | 2,411,093 um2, goal missed | sign-off goals |
+| Spare cells | about 1% of the cell area | 168 groups (119 VDD, 49 VDD_SW), 2,520 cells, 28,653 um2, 1.23% | the same, 1.19% | scripts/spares |
+| Delay cells | at most 29,000 um2 | 3,610, 56,109 um2, **missed** | 4,328, 67,461 um2 | scripts/clock_gates |
+| Mean insertion delay, clk_core, slow, typical, fast | target 2.0 ns at slow (specification 6.1) | 3.327, 2.097, 1.410 ns, **missed** | 3.085, 1.953, 1.308 ns | sign-off clocks |
+| Port-register skew, clk_core, slow, typical, fast | 0.5 ns of the mean; target 0.30 ns | 0.616, 0.508, 0.442 ns, **limit missed** at slow and typical; shift mode 1.324 ns against 1.2 ns, **missed** | 0.458, 0.403, 0.381 ns | sign-off clocks |
+| Port-register skew, clk_ring | 1.2 ns | 0.116, 0.092, 0.084 ns | 0.099, 0.076, 0.078 ns | sign-off clocks |
+| Clock-pin slew, typical corner | 150 ps; target 130 ps | 126.3 ps | 154.8 ps on 4 pins, limit missed | sign-off clocks |
 | Flip-flops behind a clock gate, gates, duty | at least 80% | 88.4%, 451 gates, 0.239 by flip-flops | the same | scripts/clock_gates |
 | Ports, pin shapes, pin order, outline against release 1.2 | unchanged | 0 changes | 0 changes | sign-off frozen |
 | Payload words per cycle, pair rate | at least 1.0, 74.2 M/s | 1.0000, 74.252 M/s | same | sign-off bench |
-| Cells without synthesis buffers | at most 210,000 | 65,407 | 65,407 | sign-off size |
-| Utilization over the L, own check | 72% | 70.5% finished (65.0% placed) | 68.9% (65.0%) | scripts/check_floorplan |
-| Starting utilization over the core L, own check | 62% (61.5% to 62.5%) | 57.8% on the floorplan of a build of commit 1e00192 in release 1.2's outline, **missed**; L58 not measured | 57.7% (run record r15) | scripts/check_floorplan |
-| Static IR drop VDD, VDD_SW, VSS | 1.6% | 0.464, 0.138, 0.379% | 0.466, 0.120, 0.380% | sign-off ir |
-| IR drop at 1.25 times the power | 2% | 0.580, 0.172, 0.473% | 0.582, 0.150, 0.475% | scripts/ir_scaled |
+| Cells without synthesis buffers | at most 210,000 | 65,416 | 65,407 | sign-off size |
+| Starting utilization over the core L, own check | 62% (61.5% to 62.5%) | 57.8%, **missed** (outline held since release 1.2) | 57.8% | scripts/check_floorplan |
+| Utilization over the L, own check | 72% | 69.3% finished (65.1% placed) | 70.5% (65.0%) | scripts/check_floorplan |
+| Static IR drop VDD, VDD_SW, VSS | 1.6% | 0.443, 0.113, 0.537% | 0.464, 0.138, 0.379% | sign-off ir |
+| IR drop at 1.25 times the power | 2% | 0.554, 0.141, 0.671% | 0.580, 0.172, 0.473% | scripts/ir_scaled |
 | Router violations, DRC (extra rules in) and LVS on both rails | 0, clean | 0, clean, clean | 0, clean, clean | sign-off routing, drc, lvs |
-| Equivalence with the synthesis and the RTL | proved | proved (sign-off equiv and rtl); finished netlist EQUIVALENT by the project's job | proved | sign-off; CI |
-| Four-state domain run, reset run, clamps, scan shift | as in release 1.3 | pass; 256 clamps; 32 chains, 23,814 flops, spares set apart | pass | own checks |
+| Equivalence with the synthesis and the RTL; crossings | proved | proved; crossings 9 of 9; finished netlist EQUIVALENT by the project's job in CI | proved | sign-off; CI |
+| Four-state domain run, reset run, reset skew runs, clamps, scan shift | pass | pass; 32 chains, 23,831 flops, spares set apart | pass | own checks |
 | Coverage, lines and branches | no lower than 98.8%, 95.9% | 98.8%, 95.9% | 98.8%, 95.9% | sign-off coverage |
 | Mutants, 'all' and 'control' | no lower than 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
 
 Every own check has a twin that runs it on a corrupted copy (a cut chain, a
 bypassed clamp, a cell in the notch, a resistive clock wire, a raised drop,
 the overflow case moved by one cycle, a clock gate without enable activity,
-a spare input left open and a switched spare on VDD) and must fail; each did
-in the recorded run.
+a spare input left open and a switched spare on VDD, a floorplan far below
+62% that no open item lists, a repeated ring write and a read answered done
+with cleared data) and must fail; each did in the recorded run.
 
 ## Open items
 
-- Release 1.4 is not signed off: the clock-pin slew of 154.8 ps on 4 pins
-  at the typical corner is over the limit of 150 ps, and the goals of setup
-  (+0.262 ns against +0.30 ns, on the sigma-delta loop), power (119.66 mW
-  against 116.2 mW) and cell area (2,411,093 um2 against 2,340,000 um2) are
-  missed. The hold repair's second round, which met the hold goal, added
-  delay cells to power and area.
-- Mean clk_core insertion 3.085 ns at the slow corner against 2.0 ns. Three
-  structures with hand-built gated branches and gate copies were laid out;
-  the best read 2.321 ns (L43) but the tree builder left their registers up
-  to 1.4 ns apart and the equivalence job did not prove the gate copies, so
-  release 1.3's tree was kept (run record r16).
-- Port-register skew 0.458 ns at the slow corner against the target of
-  0.30 ns; delay cells 67,461 um2 against 29,000 um2; clock-tree power
-  34.6 mW against 32.3 mW; chains are not ordered inside gate groups (the
-  ordering made a later tree on layout L47 and was taken out).
-- `make release` was not run for release 1.4; `make views` passed on a
-  clean checkout of e6de49a.
-- The bench is locked: mutant 4 survives (tb:gate_clock_edge), with the
-  other tb: rows of signoff/pending; survivors 15, 24, 98 and 110.
-- The sigma-delta phase contexts stay ungated; enable duties were measured
-  in the workload window only; the kit's density rules and a stricter
-  antenna deck were not run.
+- Release 1.5 is not signed off. The clk_core port registers spread 0.616 ns
+  from the mean at the slow corner and 0.508 ns at the typical one (limit
+  0.5 ns): ingress registers behind the tree builder's padding, which the
+  lift buffers cannot reach on nets with room and sharp edges. In shift mode
+  the sigma-delta lane entries lie 1.324 ns after the mean (limit 1.2 ns):
+  their gates stand at the trunk and drive long wires. Buffers beside those
+  gates (L74, L76) clocked them earlier but cost 0.2 ns of setup (run record
+  r17).
+- Goals missed: setup +0.231 ns (+0.30 ns), hold +0.043 ns (+0.05 ns), power
+  117.87 mW (116.2 mW). Delay cells 56,109 um2 against 29,000 um2; clock-tree
+  power 34.2 mW against 32.3 mW; mean insertion 3.327 ns against 2.0 ns.
+- Starting utilization 57.8% against 62%: the outline was sized at release
+  1.0 and the chip's floorplan holds it; the netlist alone would give a side
+  of 2,721.60 um (specification 13.1).
+- `make release` was not run for release 1.5 (its bars allow nothing open);
+  `make views` ran in the recorded run's checkout and build, not in one of
+  its own.
+- The test of the rate decision after a lowered rate_log2 is an extra bench
+  of dsync_tb (the bench holds the sign-off's twelve runs), so the release
+  bars do not run it; the reset skew tests model the slower reset path in a
+  wrapper (make reset-skew), one flop at a time, and do not model the
+  snapshot handshake.
+- Found in the Interface Specification and not changed: section 8's row on
+  a rate decision and a frame pulse meeting at the write port now applies to
+  a preset write only; section 4.3 says ser_valid is 0 from the cycle after
+  an overflow, but a pair fired in that cycle still appears in the next;
+  section 6.4 says TARGET and LOCKWIN are used from the next loop sample,
+  but a write during an update can already reach it.
+- The bench's other tb: rows of signoff/pending stay; mutant survivors 4,
+  15, 25, 98 and 111 stay (survivor 4 is tb:gate_clock_edge).
+- The sigma-delta phase contexts stay ungated; the kit's density rules and
+  a stricter antenna deck were not run.
 - No limit was found to misstate the requirements.
 
 ## Build and test
@@ -110,7 +124,7 @@ coverage and mutant checks. `make signoff` builds everything from a clean
 checkout, synthesis to GDS, runs the project's own checks with their twins,
 the whole sign-off (signoff/dsync.toml, with the frozen check against
 release 1.2's outline and pins and the goals), and records its figures in
-runs/signoff.csv; the recorded run took 1 hour 28 minutes at 8 threads.
+runs/signoff.csv; the recorded run took 1 hour 35 minutes at 8 threads.
 `make release` judges the same build by the release bars, and `make views`
 writes and checks the hand-off views in build/dsync/views. CI (`.ci/run`)
 runs `make test` beside `make ci-flow`, the flow through routing with the
@@ -126,7 +140,7 @@ link to a cache folder.
 
 | Folder | Contents |
 |---|---|
-| rtl/, tb/, model/ | RTL and UPF, testbenches (locked) and reference model |
+| rtl/, tb/, model/ | RTL and UPF, testbenches (all but tb/dsync_tb.sv and the reset skew wrapper locked) and reference model |
 | eco/ | the ECO scripts of release 1.2, kept as the base of later ECOs |
 | constraints/ | SDC by mode |
 | flow/ | flow settings and layout scripts |
