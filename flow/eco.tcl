@@ -26,6 +26,15 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Late branches up the tree, on the routed wires. The bounds are this timer's,
+# which counts the 5% derate: 0.35 ns for port registers and 1.0 ns for the
+# others, against the sign-off's 0.5 and 1.2 ns of the functional and shift
+# modes.
+source [file join [file dirname [info script]] clock_lift.tcl]
+set clock_lift_bounds {0.37 1.05 1.05}
+clock_lift_repair {*}$clock_lift_bounds
+
 source [file join [file dirname [info script]] clock_slew.tcl]
 clock_slew_repair
 # Only the first cell behind each gate is resized on the routed wires: all
@@ -91,8 +100,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# and the clock nets that lifted port registers left
-foreach net $::port_latency_left_nets {
+# and the clock nets that lifted port registers and branches left or joined
+foreach net [concat $::port_latency_left_nets $::clock_lift_nets] {
   dict set nets [$net getName] $net
 }
 dict for {name net} $nets {
