@@ -11,7 +11,7 @@ Each run that decided something has a record in this folder. The table below
 gives the stage it reached and its figures. Timing is at the slow corner for
 setup and at the fast corner for hold. Layout figures up to L16 are the flow's
 own, with the router's estimate or extraction, and not sign-off figures; those
-of L17 to L19, L22, L23, L27, L31, L34, L38, L40 to L47, L50, L53, L58, L60, L67, L69, L70, L72, L73 and L75 are the sign-off command's (for L43 to L53 and L60 to L75 its slack and clocks checks alone, until the recorded run of L73), L56's and those marked (flow) the routed ECO's timer. L24 to L26
+of L17 to L19, L22, L23, L27, L31, L34, L38, L40 to L47, L50, L53, L58, L60, L67, L69, L70, L72, L73, L75 and L80 are the sign-off command's (for L43 to L53, L60 to L75 and L80 its slack and clocks checks alone, until the recorded runs of L73 and L80), L56's and those marked (flow) the routed ECO's timer. L24 to L26
 and L39 are the flow's timer on the stage databases (run records r07 and
 r12). runs/signoff.csv holds the figures of the last recorded whole sign-off
 run (L40), and runs/signoff_summary.txt its summary with the project's own
@@ -26,7 +26,8 @@ run alone; its release run and views are summarized in
 runs/release_1.3_summary.txt. Release 1.4 (layout L58, run record r16)
 replaced them with its recorded run, which ended SIGNOFF FAIL, and its
 summary. Release 1.5 (layout L73, run record r17) replaced them in turn with
-its recorded run, which ended SIGNOFF OPEN.
+its recorded run, which ended SIGNOFF OPEN. Release 1.6 (layout L80, run
+record r18) replaced them with its own recorded run, which ended SIGNOFF OPEN.
 
 ===  ======  ==========================  =====  ===============  ========  ================  =====  =========
 Run  Record  Change                      Stage  WNS / TNS, ns    Hold, ns  Overflow          DRC    Area
@@ -108,4 +109,10 @@ L73  r17     one lift buffer a net       route  +0.231 / 0       +0.043    --   
 L74  r17     buffers beside gates        route  -0.213 (flow)    +0.062    --                --     --
 L75  r17     two lift buffers a net      route  +0.355           +0.015    --                --     --
 L76  r17     gate buffers, tree only     route  -0.214 (flow)    +0.003    --                --     --
+L77  r18     clock lift, any reach       route  +0.208 (flow)    -0.012    --                --     --
+L78  r18     gates at register centre    route  -1.542 (flow)    +0.083    --                --     --
+L79  r18     gates of 32 regs, 40 um     route  +0.022 (flow)    +0.076    --                --     --
+L80  r18     gates beside registers      route  +0.225 / 0       +0.082    --                0      --
+L81  r18     L80, enable slack rule      route  as L80           as L80    --                --     --
+L82  r18     gates of 24 registers       route  -0.278 (flow)    +0.080    --                --     --
 ===  ======  ==========================  =====  ===============  ========  ================  =====  =========
