@@ -11,11 +11,13 @@ time and sequence it. Ports and registers are specified in the
 Qomolangma-DSYNC Interface Specification, and the floorplan and its sizes in
 the Qomolangma-DSYNC Specification.
 
-Release 1.5 is layout L73, release 1.4's outline, pins, supplies, taps and
-spare grid with three RTL repairs (the rate decision and the two reset
-crossings of the register ring, Qomolangma-DSYNC Interface Specification,
-sections 5.4, 6.4 and 7) and a new layout (run record r17); the clock figures
-of section 6 and the spare map are L73's, the others L42's
+Release 1.6 is layout L80 of release 1.5's RTL, in release 1.4's outline,
+pins, supplies, taps and spare grid, with the clock gates placed beside their
+registers before the tree (run record r18). Release 1.5's RTL holds three
+repairs (the rate decision and the two reset crossings of the register ring,
+Qomolangma-DSYNC Interface Specification, sections 5.4, 6.4 and 7; run record
+r17). The clock figures of section 6 and the spare map are L80's, the others
+L42's
 unless marked. Release 1.3 is layout L42, a new layout of the RTL with clock gates on the
 enable-loaded registers (Qomolangma-DSYNC Specification, section 16; run
 record r15). Its function at the ports, its outline, pin shapes, pin order,
@@ -390,36 +392,35 @@ clk_ring. The range is that of the timing views' clock tree paths from an
 ideal rising edge at the pin, at the smallest input slew of the view's table,
 macros included. Release 1.3 (layout L42) gated the enable-loaded registers
 and built the tree again (Qomolangma-DSYNC Specification, section 16.2),
-release 1.4 (layout L58) kept it, and release 1.5 (layout L73) sizes the
-cells behind the gates after it (Qomolangma-DSYNC Specification, section
-6.1): the chip must balance to the L73 figures, from the views of ``make
-views`` on L73. The view range was read on L42's views and not read again.
+release 1.4 (layout L58) kept it, release 1.5 (layout L73) sized the cells
+behind the gates after it, and release 1.6 (layout L80) places the gates
+beside their registers before it (Qomolangma-DSYNC Specification, section
+6.1): the chip must balance to the L80 figures, from the views of ``make
+views`` on L80. The view range was read on L42's views and not read again.
 
 =========  ================  ===================  ====================  ======================
-Clock      Corner            Mean, ns L73 (L58)   Spread, ns L73 (L58)  View range, ns (L42)
+Clock      Corner            Mean, ns L80 (L73)   Spread, ns L80 (L73)  View range, ns (L42)
 =========  ================  ===================  ====================  ======================
-clk_core   slow_1p08V_125C   3.327 (3.085)        0.616 (0.458)         2.015 to 3.799
-clk_core   typ_1p20V_25C     2.097 (1.953)        0.508 (0.403)         1.264 to 2.385
-clk_core   fast_1p32V_m40C   1.410 (1.308)        0.442 (0.381)         0.827 to 1.633
-clk_ring   slow_1p08V_125C   1.758 (1.903)        0.116 (0.099)         1.637 to 1.872
-clk_ring   typ_1p20V_25C     1.141 (1.217)        0.092 (0.076)         1.067 to 1.245
-clk_ring   fast_1p32V_m40C   0.794 (0.836)        0.084 (0.078)         0.747 to 0.885
+clk_core   slow_1p08V_125C   3.002 (3.327)        0.365 (0.616)         2.015 to 3.799
+clk_core   typ_1p20V_25C     1.887 (2.097)        0.342 (0.508)         1.264 to 2.385
+clk_core   fast_1p32V_m40C   1.267 (1.410)        0.325 (0.442)         0.827 to 1.633
+clk_ring   slow_1p08V_125C   1.582 (1.758)        0.082 (0.116)         1.637 to 1.872
+clk_ring   typ_1p20V_25C     1.044 (1.141)        0.074 (0.092)         1.067 to 1.245
+clk_ring   fast_1p32V_m40C   0.741 (0.794)        0.077 (0.084)         0.747 to 0.885
 =========  ================  ===================  ====================  ======================
 
-On L73 the ingress registers at the notch are the latest port registers of
-clk_core, 0.616 ns after the mean of all registers at the slow corner and
-0.508 ns at the typical one, over the sign-off's 0.5 ns, and in shift mode
-the sigma-delta lane entries lie 1.324 ns after it, over 1.2 ns; both stand
-open in the sign-off's pending list (README, open items). The clock tree's
-cells (451 gates and 6,422 buffers, inverters and delay cells) take 34.2 mW
-of the block's 117.87 mW in the peak workload's window at the typical corner
-(scripts/clock_gates in the recorded run of L73).
+On L80 the ingress registers are still the latest port registers of
+clk_core, 0.365 ns after the mean of all registers at the slow corner,
+within the sign-off's 0.5 ns, and in shift mode, where every register is a
+port register, the latest (u_sigma.bank_quot[88]) lies 0.940 ns after it,
+within 1.2 ns. The clock tree's cells (451 gates and 6,171 buffers,
+inverters and delay cells) take 33.8 mW of the block's 117.68 mW in the
+peak workload's window at the typical corner (scripts/clock_gates in the
+recorded run of L80).
 
-On L58 the port registers of clk_core are clocked between 2.537 and
-3.171 ns at the slow corner, mean 2.782 ns, by the flow's timer
-(scripts/port_clocks in the recorded run of L58), and the ingress registers
-are the latest in the sign-off, 0.458 ns after the mean of all registers.
-The figures of L42 follow.
+On L80 the port registers of clk_core are clocked between 2.554 and
+2.978 ns at the slow corner, mean 2.801 ns, by the flow's timer
+(scripts/port_clocks in the recorded run of L80). The figures of L42 follow.
 
 The port registers of clk_core (the 539 registers behind the ``pl_`` inputs
 and ahead of the ``ser_`` outputs) are clocked between 2.668 and 3.086 ns at
@@ -603,7 +604,7 @@ clamp. Every standard cell lies within 150 um of a group of its own supply.
 The flip-flop's clock and reset are tied, so a change that uses it must
 connect a clock leaf of its domain and take the timing of that path.
 
-The groups of the finished layout of release 1.5 (L73), at the places they
+The groups of the finished layout of release 1.6 (L80), at the places they
 had in release 1.4, are listed by name and
 centre in Qomolangma-DSYNC Spare Cell Groups, which ``make spares-map``
 writes from the layout with the same check that ``make spares`` runs. The

@@ -398,13 +398,20 @@ scan_in, is clocked more than 0.25 ns after the mean begins at the nearest
 flop of the chain clocked within 0.25 ns of it (flow/scan_heads.tcl). Late
 port registers are taken up their clock path onto a lift buffer only on a
 net whose loads see edges of 0.2 ns or less at the slow corner, one buffer
-a net, and never to more than the margin before the mean. Release 1.5's
-recorded sign-off (layout L73) reads a mean insertion of 3.327, 2.097 and
-1.410 ns at the slow, typical and fast corners and 126.3 ps of clock-pin
-slew; the port registers of clk_core lie up to 0.616, 0.508 and 0.442 ns
-from the mean in the functional modes, over the limit of 0.5 ns at the slow
-and typical corners, and 1.324 ns in shift mode against 1.2 ns (run record
-r17).
+a net, and never to more than the margin before the mean.
+
+Release 1.6 places every clock gate of at most 64 registers beside the
+register nearest the centre of its registers before the tree is built
+(flow/gate_place.tcl), so that the gate drives a short net and the builder
+has no slow gated branch to pad the others towards. In the routed ECO a
+register still later than its bound moves the lowest clock pin above it,
+its own, a buffer's or a gate's, to the net one to three buffers higher
+where that net passes within 40 um (flow/clock_lift.tcl). Release 1.6's
+sign-off (layout L80) reads a mean insertion of 3.002, 1.887 and 1.267 ns at
+the slow, typical and fast corners, so the target of 2.0 ns is missed by
+1.002 ns, and 115.1 ps of clock-pin slew; the port registers of clk_core lie
+within 0.365, 0.342 and 0.325 ns of the mean in the functional modes and
+0.940 ns in shift mode (run record r18).
 
 6.2 Crossings
 -------------
@@ -1422,7 +1429,9 @@ pin order and outline with an abstract of release 1.2's finished DEF
 is committed as signoff/frozen/dsync_release_1.2.def.
 
 The gates are placed by the placer with their registers, and those of
-channels 3 and 4 join R_SW with their channel's cells. The tree builder
+channels 3 and 4 join R_SW with their channel's cells. Before the tree, a
+gate of at most 64 registers moves beside the register nearest the centre of
+its registers (section 6.1). The tree builder
 builds a tree behind every gate and balances all leaves, gated or not, under
 its skew aim of 0.25 ns. The ungated leaves are delayed to the latest gated
 branch, so the mean clk_core insertion rose from 2.116 ns to about 3.13 ns
