@@ -129,5 +129,6 @@ a clean clone of 3729231, empty HOME) passed in 29.6 minutes, beside the
 recorded run.
 
 Not done: the setup, power and cell area goals of release 1.4, which L80
-misses; ``make release``, whose bars allow nothing open; ``make views`` on
-L80.
+misses; ``make release``, whose bars allow nothing open. ``make views``
+ran afterwards in the same checkout and build, 16:10 to 16:24 UTC: every
+check passed and every twin failed.

@@ -41,7 +41,7 @@ b654f4a), with the kit's extra DRC rules, gave SIGNOFF OPEN: 29 checks
 passed, every limit is met, and what failed is on the pending list: the
 setup, power and cell area goals. Every own check passed and every twin
 failed (runs/signoff_summary.txt, run record r18). Commits after 3729231
-change only runs/, doc/ and this file. Release 1.3 (commit d4d2dc3) stays the
+change only runs/, doc/, signoff/pending's texts and this file. Release 1.3 (commit d4d2dc3) stays the
 signed-off release. The figures of release 1.5 come from its recorded run
 (run record r17).
 
