@@ -263,12 +263,19 @@ A channel passes through the states in the following table.
 |           | not 0                                |           | TARGET.                                  |
 +-----------+--------------------------------------+-----------+------------------------------------------+
 | Running   | The four-word prefetch has been full | pairs     | Loop active, overflow and underflow      |
-|           | once since reading started. For the  |           | armed. The first pair is on ser_valid    |
-|           | beat sampled at edge n that brings F |           | k + 3 cycles after Running is entered,   |
-|           | to TARGET this is edge n + 17, or up |           | where k is the number of additions to    |
-|           | to 4 cycles later where prefetch     |           | the accumulator's first carry (3 at the  |
-|           | reads wait for a write to their      |           | 3G-SDI rates, 5 at the HD-SDI rates),    |
-|           | bank.                                |           | so in cycle n + 23 to n + 27 at 3G-SDI.  |
+|           | once since reading started: five     |           | armed. The first pair is on ser_valid    |
+|           | words read, as the gearbox takes the |           | k + 3 cycles after Running is entered,   |
+|           | first. Running is entered at the     |           | where k is the number of additions to    |
+|           | latest of edge n + 17 for the beat   |           | the accumulator's first carry (3 at the  |
+|           | sampled at edge n that brings F to   |           | 3G-SDI rates, 5 at the HD-SDI rates), so |
+|           | TARGET (n + 16 for a TARGET of 0)    |           | in cycle n + 23 to n + 27 at 3G-SDI with |
+|           | and, where TARGET is below 40, edge  |           | a TARGET of 40 or more.                  |
+|           | m + 15 - i for the beat sampled at   |           |                                          |
+|           | edge m that completes word i (bytes  |           |                                          |
+|           | 8i to 8i + 7) of the first five      |           |                                          |
+|           | (m + 16 for word 0), or up to 4      |           |                                          |
+|           | cycles later where prefetch reads    |           |                                          |
+|           | wait for a write to their bank.      |           |                                          |
 +-----------+--------------------------------------+-----------+------------------------------------------+
 
 The fill F is the number of bytes that have entered the write port since
@@ -280,8 +287,9 @@ Overflow is F above 8,128 and is armed from the start of filling, so a TARGET
 above 8,128 gives an overflow and not a wrap. Underflow is a pair falling due
 while the gearbox holds fewer than 40 bits, and is armed from Running. Either
 one sets its sticky flag in STATUS, adds 1 to RESTARTS and returns the channel
-to Stopped, so ser_valid is 0 from the next cycle. The channel restarts in
-that next cycle.
+to Stopped. After an overflow or underflow in cycle k, pairs of the old data
+may still be sent up to cycle k + 1 (up to cycle k after an underflow). The
+channel restarts in cycle k + 1.
 
 A loss is a cycle in which the channel writes (Filling or Running) and is not
 restarting, and in which rate valid is 0 or a beat of the channel is at the
@@ -723,8 +731,11 @@ A count ends after 2^L frames under the rate_log2 in force at its first frame,
 so a write to rate_log2 is used from the next count. A write to a window while
 a count is in progress may or may not be used by the decision that ends that
 count. Every later decision uses it.
-Writes to TARGET, GAIN and LOCKWIN are used from the next loop sample and
-the next comparison with TARGET.
+A loop sample taken in cycle s uses GAIN as it stands in cycle s, TARGET as
+it stands in cycle s + 36 and LOCKWIN in cycle s + 45 (s + 4 and s + 13 for a
+sample before frame pulse 2). A write applied before that cycle is used by
+that update, and a later one from the next sample. A write to TARGET is also
+used from the next comparison with the fill.
 
 
 7 Clocks, resets and modes

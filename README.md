@@ -103,10 +103,7 @@ with cleared data) and must fail; each did in the recorded run.
   snapshot handshake.
 - Found in the Interface Specification and not changed: section 8's row on
   a rate decision and a frame pulse meeting at the write port now applies to
-  a preset write only; section 4.3 says ser_valid is 0 from the cycle after
-  an overflow, but a pair fired in that cycle still appears in the next;
-  section 6.4 says TARGET and LOCKWIN are used from the next loop sample,
-  but a write during an update can already reach it.
+  a preset write only.
 - The bench's other tb: rows of signoff/pending stay; mutant survivors 4,
   15, 25, 98 and 111 stay (survivor 4 is tb:gate_clock_edge).
 - The sigma-delta phase contexts stay ungated; the kit's density rules and
