@@ -910,7 +910,8 @@ words fetched ahead and 5 bytes more for each pair beyond two that can fall
 due between the EAV and the sample. At every start it checks the cycle of the
 first pair against the beat that brought the fill to TARGET (Interface
 Specification, section 4.3), at its earliest in the workload run, where the
-channels take their beats in turn. The latency of each beat to the write port cannot be
+channels take their beats in turn. Every run's TARGET is 40 or more, so the
+bench does not check the start of a TARGET below 40. The latency of each beat to the write port cannot be
 seen at the ports and stands as a listed miss of the testbench.
 
 The sign-off's mutant check draws single changes of the RTL that the bench

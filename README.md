@@ -101,6 +101,8 @@ with cleared data) and must fail; each did in the recorded run.
   bars do not run it; the reset skew tests model the slower reset path in a
   wrapper (make reset-skew), one flop at a time, and do not model the
   snapshot handshake.
+- The bench runs no start with a TARGET below 40, so the Interface
+  Specification's start rule for such a TARGET (section 4.3) is unchecked.
 - Found in the Interface Specification and not changed: section 8's row on
   a rate decision and a frame pulse meeting at the write port now applies to
   a preset write only.
