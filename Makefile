@@ -55,7 +55,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Inputs of each stage. A stage whose inputs change loses its first database,
 # so the flow redoes it and everything after it.
-LATE_HOOKS      = flow/set_rc.tcl flow/repair_setup.tcl flow/pre_cts.tcl flow/gate_place.tcl flow/spares.tcl flow/sram_clock.tcl flow/scan_stitch.tcl flow/post_cts.tcl flow/scan_heads.tcl flow/clock_drivers.tcl flow/clock_slew.tcl flow/gate_loads.tcl flow/port_latency.tcl flow/reset_tree.tcl flow/clock_lift.tcl flow/eco.tcl flow/final_supplies.tcl
+LATE_HOOKS      = flow/set_rc.tcl flow/repair_setup.tcl flow/pre_cts.tcl flow/gate_place.tcl flow/spares.tcl flow/sram_clock.tcl flow/scan_stitch.tcl flow/post_cts.tcl flow/scan_heads.tcl flow/scan_order.tcl flow/clock_drivers.tcl flow/clock_slew.tcl flow/gate_loads.tcl flow/port_latency.tcl flow/reset_tree.tcl flow/clock_lift.tcl flow/eco.tcl flow/final_supplies.tcl
 FLOORPLAN_FILES = flow/config.mk tools/tools.mk $(filter-out $(LATE_HOOKS),$(wildcard flow/*.tcl))
 
 $(RESULTS)/.netlist: $(SYNTH_NETLIST) $(call content_stamp,layout_sdc,constraints/flow.sdc constraints/dsync.sdc constraints/scan_ports.tcl)
@@ -73,7 +73,7 @@ $(RESULTS)/.place: $(call content_stamp,place,flow/scan_stitch.tcl flow/set_rc.t
 	rm -f $(RESULTS)/3_1_place_gp_skip_io.odb
 	mkdir -p $(RESULTS) && touch $@
 
-$(RESULTS)/.cts: $(call content_stamp,cts,flow/pre_cts.tcl flow/gate_place.tcl flow/spares.tcl flow/repair_setup.tcl flow/sram_clock.tcl flow/post_cts.tcl flow/scan_heads.tcl flow/clock_drivers.tcl flow/clock_slew.tcl flow/gate_loads.tcl flow/port_latency.tcl flow/reset_tree.tcl)
+$(RESULTS)/.cts: $(call content_stamp,cts,flow/pre_cts.tcl flow/gate_place.tcl flow/spares.tcl flow/repair_setup.tcl flow/sram_clock.tcl flow/post_cts.tcl flow/scan_heads.tcl flow/scan_order.tcl flow/clock_drivers.tcl flow/clock_slew.tcl flow/gate_loads.tcl flow/port_latency.tcl flow/reset_tree.tcl)
 	rm -f $(RESULTS)/4_1_cts.odb
 	mkdir -p $(RESULTS) && touch $@
 

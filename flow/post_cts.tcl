@@ -15,6 +15,10 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] scan_heads.tcl]
 scan_heads_repair $::env(RESULTS_DIR)/scan_chains.txt
 
+# Chains in the order of the clock tree
+source [file join [file dirname [info script]] scan_order.tcl]
+scan_order_repair $::env(RESULTS_DIR)/scan_chains.txt
+
 # Slow clock edges
 source [file join [file dirname [info script]] clock_slew.tcl]
 clock_slew_repair {estimate_parasitics -placement}
