@@ -54,6 +54,11 @@ source $::env(DSYNC_FLOW_SDC)
 repair_design -cap_margin $load_margin -slew_margin $load_margin
 repair_timing -setup -setup_margin $eco_margin -sequence {size swap} -skip_buffering -skip_gate_cloning
 
+# Slack above the margin goes to power: cells on paths with room are sized
+# down. On layout L84 this sized 3,994 cells down and 448 up, and the
+# sign-off's power fell from 116.68 to 116.30 mW (run record r19).
+repair_timing -recover_power 100 -setup_margin $eco_margin
+
 # Hold is repaired to 0.08 ns by this timer, and paths whose setup the hold
 # cells took are sized again (layout L66 ended its ECO with a 0.40 ns hold
 # buffer on the worst setup path). Sign-off read hold at the fast
