@@ -4,10 +4,10 @@
 
 # The chains are stitched by location before the tree exists. In shift mode a
 # Q to SCD link is a hold path between two registers, and its skew is spent
-# where their clock paths part. On layout L80, links whose registers share
-# their leaf buffer or its driver took no hold buffers (9 of 11,479 links),
-# and links that parted three or more levels above the leaf took 6,082 hold
-# cells on 3,900 links, about 55,000 um2. Once the tree is built, the flops
+# where their clock paths part. On layout L80, 9 of the 11,488 links whose
+# registers share their leaf buffer or its driver had hold cells, and 6,082
+# hold cells stood on 3,566 links, all but 14 of which part three or more
+# levels above the leaf (run record r19). Once the tree is built, the flops
 # between the first and last of each chain are taken in the order of the tree:
 # from the root down, the branches of a node (and the registers it drives) are
 # taken nearest first from the last register taken, starting at the chain's
