@@ -11,7 +11,7 @@ Each run that decided something has a record in this folder. The table below
 gives the stage it reached and its figures. Timing is at the slow corner for
 setup and at the fast corner for hold. Layout figures up to L16 are the flow's
 own, with the router's estimate or extraction, and not sign-off figures; those
-of L17 to L19, L22, L23, L27, L31, L34, L38, L40 to L47, L50, L53, L58, L60, L67, L69, L70, L72, L73, L75 and L80 are the sign-off command's (for L43 to L53, L60 to L75 and L80 its slack and clocks checks alone, until the recorded runs of L73 and L80), L56's and those marked (flow) the routed ECO's timer. L24 to L26
+of L17 to L19, L22, L23, L27, L31, L34, L38, L40 to L47, L50, L53, L58, L60, L67, L69, L70, L72, L73, L75, L80, L83, L84, L86 to L92, L94 and L95 are the sign-off command's (for L43 to L53, L60 to L75, L80 and L83 to L95 its slack and clocks checks, or its slack and power checks, alone, until the recorded runs of L73, L80 and L84), L56's and those marked (flow) the routed ECO's timer. L24 to L26
 and L39 are the flow's timer on the stage databases (run records r07 and
 r12). runs/signoff.csv holds the figures of the last recorded whole sign-off
 run (L40), and runs/signoff_summary.txt its summary with the project's own
@@ -28,6 +28,8 @@ replaced them with its recorded run, which ended SIGNOFF FAIL, and its
 summary. Release 1.5 (layout L73, run record r17) replaced them in turn with
 its recorded run, which ended SIGNOFF OPEN. Release 1.6 (layout L80, run
 record r18) replaced them with its own recorded run, which ended SIGNOFF OPEN.
+Release 1.7 (layout L84, run record r19) replaced them with its recorded
+run, which ended SIGNOFF OPEN on the power goal alone.
 
 ===  ======  ==========================  =====  ===============  ========  ================  =====  =========
 Run  Record  Change                      Stage  WNS / TNS, ns    Hold, ns  Overflow          DRC    Area
@@ -115,4 +117,17 @@ L79  r18     gates of 32 regs, 40 um     route  +0.022 (flow)    +0.076    --   
 L80  r18     gates beside registers      route  +0.225 / 0       +0.082    --                0      --
 L81  r18     L80, enable slack rule      route  as L80           as L80    --                --     --
 L82  r18     gates of 24 registers       route  -0.278 (flow)    +0.080    --                --     --
+L83  r19     chains in tree order        route  +0.337           +0.085    --                --     --
+L84  r19     ECO power recovery          route  +0.443 / 0       +0.082    --                0      68.4% of L
+L85  r19     recovery after the tree     route  -0.359 (flow)    +0.065    --                --     --
+L86  r19     recovery at 0.30 ns         route  +0.356           +0.081    --                --     --
+L87  r19     L86, hold margin 0.065      route  +0.302           +0.052    --                --     --
+L88  r19     L84, hold margin 0.065      route  +0.448           +0.077    --                --     --
+L89  r19     recovery in both rounds     route  +0.428           +0.080    --                --     --
+L90  r19     slew margin 30              route  +0.061           +0.070    --                --     --
+L91  r19     registers sized down        route  +0.382           +0.078    --                --     --
+L92  r19     SRAM clocks 0.8 ns ahead    route  +0.236           +0.080    --                --     --
+L93  r19     SRAM clocks 1.0 ns ahead    route  -0.361 (flow)    +0.046    --                --     --
+L94  r19     recovery at 0.40 ns         route  +0.372           +0.102    --                --     --
+L95  r19     recovery at 0.55 ns         route  +0.379           +0.082    --                --     --
 ===  ======  ==========================  =====  ===============  ========  ================  =====  =========
