@@ -11,14 +11,17 @@ time and sequence it. Ports and registers are specified in the
 Qomolangma-DSYNC Interface Specification, and the floorplan and its sizes in
 the Qomolangma-DSYNC Specification.
 
-Release 1.6 is layout L80 of release 1.5's RTL, in release 1.4's outline,
-pins, supplies, taps and spare grid, with the clock gates placed beside their
-registers before the tree (run record r18). Release 1.5's RTL holds three
-repairs (the rate decision and the two reset crossings of the register ring,
-Qomolangma-DSYNC Interface Specification, sections 5.4, 6.4 and 7; run record
-r17). The clock figures of section 6 and the spare map are L80's, the others
-L42's
-unless marked. Release 1.3 is layout L42, a new layout of the RTL with clock gates on the
+Release 1.7 is layout L84 of release 1.5's RTL, with release 1.6's
+floorplan, placement and spare cells, its scan chains taken in the order of
+the clock tree once it is built, and power recovery in the routed ECO (run
+record r19). Release 1.6 is layout L80 of the same RTL, in release 1.4's
+outline, pins, supplies, taps and spare grid, with the clock gates placed
+beside their registers before the tree (run record r18). Release 1.5's RTL
+holds three repairs (the rate decision and the two reset crossings of the
+register ring, Qomolangma-DSYNC Interface Specification, sections 5.4, 6.4
+and 7; run record r17). The clock figures of section 6 are L84's, the spare
+map L80's, whose spare cells L84 keeps in place, and the others L42's unless
+marked. Release 1.3 is layout L42, a new layout of the RTL with clock gates on the
 enable-loaded registers (Qomolangma-DSYNC Specification, section 16; run
 record r15). Its function at the ports, its outline, pin shapes, pin order,
 supplies and taps are those of release 1.2, which was layout L40 with the
@@ -393,34 +396,36 @@ ideal rising edge at the pin, at the smallest input slew of the view's table,
 macros included. Release 1.3 (layout L42) gated the enable-loaded registers
 and built the tree again (Qomolangma-DSYNC Specification, section 16.2),
 release 1.4 (layout L58) kept it, release 1.5 (layout L73) sized the cells
-behind the gates after it, and release 1.6 (layout L80) places the gates
-beside their registers before it (Qomolangma-DSYNC Specification, section
-6.1): the chip must balance to the L80 figures, from the views of ``make
-views`` on L80. The view range was read on L42's views and not read again.
+behind the gates after it, release 1.6 (layout L80) places the gates
+beside their registers before it, and release 1.7 (layout L84) keeps that
+tree and orders the scan chains after it (Qomolangma-DSYNC Specification,
+sections 6.1 and 18): the chip must balance to the L84 figures, from the
+views of ``make views`` on L84. The view range was read on L42's views and not read again.
 
 =========  ================  ===================  ====================  ======================
-Clock      Corner            Mean, ns L80 (L73)   Spread, ns L80 (L73)  View range, ns (L42)
+Clock      Corner            Mean, ns L84 (L80)   Spread, ns L84 (L80)  View range, ns (L42)
 =========  ================  ===================  ====================  ======================
-clk_core   slow_1p08V_125C   3.002 (3.327)        0.365 (0.616)         2.015 to 3.799
-clk_core   typ_1p20V_25C     1.887 (2.097)        0.342 (0.508)         1.264 to 2.385
-clk_core   fast_1p32V_m40C   1.267 (1.410)        0.325 (0.442)         0.827 to 1.633
-clk_ring   slow_1p08V_125C   1.582 (1.758)        0.082 (0.116)         1.637 to 1.872
-clk_ring   typ_1p20V_25C     1.044 (1.141)        0.074 (0.092)         1.067 to 1.245
-clk_ring   fast_1p32V_m40C   0.741 (0.794)        0.077 (0.084)         0.747 to 0.885
+clk_core   slow_1p08V_125C   3.003 (3.002)        0.329 (0.365)         2.015 to 3.799
+clk_core   typ_1p20V_25C     1.891 (1.887)        0.263 (0.342)         1.264 to 2.385
+clk_core   fast_1p32V_m40C   1.273 (1.267)        0.252 (0.325)         0.827 to 1.633
+clk_ring   slow_1p08V_125C   1.566 (1.582)        0.057 (0.082)         1.637 to 1.872
+clk_ring   typ_1p20V_25C     1.032 (1.044)        0.046 (0.074)         1.067 to 1.245
+clk_ring   fast_1p32V_m40C   0.732 (0.741)        0.055 (0.077)         0.747 to 0.885
 =========  ================  ===================  ====================  ======================
 
-On L80 the ingress registers are still the latest port registers of
-clk_core, 0.365 ns after the mean of all registers at the slow corner,
+On L84 the ingress registers are still the latest port registers of
+clk_core, 0.329 ns after the mean of all registers at the slow corner,
 within the sign-off's 0.5 ns, and in shift mode, where every register is a
-port register, the latest (u_sigma.bank_quot[88]) lies 0.940 ns after it,
+port register, the latest (u_sigma.bank_bias[24]) lies 0.878 ns after it,
 within 1.2 ns. The clock tree's cells (451 gates and 6,171 buffers,
-inverters and delay cells) take 33.8 mW of the block's 117.68 mW in the
+inverters and delay cells) take 33.3 mW of the block's 116.30 mW in the
 peak workload's window at the typical corner (scripts/clock_gates in the
-recorded run of L80).
+recorded run of L84; L80: 33.8 of 117.68 mW).
 
-On L80 the port registers of clk_core are clocked between 2.554 and
-2.978 ns at the slow corner, mean 2.801 ns, by the flow's timer
-(scripts/port_clocks in the recorded run of L80). The figures of L42 follow.
+On L84 the port registers of clk_core are clocked between 2.577 and
+2.991 ns at the slow corner, mean 2.807 ns, by the flow's timer
+(scripts/port_clocks in the recorded run of L84; L80: 2.554 to 2.978 ns,
+mean 2.801 ns). The figures of L42 follow.
 
 The port registers of clk_core (the 539 registers behind the ``pl_`` inputs
 and ahead of the ``ser_`` outputs) are clocked between 2.668 and 3.086 ns at
@@ -504,7 +509,9 @@ Specification, section 7.
 ======
 
 Scan is mux-D with the kit's sg13g2_sdfrbpq flops, swapped in after the
-floorplan and chained by location after placement. The 32 chains never cross
+floorplan and chained by location after placement; once the clock tree is
+built, each chain's flops between its first and last are taken in the order
+of the tree (from release 1.7 on). The 32 chains never cross
 a clock or a power domain, and no chain ends on a synchronizer's first stage.
 They are given in the following table for release 1.3 (L42), beside L40 of
 releases 1.1 and 1.2, whose ECO stitched its 20 new flip-flops into the
@@ -605,7 +612,7 @@ The flip-flop's clock and reset are tied, so a change that uses it must
 connect a clock leaf of its domain and take the timing of that path.
 
 The groups of the finished layout of release 1.6 (L80), at the places they
-had in release 1.4, are listed by name and
+had in release 1.4 and keep in release 1.7 (L84), are listed by name and
 centre in Qomolangma-DSYNC Spare Cell Groups, which ``make spares-map``
 writes from the layout with the same check that ``make spares`` runs. The
 following picture, drawn by the same target, shows the 119 groups on VDD in

@@ -413,6 +413,15 @@ the slow, typical and fast corners, so the target of 2.0 ns is missed by
 within 0.365, 0.342 and 0.325 ns of the mean in the functional modes and
 0.940 ns in shift mode (run record r18).
 
+Release 1.7 keeps release 1.6's tree and places. It takes each scan chain in
+the order of the tree once the tree is built (section 10), so that shift
+paths between registers of one branch need no hold cells, and the routed ECO
+gives the setup slack above its margin to power by sizing cells down. Its
+layout L84 reads a mean insertion of 3.003, 1.891 and 1.273 ns at the slow,
+typical and fast corners, and the port registers of clk_core lie within
+0.329, 0.263 and 0.252 ns of the mean in the functional modes (signoff
+clocks check on L84's build, run record r19).
+
 6.2 Crossings
 -------------
 
@@ -840,7 +849,10 @@ and 0.750% at 229.2 mW (run record r08).
 Mux-D scan uses sg13g2_sdfrbp. Chains never cross a clock or power domain.
 The groups are the clk_core logic in PD_AON, the clk_core logic in PD_SW (per
 switched channel) and the clk_ring logic. Flops are swapped after the
-floorplan and stitched by location after global placement. No chain holds
+floorplan and stitched by location after global placement. Once the clock
+tree is built, the flops between each chain's first and last are taken in the
+order of the tree, so that a Q to SCD link joins registers whose clock paths
+part near the leaf and needs few hold cells (flow/scan_order.tcl). No chain holds
 more than 1,000 flops, which keeps NUM_SCAN at 32 (section 14). No
 chain ends on a synchronizer's first stage. Clock gates pass the clock while
 scan_en is 1. In the RTL scan_out is tied to 0, and the stitched chains drive
@@ -1543,3 +1555,42 @@ The setup miss is on the sigma-delta loop from u_sigma.s1_phase to
 lane_flag, and the slew miss on four clock pins of u_sigma.bank_quot. The
 power and area misses follow the delay cells of the two hold rounds and the
 spare cells.
+
+
+18 Release 1.7
+==============
+
+Release 1.7 is layout L84 of release 1.5's RTL, with release 1.6's floorplan,
+placement, spare cells and clock gate places. Two flow steps are new (run
+record r19):
+
+- Once the clock tree is built and the chain heads are chosen, the flops
+  between each chain's first and last are taken in the order of the tree
+  (section 10). A Q to SCD link whose clock paths part within a level of the
+  leaf took almost no hold cells on release 1.6's layout, and the links that
+  parted higher up took 6,082 hold cells.
+- The routed ECO gives the setup slack above its margin of 0.45 ns to power
+  by sizing cells down after its first setup sizing.
+
+The figures of release 1.7 are given in the following table, from the
+recorded run of ``make signoff`` on a clean checkout of commit 9d0500d (run
+record r19), beside those of release 1.6. Release 1.7 is not signed off.
+
+==========================================  ====================  ==================  ==================
+Item                                        Target                Release 1.7 (L84)   Release 1.6 (L80)
+==========================================  ====================  ==================  ==================
+Setup, slow corner, every mode              at least +0.30 ns     +0.443 ns           +0.225 ns
+Hold, fast and slow corners                 at least +0.05 ns     +0.082 ns           +0.082 ns
+Power, workload window, typical corner      at most 116.2 mW      116.30 mW           117.68 mW
+Cell area without SRAMs                     at most 2,340,000     2,280,470 um2       2,345,836 um2
+                                            um2
+Delay cells                                 at most 29,000 um2    27,450 um2          48,051 um2
+Mean clk_core insertion, slow corner        target 2.0 ns         3.003 ns            3.002 ns
+Port-register skew, clk_core, slow corner   target 0.30 ns        0.329 ns            0.365 ns
+Clock-pin slew, typical corner              at most 150 ps        108.1 ps            115.1 ps
+Clock-tree power                            at most 32.3 mW       33.3 mW             33.8 mW
+Ports, pins, pin order, outline             unchanged             unchanged           unchanged
+==========================================  ====================  ==================  ==================
+
+The power goal is missed by 0.1 mW. The clock tree, whose structure the release
+keeps, takes 33.3 mW of it and the registers 60.1 mW.
