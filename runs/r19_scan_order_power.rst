@@ -162,5 +162,9 @@ CI (.ci/run on a clean clone of 1ab02ae, empty HOME) passed, 21:37 to
 of this run on 1ab02ae was stopped after three minutes, so that the rows of
 the met goals left signoff/pending first.
 
+``make views THREADS=8`` ran afterwards in the same checkout and build,
+ending at 23:34 UTC: the IR, source, LEF and Liberty checks of the views
+passed and each of their twins failed.
+
 Not done: the power goal, which L84 misses by 0.1 mW; ``make release``,
 whose bars allow nothing open.
